@@ -63,6 +63,12 @@ from 0 by ``ref_count``. Reference sample ``j`` pairs with received sample
     ``ref_count < rx_count - D + 448``, both counts as they stand at the
     start of the cycle, in 32-bit modular arithmetic.
 
+A DELAY applied at ``t(k)`` enters this rule in cycle ``t(k) + 5``; until then
+the previous D holds. The parser sees the boundary a cycle late and the
+rule's adder is registered twice to keep it off the ``ref_ready`` path. At
+most four extra reference samples can be taken in those cycles, which the
+1,024 words of V absorb.
+
 The reference may therefore lead its paired received sample by up to 448
 samples, enough for the window of block ``k+1`` (which ends at reference
 sample ``256k + 639 - D``) to be complete at ``t(k)``. A sender that is

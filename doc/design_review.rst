@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has the case that failed, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their ``+test=`` plusarg, model tests by their
+pytest name in ``model/test_model.py``. A second review of the plan added the
+cases R2-1 to R2-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - P starts at 0 and a smoothing shift of 8 leaves a 200 LSB bin at 0
+       for ever; the normalization gain is then far too large and the
+       weights diverge.
+     - serious
+     - P is a 16-bit float updated with rounding, preset to full scale by
+       the sweep, with a floor of 9 on the normalization shift and STEP of
+       at least 1.
+     - bench ``weak_bins`` (40 LSB bin at SMOOTH 6 from reset, bit-exact);
+       model test of the same case
+   * - DR-2
+     - The window exponent changes between block k and k+1, so pass B of
+       block k would read the wrong exponent, and P would mix scales.
+     - serious
+     - ``eR`` is kept with R, ``|X'|^2`` is scaled by ``4**eX`` before
+       smoothing, and pass C aligns ``Gc`` by its exponent. The
+       specification lists which unit sets and uses each exponent.
+     - bench ``weak_bins`` (reference power stepped across a power of two);
+       model test
+   * - DR-3
+     - With one 8-point group in flight the butterfly waits on its own
+       pipeline; a transform takes about 3,650 cycles and the gradient chain
+       12,700, over the 9,996 available.
+     - serious
+     - Two groups in flight, alternating stages.
+     - bench ``workload``, figure ``block_cycles`` against 10,000
+   * - DR-4
+     - Write-side rotation starts a rate change at a sample that depends on
+       the reference lead, so two runs of the same data differ.
+     - serious
+     - Rotation on the read side, with the phase carried from window to
+       window by 256 times the rate.
+     - bench ``lead_eager`` and ``lead_lazy``: the same case at two leads
+       against one expected output
+   * - DR-5
+     - Turned SRAMs have their met4 supply bars parallel to the met5
+       straps, so no via lands and all eight macros float.
+     - serious
+     - A met5 pair laid over each macro end's bars, tied to the strip
+       straps.
+     - flow power-grid stage (unconnected-supply check), signoff ``grid``
+   * - DR-6
+     - With utilization over the core less the macros only, the columns do
+       not fit and the real density is 53 to 60%.
+     - serious
+     - Utilization over the placeable area; the outline follows from the
+       cell area (doc/floorplan.rst).
+     - ``scripts/check_floorplan.py`` in CI; outline recomputed at each
+       synthesis
+   * - DR-7
+     - Far-port reads put 37 to 70 fF on ``dout`` (limit 27.6 fF), and
+       address drivers across the macro cannot meet 0.04 ns.
+     - serious
+     - Capture flops and address, mask and data registers in the wrapper,
+       next to each port; users across the macro read one cycle later.
+     - signoff ``electrical`` on the SRAM pins (after routing)
+   * - DR-8
+     - The sweep cleared only M0 and M1, so the first blocks read
+       unwritten W0 and R and go to X.
+     - serious
+     - The sweep clears all eight macros and the exponents and presets P;
+       reference indices below zero read cleared V words.
+     - bench ``reset_core`` and ``resets_both`` (first three blocks
+       bit-exact); four-state simulation
+   * - DR-9
+     - ``rst_dec_n`` alone drops words and credits in flight, and a
+       neighbour returning credits at once loses them.
+     - serious
+     - In-flight words and credits are discarded, ``rst_dec_n`` is shared
+       with both neighbours, which wait two ``clk_dec`` cycles after it.
+     - bench ``reset_dec``
+   * - DR-10
+     - The forward schedule summed wrongly and the zero halves had no cycles.
+     - minor
+     - Recounted schedule; zeros substituted by address in the first pass.
+     - bench ``workload`` (block_cycles); engine unit tests of zero_half
+   * - DR-11
+     - A packet split by a boundary applied its first word a block early.
+     - minor
+     - Whole packets are staged and applied at the next boundary;
+       incomplete ones are dropped and flagged.
+     - bench ``config`` (straddling and truncated packets)
+   * - DR-12
+     - A shadow and an active copy of every setting doubles the ECO's flops.
+     - minor
+     - One register per setting, fed from a four-entry staging buffer.
+     - RTL structure; the ECO's own flop count
+   * - DR-13
+     - Clock-gate test enable on ``test_mode`` leaves the functional enables
+       untested in capture.
+     - minor
+     - SCE on ``scan_en``.
+     - RTL structure (``pcc_clock_gate``)
+   * - DR-14
+     - A full-scale sample rotated by 45 degrees wraps in 16 bits.
+     - minor
+     - The rotator saturates, in the model and the RTL.
+     - bench ``extremes``; model test
+   * - DR-15
+     - Samples dropped during the sweep shift the echo's lag.
+     - minor
+     - Both streams start together after the sweep.
+     - bench ``reset_core``
+   * - DR-16
+     - The SRAM read budget left out the macro's own delay.
+     - minor
+     - About 4.5 ns with the typical view and its 10% derate; every SRAM
+       slack is an estimate.
+     - constraints (10% derate on the macros); timing reports
+   * - DR-17
+     - 137 north and 133 south pins need far more width than the
+       pass-through logic.
+     - minor
+     - Strip E is about 130 um wide, set by its pins.
+     - ``scripts/check_floorplan.py`` (pin sides)
+   * - DR-18
+     - ``addr1[7:8]`` sit on the port-0 face.
+     - minor
+     - Driven from that face; pin sides listed by port.
+     - floorplan script
+   * - R2-1
+     - A carrier that returns after P has decayed is normalized by a small
+       P; the gain reaches 8 and the weights diverge.
+     - serious
+     - Pass A stores the larger of the smoothed power and the current
+       ``|X'|^2``, so P rises at once.
+     - model test (muted carrier); bench ``weak_bins``
+   * - R2-2
+     - Rounding errors in the 256 unconstrained taps add up for ever, since
+       no gradient reaches them.
+     - serious
+     - LEAK pulls every weight toward zero by ``2**-(10+LEAK)`` a block.
+       Weights below ``2**(9+LEAK)`` do not leak, which bounds the drift
+       there; no dither was added.
+     - model test (preloaded error in the unconstrained taps); bench
+       ``config`` (LEAK)
+   * - R2-3
+     - With the echo on tap 0 the fractional-delay ramp wraps samples from
+       the other end of the window into every output block.
+     - serious
+     - The window starts at ``256k - D - 128``, so the echo falls on tap 128
+       with room on both sides.
+     - model test (half-sample delay, cancellation depth)
+   * - R2-4
+     - Raising D by skipping reference samples leaves two or three blocks
+       with windows that span the skip.
+     - serious
+     - The reference is paced against ``rx_count - D``, with D signed, so
+       the window moves and no sample is skipped or repeated.
+     - bench ``config`` (DELAY up and down)

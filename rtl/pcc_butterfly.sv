@@ -1,0 +1,277 @@
+// Radix-2 butterfly of the transform engine, shared by decimation in frequency and in time.
+module pcc_butterfly (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic               flush,            // drop every butterfly in flight
+  input  logic               inverse,          // held for the whole transform
+  input  logic               valid_in,
+  input  logic signed [19:0] a_re,
+  input  logic signed [19:0] a_im,
+  input  logic signed [19:0] b_re,
+  input  logic signed [19:0] b_im,
+  input  logic [7:0]         sine_index,       // quarter-wave table index of s[j]
+  input  logic [7:0]         cosine_index,     // quarter-wave table index of |c[j]|
+  input  logic               cosine_negative,
+  output logic               valid_out,
+  output logic signed [19:0] out0_re,
+  output logic signed [19:0] out0_im,
+  output logic signed [19:0] out1_re,
+  output logic signed [19:0] out1_im
+);
+
+  // VALID PIPELINE
+  logic valid_operand;
+  logic valid_product;
+  logic valid_sum;
+  logic valid_post;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_operand <= 1'b0;
+      valid_product <= 1'b0;
+      valid_sum <= 1'b0;
+      valid_post <= 1'b0;
+    end else begin
+      valid_operand <= valid_in & ~flush;
+      valid_product <= valid_operand & ~flush;
+      valid_sum <= valid_product & ~flush;
+      valid_post <= valid_sum & ~flush;
+    end
+  end
+
+  assign valid_out = valid_post;
+
+  // INPUT STAGE
+  logic               clock_input;
+  logic signed [19:0] input_a_re;
+  logic signed [19:0] input_a_im;
+  logic signed [19:0] input_b_re;
+  logic signed [19:0] input_b_im;
+  logic [7:0]         input_sine_index;
+  logic [7:0]         input_cosine_index;
+  logic               input_cosine_negative;
+
+  pcc_clock_gate u_gate_input (
+    .clock(clk),
+    .enable(valid_in),
+    .scan_enable(scan_enable),
+    .gated_clock(clock_input));
+
+  always_ff @(posedge clock_input) begin
+    input_a_re <= a_re;
+    input_a_im <= a_im;
+    input_b_re <= b_re;
+    input_b_im <= b_im;
+    input_sine_index <= sine_index;
+    input_cosine_index <= cosine_index;
+    input_cosine_negative <= cosine_negative;
+  end
+
+  // PRE-ADD
+  // The sums of a pass fit 20 bits: three stages grow a 16-bit part to at most 8 sqrt(2) 2**15.
+  logic signed [19:0] pass_re;
+  logic signed [19:0] pass_im;
+  logic signed [19:0] multiplicand_re;
+  logic signed [19:0] multiplicand_im;
+
+  always_comb begin
+    if (inverse) begin
+      pass_re = input_a_re;
+      pass_im = input_a_im;
+      multiplicand_re = input_b_re;
+      multiplicand_im = input_b_im;
+    end else begin
+      pass_re = input_a_re + input_b_re;
+      pass_im = input_a_im + input_b_im;
+      multiplicand_re = input_a_re - input_b_re;
+      multiplicand_im = input_a_im - input_b_im;
+    end
+  end
+
+  // TWIDDLE
+  logic [14:0]        sine_magnitude;
+  logic [14:0]        cosine_magnitude;
+  logic signed [15:0] twiddle_re;
+  logic signed [15:0] twiddle_im;
+
+  pcc_twiddle_rom u_sine_rom (
+    .index(input_sine_index),
+    .value(sine_magnitude));
+
+  pcc_twiddle_rom u_cosine_rom (
+    .index(input_cosine_index),
+    .value(cosine_magnitude));
+
+  assign twiddle_re = input_cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+  assign twiddle_im = inverse ? $signed({1'b0, sine_magnitude}) : -$signed({1'b0, sine_magnitude});
+
+  // OPERAND STAGE
+  logic               clock_operand;
+  logic signed [19:0] operand_pass_re;
+  logic signed [19:0] operand_pass_im;
+  logic signed [19:0] operand_re;
+  logic signed [19:0] operand_im;
+  logic signed [15:0] operand_twiddle_re;
+  logic signed [15:0] operand_twiddle_im;
+
+  pcc_clock_gate u_gate_operand (
+    .clock(clk),
+    .enable(valid_operand),
+    .scan_enable(scan_enable),
+    .gated_clock(clock_operand));
+
+  always_ff @(posedge clock_operand) begin
+    operand_pass_re <= pass_re;
+    operand_pass_im <= pass_im;
+    operand_re <= multiplicand_re;
+    operand_im <= multiplicand_im;
+    operand_twiddle_re <= twiddle_re;
+    operand_twiddle_im <= twiddle_im;
+  end
+
+  // BOOTH PARTIAL PRODUCTS
+  // Each part of the complex product is the sum of two 20 x 16 products, taken modulo 2**34
+  // because only bits 33..14 are kept. The twiddle parts are recoded in radix 4, which gives
+  // eight rows a product. A negative digit inverts its row and adds one at the row's LSB.
+  // A row keeps 21 bits with its sign bit inverted, and the constant row makes up the sign
+  // extensions: minus twice the sum of 2**(20 + 2k) over the eight row positions.
+  localparam int WIDTH = 34;
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = 34'h1_5560_0000;
+  localparam logic [WIDTH-1:0] ROUNDING = 34'h0_0000_2000;
+
+  function automatic logic [20:0] booth_row(input logic signed [19:0] value, input logic [2:0] bits, input logic negate);
+    logic               one;
+    logic               two;
+    logic               negative;
+    logic signed [20:0] magnitude;
+    logic [20:0]        row;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    negative = bits[2] ^ negate;
+    if (one) begin
+      magnitude = 21'(value);
+    end else if (two) begin
+      magnitude = 21'(value) <<< 1;
+    end else begin
+      magnitude = 21'sd0;
+    end
+    row = magnitude ^ {21{negative}};
+    booth_row = {~row[20], row[19:0]};
+  endfunction
+
+  function automatic logic [2:0] booth_digit(input logic [15:0] twiddle, input int index);
+    if (index == 0) begin
+      booth_digit = {twiddle[1:0], 1'b0};
+    end else begin
+      booth_digit = twiddle[2 * index + 1 -: 3];
+    end
+  endfunction
+
+  // rows 0..15 are the two products, rows 16 and 17 the constants and the negation ones
+  logic [WIDTH-1:0] real_rows [18];
+  logic [WIDTH-1:0] imag_rows [18];
+
+  always_comb begin
+    real_rows[16] = SIGN_CONSTANT | ROUNDING;
+    real_rows[17] = '0;
+    imag_rows[16] = SIGN_CONSTANT | ROUNDING;
+    imag_rows[17] = '0;
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] digit_re;
+      logic [2:0] digit_im;
+      digit_re = booth_digit(operand_twiddle_re, k);
+      digit_im = booth_digit(operand_twiddle_im, k);
+      real_rows[k] = WIDTH'(booth_row(operand_re, digit_re, 1'b0)) << (2 * k);
+      real_rows[k + 8] = WIDTH'(booth_row(operand_im, digit_im, 1'b1)) << (2 * k);
+      imag_rows[k] = WIDTH'(booth_row(operand_re, digit_im, 1'b0)) << (2 * k);
+      imag_rows[k + 8] = WIDTH'(booth_row(operand_im, digit_re, 1'b0)) << (2 * k);
+      real_rows[16][2 * k] = digit_re[2];
+      real_rows[17][2 * k] = ~digit_im[2];
+      imag_rows[16][2 * k] = digit_im[2];
+      imag_rows[17][2 * k] = digit_re[2];
+    end
+  end
+
+  // CARRY-SAVE REDUCTION
+  // Eighteen rows come down to two in six levels of 3:2 compressors.
+  logic [WIDTH-1:0] real_sum_row;
+  logic [WIDTH-1:0] real_carry_row;
+  logic [WIDTH-1:0] imag_sum_row;
+  logic [WIDTH-1:0] imag_carry_row;
+
+  pcc_carry_save_tree u_real_tree (
+    .rows(real_rows),
+    .sum_row(real_sum_row),
+    .carry_row(real_carry_row));
+
+  pcc_carry_save_tree u_imag_tree (
+    .rows(imag_rows),
+    .sum_row(imag_sum_row),
+    .carry_row(imag_carry_row));
+
+  logic               clock_product;
+  logic [WIDTH-1:0]   product_real_sum;
+  logic [WIDTH-1:0]   product_real_carry;
+  logic [WIDTH-1:0]   product_imag_sum;
+  logic [WIDTH-1:0]   product_imag_carry;
+  logic signed [19:0] product_pass_re;
+  logic signed [19:0] product_pass_im;
+
+  pcc_clock_gate u_gate_product (
+    .clock(clk),
+    .enable(valid_product),
+    .scan_enable(scan_enable),
+    .gated_clock(clock_product));
+
+  always_ff @(posedge clock_product) begin
+    product_real_sum <= real_sum_row;
+    product_real_carry <= real_carry_row;
+    product_imag_sum <= imag_sum_row;
+    product_imag_carry <= imag_carry_row;
+    product_pass_re <= operand_pass_re;
+    product_pass_im <= operand_pass_im;
+  end
+
+  // FINAL ADD AND ROUNDING
+  logic [WIDTH-1:0] real_total;
+  logic [WIDTH-1:0] imag_total;
+
+  assign real_total = product_real_sum + product_real_carry;
+  assign imag_total = product_imag_sum + product_imag_carry;
+
+  logic               clock_sum;
+  logic signed [19:0] rotated_re;
+  logic signed [19:0] rotated_im;
+  logic signed [19:0] sum_pass_re;
+  logic signed [19:0] sum_pass_im;
+
+  pcc_clock_gate u_gate_sum (
+    .clock(clk),
+    .enable(valid_sum),
+    .scan_enable(scan_enable),
+    .gated_clock(clock_sum));
+
+  always_ff @(posedge clock_sum) begin
+    rotated_re <= real_total[33:14];
+    rotated_im <= imag_total[33:14];
+    sum_pass_re <= product_pass_re;
+    sum_pass_im <= product_pass_im;
+  end
+
+  // POST-ADD
+  always_comb begin
+    if (inverse) begin
+      out0_re = sum_pass_re + rotated_re;
+      out0_im = sum_pass_im + rotated_im;
+      out1_re = sum_pass_re - rotated_re;
+      out1_im = sum_pass_im - rotated_im;
+    end else begin
+      out0_re = sum_pass_re;
+      out0_im = sum_pass_im;
+      out1_re = rotated_re;
+      out1_im = rotated_im;
+    end
+  end
+
+endmodule

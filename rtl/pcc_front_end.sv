@@ -1,0 +1,296 @@
+// Received and reference stream capture, reference pacing and the rotated window read path.
+module pcc_front_end (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+  input  logic [31:0] rx_data,
+  input  logic        rx_valid,
+  input  logic [31:0] ref_data,
+  input  logic        ref_tag,
+  input  logic        ref_valid,
+  output logic        ref_ready,
+  input  logic        streams_enable,
+  input  logic [15:0] delay,
+  input  logic [31:0] doppler_rate,
+  output logic        block_end,
+  output logic [31:0] block_index,
+  output logic        sample_taken,
+  output logic        config_valid,
+  output logic [31:0] config_data,
+  output logic        w2_write_enable,
+  output logic [8:0]  w2_write_address,
+  output logic [31:0] w2_write_data,
+  output logic        v_write_enable,
+  output logic [9:0]  v_write_address,
+  output logic [31:0] v_write_data,
+  input  logic        window_begin,
+  output logic        window_complete,
+  input  logic        window_enable,
+  input  logic [8:0]  window_index,
+  output logic        window_valid,
+  output logic [31:0] window_data,
+  output logic        v_read_enable,
+  output logic [9:0]  v_read_address,
+  input  logic [31:0] v_read_data
+);
+
+  import pcc_pkg::*;
+
+  localparam int WINDOW_LATENCY = 1 + SRAM_READ_LATENCY + ROTATOR_LATENCY;
+
+  // PIN REGISTERS
+  logic        running;          // sweep has ended
+  logic        rx_taken;         // rx transfer in the previous cycle
+  logic        ref_taken;        // ref transfer in the previous cycle
+  logic        ref_tag_held;
+  logic [31:0] rx_word;
+  logic [31:0] ref_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      rx_taken <= 1'b0;
+      ref_taken <= 1'b0;
+      ref_tag_held <= 1'b0;
+    end else begin
+      running <= streams_enable;
+      rx_taken <= rx_valid & running;
+      ref_taken <= ref_valid & ref_ready;
+      ref_tag_held <= ref_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_word <= rx_data;
+    ref_word <= ref_data;
+  end
+
+  logic reference_sample;
+
+  assign reference_sample = ref_taken & ~ref_tag_held;
+
+  // SAMPLE COUNTS
+  logic [31:0] rx_count;
+  logic [31:0] ref_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_count <= '0;
+      ref_count <= '0;
+    end else begin
+      rx_count <= rx_count + {31'd0, rx_taken};
+      ref_count <= ref_count + {31'd0, reference_sample};
+    end
+  end
+
+  // REFERENCE PACING
+  // The counts above trail the pins by one cycle. The ready register is
+  // therefore loaded through a small mux from the pin transfers of the
+  // current cycle, so that each cycle's ref_ready sees the counts at its
+  // start. A change of D reaches the slack through a registered step, which
+  // keeps the adders short. A new D thus enters the rule three cycles after
+  // it appears on the delay input.
+  logic [15:0] delay_held;       // D of the previous cycle
+  logic [16:0] delay_step;       // D two cycles back less D one cycle back
+  logic [16:0] delay_step_less;  // the same less one, for a reference sample
+  logic [31:0] slack;            // rx_count - ref_count - D two cycles back + WINDOW_LEAD
+  logic [16:0] slack_step;
+  logic        slack_from_minus_1;
+  logic        slack_from_0;
+  logic        slack_from_1;
+  logic        slack_from_2;
+  logic        slack_from_3;
+  logic        rx_pin_taken;
+  logic        ref_pin_sample;
+  logic        ready_next;
+
+  assign slack_from_minus_1 = ~slack[31] | (&slack);
+  assign slack_from_0 = ~slack[31];
+  assign slack_from_1 = ~slack[31] & (|slack[30:0]);
+  assign slack_from_2 = ~slack[31] & (|slack[30:1]);
+  assign slack_from_3 = ~slack[31] & ((|slack[30:2]) | (&slack[1:0]));
+
+  assign rx_pin_taken = rx_valid & running;
+  assign ref_pin_sample = ref_valid & ~ref_tag & ref_ready;
+
+  // ready for the next cycle from this cycle's and the pins' transfers
+  always_comb begin
+    case ({rx_taken, reference_sample, rx_pin_taken, ref_pin_sample})
+      4'b1010: ready_next = slack_from_minus_1;
+      4'b1000,
+      4'b1110,
+      4'b1011,
+      4'b0010: ready_next = slack_from_0;
+      4'b0101: ready_next = slack_from_3;
+      4'b0100,
+      4'b0111,
+      4'b1101,
+      4'b0001: ready_next = slack_from_2;
+      default: ready_next = slack_from_1;
+    endcase
+  end
+
+  // The reference sample selects the step less one, and the received
+  // sample enters as the carry, so the update is a single addition.
+  assign slack_step = reference_sample ? delay_step_less : delay_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_held <= '0;
+      delay_step <= '0;
+      delay_step_less <= '1;
+      slack <= 32'(WINDOW_LEAD);
+      ref_ready <= 1'b0;
+    end else begin
+      delay_held <= delay;
+      delay_step <= {delay_held[15], delay_held} - {delay[15], delay};
+      delay_step_less <= {delay_held[15], delay_held} + {~delay[15], ~delay};
+      slack <= slack + {{15{slack_step[16]}}, slack_step} + {31'd0, rx_taken};
+      ref_ready <= streams_enable & ready_next;
+    end
+  end
+
+  // BLOCK BOUNDARY
+  logic        block_clock;
+  logic [23:0] block_held;       // k of the last block_end
+  logic [23:0] block_ahead;      // k + 2
+
+  assign block_end = rx_taken & (&rx_count[7:0]);
+
+  pcc_clock_gate u_block_gate (
+    .clock(clk),
+    .enable(block_end),
+    .scan_enable(scan_enable),
+    .gated_clock(block_clock)
+  );
+
+  always_ff @(posedge block_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      block_held <= '0;
+      block_ahead <= 24'd2;
+    end else begin
+      block_held <= rx_count[31:8];
+      block_ahead <= rx_count[31:8] + 24'd2;
+    end
+  end
+
+  assign block_index = {8'd0, block_end ? rx_count[31:8] : block_held};
+
+  // STREAM WRITES
+  assign w2_write_enable = rx_taken;
+  assign w2_write_address = rx_count[8:0];
+  assign w2_write_data = rx_word;
+
+  assign v_write_enable = reference_sample;
+  assign v_write_address = ref_count[9:0];
+  assign v_write_data = ref_word;
+
+  assign sample_taken = reference_sample;
+  assign config_valid = ref_taken & ref_tag_held;
+  assign config_data = ref_word;
+
+  // WINDOW START
+  // 256 (k + 1) - 128 is {k, 8'h80}, so w0 + 512 is {k + 2, 8'h80} - D. Its
+  // negative is kept in a register loaded every cycle, which keeps the
+  // window_begin update to one addition. The register holds the values of
+  // the previous cycle, and D and k change at block_end, so window_begin
+  // must come at least two cycles after block_end. Only w0 mod 1024 is kept
+  // for the addresses, and ref_count - (w0 + 512) is kept as a running
+  // difference, so that window_complete leaves a register.
+  logic        window_clock;
+  logic [31:0] window_bias;      // -(w0 + 512) of a window starting now
+  logic [9:0]  window_offset;    // w0 mod 1024
+  logic [31:0] window_remaining; // ref_count - (w0 + 512)
+  logic        block_recent;     // block_end in the previous cycle
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_bias <= -32'sd640;
+      block_recent <= 1'b0;
+    end else begin
+      window_bias <= {{16{delay[15]}}, delay} - {block_ahead, 8'h80};
+      block_recent <= block_end;
+    end
+  end
+
+  pcc_clock_gate u_window_gate (
+    .clock(clk),
+    .enable(window_begin),
+    .scan_enable(scan_enable),
+    .gated_clock(window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_offset <= '0;
+    end else begin
+      window_offset <= {block_held[1:0], 8'h80} - delay[9:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_remaining <= -32'sd512;
+    end else if (window_begin) begin
+      assert (!(block_end | block_recent));
+      window_remaining <= ref_count + window_bias + {31'd0, reference_sample};
+    end else begin
+      window_remaining <= window_remaining + {31'd0, reference_sample};
+    end
+  end
+
+  assign window_complete = ~window_remaining[31];
+
+  // WINDOW READ
+  logic       request_valid;
+  logic [8:0] request_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= window_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_index <= window_index;
+  end
+
+  assign v_read_enable = request_valid;
+  assign v_read_address = window_offset + {1'b0, request_index};
+
+  // DOPPLER ROTATION
+  logic [9:0] phase;
+
+  pcc_nco u_nco (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_enable(scan_enable),
+    .window_begin(window_begin),
+    .doppler_rate(doppler_rate),
+    .request_valid(request_valid),
+    .request_index(request_index),
+    .phase(phase)
+  );
+
+  pcc_rotator u_rotator (
+    .clk(clk),
+    .sample_in(v_read_data),
+    .phase(phase),
+    .sample_out(window_data)
+  );
+
+  logic [WINDOW_LATENCY-1:0] valid_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[WINDOW_LATENCY-2:0], window_enable};
+    end
+  end
+
+  assign window_valid = valid_pipe[WINDOW_LATENCY-1];
+
+endmodule

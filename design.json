@@ -30,31 +30,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.2, "target_ns": 12.2},
-    {"port": "clk_dec", "period_ns": 10.4, "target_ns": 10.4}
+    {
+      "port": "clk_core",
+      "period_ns": 12.2,
+      "target_ns": 12.2
+    },
+    {
+      "port": "clk_dec",
+      "period_ns": 10.4,
+      "target_ns": 10.4
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_dec_n", "active": "low", "sync": false}
+    {
+      "port": "rst_dec_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcc_tb",
-    "files": ["tb/pcc_tb.sv"],
+    "files": [
+      "tb/pcc_tb.sv"
+    ],
     "inc": [],
-    "data": null,
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_dec",
+      "+test=resets_both",
+      "+test=late_ref",
+      "+test=lead_eager",
+      "+test=lead_lazy",
+      "+test=extremes",
+      "+test=weak_bins",
+      "+test=overrun"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pcc_model.py",
   "macros": [
-    {"name": "sky130_sram_2kbyte_1rw1r_32x512_8", "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"}
+    {
+      "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
+      "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+    }
   ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

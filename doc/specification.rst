@@ -121,7 +121,8 @@ Block floating point
 Zeros by address
   The error FFT reads zero for addresses 0..255 and the constraint FFT for
   addresses 256..511, in their first pass. Those words are not read from the
-  SRAM and count as zero for the peak.
+  SRAM. The input peak still comes from the table above, so for the
+  constraint FFT it covers all 512 outputs of the gradient inverse FFT.
 
 Timing
   A pass is 64 groups of 12 butterflies. Two groups are in flight,

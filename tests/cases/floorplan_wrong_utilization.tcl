@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set target_utilization 0.52

@@ -621,6 +621,7 @@ module pcc
   // MEMORIES
   pcc_sram #(.PORT0_READS(1'b0)) u_sram_v0 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (v0_p0_enable),
     .p0_write      (v0_p0_request[45]),
@@ -635,6 +636,7 @@ module pcc
 
   pcc_sram #(.PORT0_READS(1'b0)) u_sram_v1 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (v1_p0_enable),
     .p0_write      (v1_p0_request[45]),
@@ -649,6 +651,7 @@ module pcc
 
   pcc_sram #(.PORT0_READS(1'b0)) u_sram_w0 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (w0_p0_enable),
     .p0_write      (w0_p0_request[45]),
@@ -663,6 +666,7 @@ module pcc
 
   pcc_sram #(.PORT0_READS(1'b0)) u_sram_w1 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (w1_p0_enable),
     .p0_write      (w1_p0_request[45]),
@@ -677,6 +681,7 @@ module pcc
 
   pcc_sram #(.PORT0_READS(1'b0)) u_sram_w2 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (w2_p0_enable),
     .p0_write      (w2_p0_request[45]),
@@ -691,6 +696,7 @@ module pcc
 
   pcc_sram #(.PORT1_READS(1'b0)) u_sram_r (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (r_p0_enable),
     .p0_write      (r_p0_request[45]),
@@ -705,6 +711,7 @@ module pcc
 
   pcc_sram #(.PORT1_READS(1'b0)) u_sram_m0 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (m0_p0_enable),
     .p0_write      (m0_p0_request[45]),
@@ -719,6 +726,7 @@ module pcc
 
   pcc_sram #(.PORT1_READS(1'b0)) u_sram_m1 (
     .clk           (clk_core),
+    .rst_n         (core_rst_n),
     .scan_enable   (scan_en),
     .p0_enable     (m1_p0_enable),
     .p0_write      (m1_p0_request[45]),

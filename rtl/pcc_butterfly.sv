@@ -25,6 +25,7 @@ module pcc_butterfly (
   logic valid_product;
   logic valid_sum;
   logic valid_post;
+  logic valid_result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -32,15 +33,17 @@ module pcc_butterfly (
       valid_product <= 1'b0;
       valid_sum <= 1'b0;
       valid_post <= 1'b0;
+      valid_result <= 1'b0;
     end else begin
       valid_operand <= valid_in & ~flush;
       valid_product <= valid_operand & ~flush;
       valid_sum <= valid_product & ~flush;
       valid_post <= valid_sum & ~flush;
+      valid_result <= valid_post & ~flush;
     end
   end
 
-  assign valid_out = valid_post;
+  assign valid_out = valid_result;
 
   // INPUT STAGE
   logic               clock_input;
@@ -70,24 +73,29 @@ module pcc_butterfly (
 
   // PRE-ADD
   // The sums of a pass fit 20 bits: three stages grow a 16-bit part to at most 8 sqrt(2) 2**15.
+  // The 20-bit adders are written as carry-select adders, because the technology mapping
+  // rebuilds a plain adder of this width as a ripple chain of about 13 ns.
+  function automatic logic [19:0] add_select(input logic [19:0] x, input logic [19:0] y, input logic subtract);
+    logic [19:0] addend;
+    logic [10:0] low;
+    logic [9:0]  high_without_carry;
+    logic [9:0]  high_with_carry;
+    addend = y ^ {20{subtract}};
+    low = {1'b0, x[9:0]} + {1'b0, addend[9:0]} + 11'(subtract);
+    high_without_carry = x[19:10] + addend[19:10];
+    high_with_carry = x[19:10] + addend[19:10] + 10'd1;
+    add_select = {low[10] ? high_with_carry : high_without_carry, low[9:0]};
+  endfunction
+
   logic signed [19:0] pass_re;
   logic signed [19:0] pass_im;
   logic signed [19:0] multiplicand_re;
   logic signed [19:0] multiplicand_im;
 
-  always_comb begin
-    if (inverse) begin
-      pass_re = input_a_re;
-      pass_im = input_a_im;
-      multiplicand_re = input_b_re;
-      multiplicand_im = input_b_im;
-    end else begin
-      pass_re = input_a_re + input_b_re;
-      pass_im = input_a_im + input_b_im;
-      multiplicand_re = input_a_re - input_b_re;
-      multiplicand_im = input_a_im - input_b_im;
-    end
-  end
+  assign pass_re = inverse ? input_a_re : add_select(input_a_re, input_b_re, 1'b0);
+  assign pass_im = inverse ? input_a_im : add_select(input_a_im, input_b_im, 1'b0);
+  assign multiplicand_re = inverse ? input_b_re : add_select(input_a_re, input_b_re, 1'b1);
+  assign multiplicand_im = inverse ? input_b_im : add_select(input_a_im, input_b_im, 1'b1);
 
   // TWIDDLE
   logic [14:0]        sine_magnitude;
@@ -168,53 +176,46 @@ module pcc_butterfly (
     end
   endfunction
 
+  function automatic logic [WIDTH-1:0] negation_row(input logic [15:0] twiddle, input logic negate);
+    negation_row = '0;
+    for (int k = 0; k < 8; k++) begin
+      negation_row[2 * k] = twiddle[2 * k + 1] ^ negate;
+    end
+  endfunction
+
   // rows 0..15 are the two products, rows 16 and 17 the constants and the negation ones
   logic [WIDTH-1:0] real_rows [18];
   logic [WIDTH-1:0] imag_rows [18];
 
-  always_comb begin
-    real_rows[16] = SIGN_CONSTANT | ROUNDING;
-    real_rows[17] = '0;
-    imag_rows[16] = SIGN_CONSTANT | ROUNDING;
-    imag_rows[17] = '0;
-    for (int k = 0; k < 8; k++) begin
-      logic [2:0] digit_re;
-      logic [2:0] digit_im;
-      digit_re = booth_digit(operand_twiddle_re, k);
-      digit_im = booth_digit(operand_twiddle_im, k);
-      real_rows[k] = WIDTH'(booth_row(operand_re, digit_re, 1'b0)) << (2 * k);
-      real_rows[k + 8] = WIDTH'(booth_row(operand_im, digit_im, 1'b1)) << (2 * k);
-      imag_rows[k] = WIDTH'(booth_row(operand_re, digit_im, 1'b0)) << (2 * k);
-      imag_rows[k + 8] = WIDTH'(booth_row(operand_im, digit_re, 1'b0)) << (2 * k);
-      real_rows[16][2 * k] = digit_re[2];
-      real_rows[17][2 * k] = ~digit_im[2];
-      imag_rows[16][2 * k] = digit_im[2];
-      imag_rows[17][2 * k] = digit_re[2];
-    end
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    assign real_rows[k] = WIDTH'(booth_row(operand_re, booth_digit(operand_twiddle_re, k), 1'b0)) << (2 * k);
+    assign real_rows[k + 8] = WIDTH'(booth_row(operand_im, booth_digit(operand_twiddle_im, k), 1'b1)) << (2 * k);
+    assign imag_rows[k] = WIDTH'(booth_row(operand_re, booth_digit(operand_twiddle_im, k), 1'b0)) << (2 * k);
+    assign imag_rows[k + 8] = WIDTH'(booth_row(operand_im, booth_digit(operand_twiddle_re, k), 1'b0)) << (2 * k);
   end
 
+  assign real_rows[16] = SIGN_CONSTANT | ROUNDING | negation_row(operand_twiddle_re, 1'b0);
+  assign real_rows[17] = negation_row(operand_twiddle_im, 1'b1);
+  assign imag_rows[16] = SIGN_CONSTANT | ROUNDING | negation_row(operand_twiddle_im, 1'b0);
+  assign imag_rows[17] = negation_row(operand_twiddle_re, 1'b0);
+
   // CARRY-SAVE REDUCTION
-  // Eighteen rows come down to two in six levels of 3:2 compressors.
-  logic [WIDTH-1:0] real_sum_row;
-  logic [WIDTH-1:0] real_carry_row;
-  logic [WIDTH-1:0] imag_sum_row;
-  logic [WIDTH-1:0] imag_carry_row;
+  // Eighteen rows come down to three in five levels of 3:2 compressors before the register,
+  // the last level sits in front of the final adder.
+  logic [WIDTH-1:0] real_reduced [3];
+  logic [WIDTH-1:0] imag_reduced [3];
 
   pcc_carry_save_tree u_real_tree (
     .rows(real_rows),
-    .sum_row(real_sum_row),
-    .carry_row(real_carry_row));
+    .reduced(real_reduced));
 
   pcc_carry_save_tree u_imag_tree (
     .rows(imag_rows),
-    .sum_row(imag_sum_row),
-    .carry_row(imag_carry_row));
+    .reduced(imag_reduced));
 
   logic               clock_product;
-  logic [WIDTH-1:0]   product_real_sum;
-  logic [WIDTH-1:0]   product_real_carry;
-  logic [WIDTH-1:0]   product_imag_sum;
-  logic [WIDTH-1:0]   product_imag_carry;
+  logic [WIDTH-1:0]   product_real [3];
+  logic [WIDTH-1:0]   product_imag [3];
   logic signed [19:0] product_pass_re;
   logic signed [19:0] product_pass_im;
 
@@ -225,20 +226,30 @@ module pcc_butterfly (
     .gated_clock(clock_product));
 
   always_ff @(posedge clock_product) begin
-    product_real_sum <= real_sum_row;
-    product_real_carry <= real_carry_row;
-    product_imag_sum <= imag_sum_row;
-    product_imag_carry <= imag_carry_row;
+    product_real[0] <= real_reduced[0];
+    product_real[1] <= real_reduced[1];
+    product_real[2] <= real_reduced[2];
+    product_imag[0] <= imag_reduced[0];
+    product_imag[1] <= imag_reduced[1];
+    product_imag[2] <= imag_reduced[2];
     product_pass_re <= operand_pass_re;
     product_pass_im <= operand_pass_im;
   end
 
   // FINAL ADD AND ROUNDING
+  function automatic logic [WIDTH-1:0] add_rows(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-1:0] sum_row;
+    logic [WIDTH-1:0] carry_row;
+    sum_row = x ^ y ^ z;
+    carry_row = ((x & y) | (x & z) | (y & z)) << 1;
+    add_rows = sum_row + carry_row;
+  endfunction
+
   logic [WIDTH-1:0] real_total;
   logic [WIDTH-1:0] imag_total;
 
-  assign real_total = product_real_sum + product_real_carry;
-  assign imag_total = product_imag_sum + product_imag_carry;
+  assign real_total = add_rows(product_real[0], product_real[1], product_real[2]);
+  assign imag_total = add_rows(product_imag[0], product_imag[1], product_imag[2]);
 
   logic               clock_sum;
   logic signed [19:0] rotated_re;
@@ -260,18 +271,29 @@ module pcc_butterfly (
   end
 
   // POST-ADD
-  always_comb begin
-    if (inverse) begin
-      out0_re = sum_pass_re + rotated_re;
-      out0_im = sum_pass_im + rotated_im;
-      out1_re = sum_pass_re - rotated_re;
-      out1_im = sum_pass_im - rotated_im;
-    end else begin
-      out0_re = sum_pass_re;
-      out0_im = sum_pass_im;
-      out1_re = rotated_re;
-      out1_im = rotated_im;
-    end
+  logic signed [19:0] result0_re;
+  logic signed [19:0] result0_im;
+  logic signed [19:0] result1_re;
+  logic signed [19:0] result1_im;
+
+  assign result0_re = inverse ? add_select(sum_pass_re, rotated_re, 1'b0) : sum_pass_re;
+  assign result0_im = inverse ? add_select(sum_pass_im, rotated_im, 1'b0) : sum_pass_im;
+  assign result1_re = inverse ? add_select(sum_pass_re, rotated_re, 1'b1) : rotated_re;
+  assign result1_im = inverse ? add_select(sum_pass_im, rotated_im, 1'b1) : rotated_im;
+
+  logic clock_post;
+
+  pcc_clock_gate u_gate_post (
+    .clock(clk),
+    .enable(valid_post),
+    .scan_enable(scan_enable),
+    .gated_clock(clock_post));
+
+  always_ff @(posedge clock_post) begin
+    out0_re <= result0_re;
+    out0_im <= result0_im;
+    out1_re <= result1_re;
+    out1_im <= result1_im;
   end
 
 endmodule

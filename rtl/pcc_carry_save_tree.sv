@@ -1,10 +1,9 @@
-// Reduction of eighteen rows to a sum row and a carry row, modulo 2**WIDTH.
+// Reduction of eighteen rows to three with the same sum modulo 2**WIDTH.
 module pcc_carry_save_tree #(
   parameter int WIDTH = 34
 ) (
   input  logic [WIDTH-1:0] rows [18],
-  output logic [WIDTH-1:0] sum_row,
-  output logic [WIDTH-1:0] carry_row
+  output logic [WIDTH-1:0] reduced [3]
 );
 
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
@@ -19,7 +18,6 @@ module pcc_carry_save_tree #(
   logic [WIDTH-1:0] level2 [8];
   logic [WIDTH-1:0] level3 [6];
   logic [WIDTH-1:0] level4 [4];
-  logic [WIDTH-1:0] level5 [3];
 
   always_comb begin
     // 18 to 12
@@ -43,11 +41,8 @@ module pcc_carry_save_tree #(
     {level4[3], level4[2]} = compress(level3[3], level3[4], level3[5]);
 
     // 4 to 3
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-
-    // 3 to 2
-    {carry_row, sum_row} = compress(level5[0], level5[1], level5[2]);
+    {reduced[1], reduced[0]} = compress(level4[0], level4[1], level4[2]);
+    reduced[2] = level4[3];
   end
 
 endmodule

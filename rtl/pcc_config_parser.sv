@@ -239,37 +239,40 @@ module pcc_config_parser (
   logic [15:0] doppler_low;
   logic [15:0] doppler_high;
 
+  // Each gate is also open while rst_n is low. A reset that is already low
+  // at power-up has no falling edge, and the register then takes its reset
+  // value from a clock edge.
   pcc_clock_gate u_adapt_gate (
     .clock(clk),
-    .enable(block_end & adapt_write),
+    .enable((block_end & adapt_write) | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(adapt_clock)
   );
 
   pcc_clock_gate u_doppler_low_gate (
     .clock(clk),
-    .enable(block_end & doppler_low_write),
+    .enable((block_end & doppler_low_write) | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(doppler_low_clock)
   );
 
   pcc_clock_gate u_doppler_high_gate (
     .clock(clk),
-    .enable(block_end & doppler_high_write),
+    .enable((block_end & doppler_high_write) | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(doppler_high_clock)
   );
 
   pcc_clock_gate u_delay_gate (
     .clock(clk),
-    .enable(block_end & delay_write),
+    .enable((block_end & delay_write) | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(delay_clock)
   );
 
   pcc_clock_gate u_frac_gate (
     .clock(clk),
-    .enable(block_end & frac_write),
+    .enable((block_end & frac_write) | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(frac_clock)
   );

@@ -37,8 +37,10 @@ module pcc_fft_engine (
   logic        transform_inverse;
   logic [1:0]  transform_zero_half;
   logic        transform_window_source;
-  logic [2:0]  shift;                  // pass shift s, 0..4
+  logic [4:0]  shift_select;           // pass shift s (0..4), one-hot
   logic [14:0] peak;                   // OR of |part| over the words written in this pass
+  logic [14:0] written_peak;           // the same with the word in the write register
+  logic        peak_taken;             // the pass's last word is in the write register
   logic        clear;
   logic        write_next;
   logic        write_last;
@@ -64,9 +66,18 @@ module pcc_fft_engine (
   assign clear = start | abort;
   assign pass_end = (state == RUN) & write_next & write_last;
   assign pass_start = (start & ~abort) | (pass_end & (pass != 2'd2) & ~abort);
-  assign peak_bits = bit_length(peak);
+  assign peak_bits = bit_length(written_peak);
   assign input_shift = pass_shift(input_peak);
   assign next_shift = pass_shift(peak_bits);
+
+  // The next pass starts reading at once; its shift is needed only by its first writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_taken <= 1'b0;
+    end else begin
+      peak_taken <= pass_end & ~clear;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +86,7 @@ module pcc_fft_engine (
       transform_inverse <= 1'b0;
       transform_zero_half <= 2'd0;
       transform_window_source <= 1'b0;
-      shift <= 3'd0;
+      shift_select <= 5'd1;
       shift_total <= 4'd0;
       output_peak <= 4'd0;
     end else if (abort) begin
@@ -86,7 +97,7 @@ module pcc_fft_engine (
       transform_inverse <= inverse;
       transform_zero_half <= zero_half;
       transform_window_source <= window_source & ~inverse;
-      shift <= input_shift;
+      shift_select <= 5'd1 << input_shift;
       shift_total <= {1'b0, input_shift};
     end else begin
       case (state)
@@ -94,15 +105,19 @@ module pcc_fft_engine (
           if (pass_end) begin
             if (pass == 2'd2) begin
               state <= LAST;
-              output_peak <= peak_bits;
             end else begin
               pass <= pass + 2'd1;
-              shift <= next_shift;
-              shift_total <= shift_total + {1'b0, next_shift};
             end
           end
+          if (peak_taken) begin
+            shift_select <= 5'd1 << next_shift;
+            shift_total <= shift_total + {1'b0, next_shift};
+          end
         end
-        LAST: state <= DONE;
+        LAST: begin
+          state <= DONE;
+          output_peak <= peak_bits;
+        end
         DONE: state <= IDLE;
         default: state <= IDLE;
       endcase
@@ -136,7 +151,6 @@ module pcc_fft_engine (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .abort(abort),
     .pass_start(pass_start),
     .running(state == RUN),
     .pass(pass),
@@ -168,9 +182,9 @@ module pcc_fft_engine (
     .write_address(next_write_address),
     .write_last(write_last));
 
-  // Requests stop in the abort cycle itself.
-  assign read_enable = sequencer_read_enable & ~abort;
-  assign window_enable = sequencer_window_enable & ~abort;
+  // Requests stop in the cycle of start or abort itself.
+  assign read_enable = sequencer_read_enable & ~clear;
+  assign window_enable = sequencer_window_enable & ~clear;
 
   // GROUP BUFFERS
   // Two lanes of eight 20-bit complex words. Returned words enter through the load port,
@@ -256,98 +270,106 @@ module pcc_fft_engine (
     .out1_re(result1_re),
     .out1_im(result1_im));
 
-  // Butterfly tags follow the four register stages of the butterfly.
+  // Butterfly tags follow the five register stages of the butterfly.
   logic [4:0] tag_input;
   logic [4:0] tag_operand;
   logic [4:0] tag_product;
   logic [4:0] tag_sum;
+  logic [4:0] tag_result;
 
   always_ff @(posedge clk) begin
     tag_input <= {issue_lane, issue_stage, issue_butterfly};
     tag_operand <= tag_input;
     tag_product <= tag_operand;
     tag_sum <= tag_product;
+    tag_result <= tag_sum;
   end
 
-  assign result_lane = tag_sum[4];
-  assign result_stage = tag_sum[3:2];
-  assign result_butterfly = tag_sum[1:0];
+  assign result_lane = tag_result[4];
+  assign result_stage = tag_result[3:2];
+  assign result_butterfly = tag_result[1:0];
 
-  // STAGE-2 RESULTS
-  logic               final_valid;
-  logic [1:0]         final_butterfly;
-  logic signed [19:0] final0_re;
-  logic signed [19:0] final0_im;
-  logic signed [19:0] final1_re;
-  logic signed [19:0] final1_im;
-  logic               final_load;
-  logic               clock_final;
+  // PASS SCALING
+  // rnd(v, s) is taken as (v >>> s) plus bit s - 1 of v, in two register stages. The sums of
+  // a pass stay below 2**19, so the shift never leaves 20 bits. Saturation is decided from
+  // the upper bits and the carry out of the lower fifteen, beside the 16-bit increment.
+  function automatic logic [20:0] shift_part(input logic signed [19:0] value, input logic [4:0] select);
+    logic signed [19:0] shifted;
+    logic               round_bit;
+    shifted = value;
+    round_bit = 1'b0;
+    if (select[1]) begin
+      shifted = value >>> 1;
+      round_bit = value[0];
+    end
+    if (select[2]) begin
+      shifted = value >>> 2;
+      round_bit = value[1];
+    end
+    if (select[3]) begin
+      shifted = value >>> 3;
+      round_bit = value[2];
+    end
+    if (select[4]) begin
+      shifted = value >>> 4;
+      round_bit = value[3];
+    end
+    shift_part = {round_bit, shifted};
+  endfunction
 
-  assign final_load = result_valid && result_stage == 2'd2;
+  function automatic logic [15:0] round_part(input logic [20:0] shifted);
+    logic [4:0] upper;
+    logic       carry;
+    logic       in_range;
+    upper = shifted[19:15];
+    carry = shifted[20] & (&shifted[14:0]);
+    in_range = (upper == 5'b00000 && !carry) || upper == 5'b11111 || (upper == 5'b11110 && carry);
+    if (in_range) begin
+      round_part = shifted[15:0] + 16'(shifted[20]);
+    end else if (upper[4]) begin
+      round_part = 16'h8000;
+    end else begin
+      round_part = 16'h7fff;
+    end
+  endfunction
+
+  logic        shift_load;
+  logic        final_valid;
+  logic [1:0]  final_butterfly;
+  logic [20:0] shifted0_re;
+  logic [20:0] shifted0_im;
+  logic [20:0] shifted1_re;
+  logic [20:0] shifted1_im;
+  logic        clock_shifted;
+  logic [31:0] scaled0;
+  logic [31:0] scaled1;
+
+  assign shift_load = result_valid && result_stage == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
     end else begin
-      final_valid <= final_load & ~clear;
+      final_valid <= shift_load & ~clear;
     end
   end
 
-  pcc_clock_gate u_gate_final (
+  pcc_clock_gate u_gate_shifted (
     .clock(clk),
-    .enable(final_load),
+    .enable(shift_load),
     .scan_enable(scan_enable),
-    .gated_clock(clock_final));
+    .gated_clock(clock_shifted));
 
-  always_ff @(posedge clock_final) begin
+  always_ff @(posedge clock_shifted) begin
     final_butterfly <= result_butterfly;
-    final0_re <= result0_re;
-    final0_im <= result0_im;
-    final1_re <= result1_re;
-    final1_im <= result1_im;
+    shifted0_re <= shift_part(result0_re, shift_select);
+    shifted0_im <= shift_part(result0_im, shift_select);
+    shifted1_re <= shift_part(result1_re, shift_select);
+    shifted1_im <= shift_part(result1_im, shift_select);
   end
 
-  // PASS SCALING
-  function automatic logic [15:0] scale_part(input logic signed [19:0] value, input logic [2:0] amount);
-    logic signed [20:0] rounding;
-    logic signed [20:0] shifted;
-    case (amount)
-      3'd1: rounding = 21'sd1;
-      3'd2: rounding = 21'sd2;
-      3'd3: rounding = 21'sd4;
-      3'd4: rounding = 21'sd8;
-      default: rounding = 21'sd0;
-    endcase
-    shifted = (21'(value) + rounding) >>> amount;
-    if (shifted[20:15] == 6'b000000 || shifted[20:15] == 6'b111111) begin
-      scale_part = shifted[15:0];
-    end else if (shifted[20]) begin
-      scale_part = 16'h8000;
-    end else begin
-      scale_part = 16'h7fff;
-    end
-  endfunction
-
-  function automatic logic [14:0] magnitude_bits(input logic [15:0] part);
-    magnitude_bits = part[14:0] ^ {15{part[15]}};
-  endfunction
-
-  logic [31:0] scaled0;
-  logic [31:0] scaled1;
-
-  assign scaled0 = {scale_part(final0_re, shift), scale_part(final0_im, shift)};
-  assign scaled1 = {scale_part(final1_re, shift), scale_part(final1_im, shift)};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak <= 15'd0;
-    end else if (pass_start) begin
-      peak <= 15'd0;
-    end else if (final_valid) begin
-      peak <= peak | magnitude_bits(scaled0[31:16]) | magnitude_bits(scaled0[15:0])
-                   | magnitude_bits(scaled1[31:16]) | magnitude_bits(scaled1[15:0]);
-    end
-  end
+  assign scaled0 = {round_part(shifted0_re), round_part(shifted0_im)};
+  assign scaled1 = {round_part(shifted1_re), round_part(shifted1_im)};
 
   // WRITE QUEUE
   // The first results of a stage-2 burst are written at once, the second ones are held and
@@ -414,6 +436,25 @@ module pcc_fft_engine (
     write_data <= next_write_data;
   end
 
-  assign write_enable = write_request & ~abort;
+  assign write_enable = write_request & ~clear;
+
+  // OUTPUT PEAK
+  // The peak is taken from the write register, so the last word of a pass is counted in the
+  // cycle of its write request, one cycle after the pass has ended.
+  function automatic logic [14:0] magnitude_bits(input logic [15:0] part);
+    magnitude_bits = part[14:0] ^ {15{part[15]}};
+  endfunction
+
+  assign written_peak = peak | (write_request ? (magnitude_bits(write_data[31:16]) | magnitude_bits(write_data[15:0])) : 15'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= 15'd0;
+    end else if (start | peak_taken) begin
+      peak <= 15'd0;
+    end else begin
+      peak <= written_peak;
+    end
+  end
 
 endmodule

@@ -3,8 +3,7 @@ module pcc_fft_sequencer (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clear,             // start or abort: forget the reads in flight
-  input  logic       abort,             // the request registered for this cycle is not made
-  input  logic       pass_start,        // counters restart for the pass now in pass
+  input  logic       pass_start,        // counters restart for the next pass
   input  logic       running,
   input  logic [1:0] pass,
   input  logic       inverse,
@@ -61,7 +60,23 @@ module pcc_fft_sequencer (
   endfunction
 
   // BUTTERFLY TABLES
-  // Buffer slots and logical words (0..7 in address order inside the group) of each butterfly.
+  // Buffer slots and logical words (0..7 in address order inside the group) of each butterfly,
+  // as {slot a, slot b, word a, word b}.
+  function automatic logic [11:0] butterfly_table(input logic backward, input logic [1:0] stage, input logic [1:0] butterfly);
+    logic       high;
+    logic       low;
+    high = butterfly[1];
+    low = butterfly[0];
+    case ({backward, stage})
+      3'b000: butterfly_table = {high, low, 1'b0, high, low, 1'b1, 1'b0, high, low, 1'b1, high, low};
+      3'b001: butterfly_table = {1'b0, low, high, 1'b1, low, high, high, 1'b0, low, high, 1'b1, low};
+      3'b010: butterfly_table = {high, 1'b0, low, high, 1'b1, low, high, low, 1'b0, high, low, 1'b1};
+      3'b100: butterfly_table = {high, low, 1'b0, high, low, 1'b1, high, low, 1'b0, high, low, 1'b1};
+      3'b101: butterfly_table = {high, 1'b0, low, high, 1'b1, low, high, 1'b0, low, high, 1'b1, low};
+      default: butterfly_table = {1'b0, high, low, 1'b1, high, low, 1'b0, low, high, 1'b1, low, high};
+    endcase
+  endfunction
+
   logic [1:0] table_stage;
   logic [1:0] table_butterfly;
   logic [2:0] slot_a;
@@ -69,46 +84,7 @@ module pcc_fft_sequencer (
   logic [2:0] word_a;
   logic [2:0] word_b;
 
-  always_comb begin
-    slot_a = {table_butterfly, 1'b0};
-    slot_b = {table_butterfly, 1'b1};
-    word_a = {1'b0, table_butterfly};
-    word_b = {1'b1, table_butterfly};
-    case ({inverse, table_stage})
-      {1'b0, 2'd0}: begin
-        word_a = {1'b0, table_butterfly};
-        word_b = {1'b1, table_butterfly};
-      end
-      {1'b0, 2'd1}: begin
-        slot_a = {1'b0, table_butterfly[0], table_butterfly[1]};
-        slot_b = {1'b1, table_butterfly[0], table_butterfly[1]};
-        word_a = {table_butterfly[1], 1'b0, table_butterfly[0]};
-        word_b = {table_butterfly[1], 1'b1, table_butterfly[0]};
-      end
-      {1'b0, 2'd2}: begin
-        slot_a = {table_butterfly[1], 1'b0, table_butterfly[0]};
-        slot_b = {table_butterfly[1], 1'b1, table_butterfly[0]};
-        word_a = {table_butterfly, 1'b0};
-        word_b = {table_butterfly, 1'b1};
-      end
-      {1'b1, 2'd0}: begin
-        word_a = {table_butterfly, 1'b0};
-        word_b = {table_butterfly, 1'b1};
-      end
-      {1'b1, 2'd1}: begin
-        slot_a = {table_butterfly[1], 1'b0, table_butterfly[0]};
-        slot_b = {table_butterfly[1], 1'b1, table_butterfly[0]};
-        word_a = {table_butterfly[1], 1'b0, table_butterfly[0]};
-        word_b = {table_butterfly[1], 1'b1, table_butterfly[0]};
-      end
-      default: begin
-        slot_a = {1'b0, table_butterfly};
-        slot_b = {1'b1, table_butterfly};
-        word_a = {1'b0, table_butterfly[0], table_butterfly[1]};
-        word_b = {1'b1, table_butterfly[0], table_butterfly[1]};
-      end
-    endcase
-  end
+  assign {slot_a, slot_b, word_a, word_b} = butterfly_table(inverse, table_stage, table_butterfly);
 
   // ISSUE POSITION
   logic [6:0] frame;      // half-frame 0..64
@@ -116,15 +92,13 @@ module pcc_fft_sequencer (
   logic       issuing;    // the pass still has butterflies to issue
 
   logic [1:0] slot_kind;
-  logic [6:0] issue_group_wide;
   logic [5:0] issue_group;
   logic       slot_used;
   logic       stage0_ready;
   logic       advance;
 
   assign slot_kind = step[3:2];
-  assign issue_group_wide = (slot_kind == 2'd1) ? frame - 7'd1 : frame;
-  assign issue_group = issue_group_wide[5:0];
+  assign issue_group = (slot_kind == 2'd1) ? frame[5:0] - 6'd1 : frame[5:0];
   assign slot_used = (slot_kind == 2'd1) ? (frame != 7'd0) : (frame != 7'd64);
   assign table_stage = (slot_kind == 2'd0) ? 2'd0 : (slot_kind == 2'd2) ? 2'd1 : 2'd2;
   assign table_butterfly = step[1:0];
@@ -136,12 +110,7 @@ module pcc_fft_sequencer (
   logic       return_lane;
   logic [2:0] return_slot;
 
-  always_comb begin
-    arriving = 8'd0;
-    if (return_taken && return_lane == issue_group[0]) begin
-      arriving[return_slot] = 1'b1;
-    end
-  end
+  assign arriving = (return_taken && return_lane == issue_group[0]) ? 8'd1 << return_slot : 8'd0;
 
   assign stage0_ready = (loaded[issue_group[0]][slot_a] | arriving[slot_a]) & (loaded[issue_group[0]][slot_b] | arriving[slot_b]);
   assign advance = running & issuing & ((slot_kind != 2'd0) | ~slot_used | stage0_ready);
@@ -177,13 +146,7 @@ module pcc_fft_sequencer (
 
   assign twiddle_stage = inverse ? 2'd2 - table_stage : table_stage;
 
-  always_comb begin
-    case (geometry)
-      2'd0: twiddle_group = issue_group;
-      2'd1: twiddle_group = {issue_group[2:0], 3'b000};
-      default: twiddle_group = 6'd0;
-    endcase
-  end
+  assign twiddle_group = (geometry == 2'd0) ? issue_group : (geometry == 2'd1) ? {issue_group[2:0], 3'b000} : 6'd0;
 
   assign twiddle_base = {word_a[1:0], twiddle_group};
   assign twiddle = twiddle_base << twiddle_stage;
@@ -289,7 +252,7 @@ module pcc_fft_sequencer (
   // RETURN TAGS
   // Words return in request order, so a FIFO of {lane, slot} names the buffer slot of each.
   // After a clear the words still in flight on each port are counted out and dropped. A tag
-  // is pushed a cycle ahead of its request, so a request cancelled by abort is not counted.
+  // is pushed a cycle ahead of its request, so the request cancelled by the clear is not counted.
   logic [3:0] tag_fifo [16];
   logic [4:0] in_flight;
   logic [3:0] tag_write;
@@ -305,7 +268,7 @@ module pcc_fft_sequencer (
   assign return_window = window_valid && stale_window == 5'd0;
   assign return_taken = (return_read | return_window) && tag_count != 5'd0;
   assign tag_head = tag_fifo[tag_read];
-  assign in_flight = tag_count - {4'd0, return_taken} - {4'd0, abort & (read_enable | window_enable)};
+  assign in_flight = tag_count - {4'd0, return_taken} - {4'd0, read_enable | window_enable};
   assign return_lane = tag_head[3];
   assign return_slot = tag_head[2:0];
 
@@ -403,13 +366,7 @@ module pcc_fft_sequencer (
 
   assign write_butterfly = write_position[1:0];
 
-  always_comb begin
-    if (inverse) begin
-      write_word = {write_position[2], write_butterfly[0], write_butterfly[1]};
-    end else begin
-      write_word = {write_butterfly, write_position[2]};
-    end
-  end
+  assign write_word = inverse ? {write_position[2], write_butterfly[0], write_butterfly[1]} : {write_butterfly, write_position[2]};
 
   assign write_address = word_address(geometry, write_group, write_word);
   assign write_last = (write_group == 6'd63) && (write_position == 3'd7);

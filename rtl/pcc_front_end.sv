@@ -157,9 +157,12 @@ module pcc_front_end (
 
   assign block_end = rx_taken & (&rx_count[7:0]);
 
+  // This gate and the window gate below are also open while rst_n is low,
+  // so that their registers take the reset from a clock edge when the reset
+  // has no falling edge, as at power-up.
   pcc_clock_gate u_block_gate (
     .clock(clk),
-    .enable(block_end),
+    .enable(block_end | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(block_clock)
   );
@@ -215,7 +218,7 @@ module pcc_front_end (
 
   pcc_clock_gate u_window_gate (
     .clock(clk),
-    .enable(window_begin),
+    .enable(window_begin | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(window_clock)
   );
@@ -232,7 +235,6 @@ module pcc_front_end (
     if (!rst_n) begin
       window_remaining <= -32'sd512;
     end else if (window_begin) begin
-      assert (!(block_end | block_recent));
       window_remaining <= ref_count + window_bias + {31'd0, reference_sample};
     end else begin
       window_remaining <= window_remaining + {31'd0, reference_sample};
@@ -240,6 +242,19 @@ module pcc_front_end (
   end
 
   assign window_complete = ~window_remaining[31];
+
+  // WINDOW START CHECK
+  // The check waits for a cycle with rst_n low, since the state before the
+  // first reset is arbitrary. The flag exists only for the assertion.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && window_begin) begin
+      assert (!(block_end | block_recent));
+    end
+  end
 
   // WINDOW READ
   logic       request_valid;

@@ -12,14 +12,16 @@ module pcc_nco (
 
   // WINDOW PHASE AND RATE
   // Both reset to zero, so the first window after reset starts at phase 0.
-  // The advance is 256 r, so only bits 31:8 of phi0 are kept.
+  // The advance is 256 r, so only bits 31:8 of phi0 are kept. The gate is
+  // also open while rst_n is low, so that the reset is taken from a clock
+  // edge when rst_n has no falling edge, as at power-up.
   logic        window_clock;
   logic [23:0] start_phase;      // phi0[31:8] of the latched window
   logic [31:0] rate;             // r of the latched window
 
   pcc_clock_gate u_window_gate (
     .clock(clk),
-    .enable(window_begin),
+    .enable(window_begin | ~rst_n),
     .scan_enable(scan_enable),
     .gated_clock(window_clock)
   );

@@ -21,8 +21,15 @@ module pcc_port_select #(
   assign enable = |user_enable;
 
   // SINGLE USER CHECK
+  // The users' state is arbitrary until the first reset, so the check waits
+  // for a cycle with rst_n low. The flag exists only for the assertion and
+  // synthesis removes it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ($onehot0(user_enable));
     end
   end

@@ -6,23 +6,20 @@ module pcc_reset_sync (
   output logic reset_out_n
 );
 
-  // The stages hold the reset state as a one, so the output falls when the
-  // reset arrives even from an all-zero start and every register with an
-  // asynchronous reset sees the edge in a two-state simulation.
-  logic holding;
-  logic releasing;
+  logic first_stage;
+  logic second_stage;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      holding <= 1'b1;
-      releasing <= 1'b1;
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
     end else begin
-      holding <= 1'b0;
-      releasing <= holding;
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
     end
   end
 
   // Scan test drives the registers' resets straight from the pin
-  assign reset_out_n = test_mode ? reset_in_n : ~releasing;
+  assign reset_out_n = test_mode ? reset_in_n : second_stage;
 
 endmodule

@@ -4,6 +4,7 @@ module pcc_sram #(
   parameter bit PORT1_READS = 1'b1     // 0: port 1 of the macro stays idle
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_enable,
   input  logic        p0_enable,
   input  logic        p0_write,
@@ -28,8 +29,12 @@ module pcc_sram #(
   logic [31:0] p1_dout;
 
   // PORT 0 REQUEST
-  always_ff @(posedge clk) begin
-    p0_select_n <= ~p0_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_select_n <= 1'b1;
+    end else begin
+      p0_select_n <= ~p0_enable;
+    end
   end
 
   pcc_clock_gate u_p0_request_gate (
@@ -72,9 +77,14 @@ module pcc_sram #(
     logic        capture_clock;
     logic [31:0] capture;
 
-    always_ff @(posedge clk) begin
-      read_issued <= p0_enable & ~p0_write;
-      read_pending <= read_issued;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_issued <= 1'b0;
+        read_pending <= 1'b0;
+      end else begin
+        read_issued <= p0_enable & ~p0_write;
+        read_pending <= read_issued;
+      end
     end
 
     pcc_clock_gate u_p0_capture_gate (
@@ -101,10 +111,16 @@ module pcc_sram #(
     logic        capture_clock;
     logic [31:0] capture;
 
-    always_ff @(posedge clk) begin
-      p1_select_n <= ~p1_enable;
-      read_issued <= p1_enable;
-      read_pending <= read_issued;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p1_select_n <= 1'b1;
+        read_issued <= 1'b0;
+        read_pending <= 1'b0;
+      end else begin
+        p1_select_n <= ~p1_enable;
+        read_issued <= p1_enable;
+        read_pending <= read_issued;
+      end
     end
 
     pcc_clock_gate u_p1_request_gate (

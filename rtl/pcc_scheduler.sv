@@ -402,7 +402,6 @@ module pcc_scheduler
       engine_window_source <= '0;
       engine_input_peak <= '0;
       engine_abort <= '0;
-      engine0_on_w1 <= 1'b0;
     end else begin
       subtractor_start <= launch[READ_OUT];
       bin_start <= launch[PASS_A] | launch[PASS_B] | launch[PASS_C];
@@ -455,9 +454,17 @@ module pcc_scheduler
         engine_window_source[GRADIENT_ENGINE] <= 1'b0;
         engine_input_peak[GRADIENT_ENGINE] <= peak_g_time;
       end
+    end
+  end
 
-      // A single engine follows the array of the transform that it starts
-      if (ENGINES == 1 && |launch) begin
+  // ARRAY OF ENGINE 0
+  // With two engines the select is tied low instead of being a register that only its reset
+  // assigns, because yosys-slang reads such a register as undefined.
+  if (ENGINES == 1) begin : g_one_engine_array
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        engine0_on_w1 <= 1'b0;
+      end else begin
         if (launch[WINDOW_FFT] || launch[INVERSE_Y]) begin
           engine0_on_w1 <= 1'b0;
         end
@@ -466,6 +473,8 @@ module pcc_scheduler
         end
       end
     end
+  end else begin : g_two_engine_arrays
+    assign engine0_on_w1 = 1'b0;
   end
 
   // STATUS OF THE BLOCK

@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::macro_lef
+}
+
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  read_liberty -corner slow $::macro_lib
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+  read_liberty -corner fast $::macro_fast_lib
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_views
+  read_db $::env(FLOW_OUT)/$name.odb
+}
+
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+
+# Scan twin of a flop master, or an empty string
+proc scan_twin {master} {
+  if {![regexp {^(.*__)([a-z]+)_(\d+)$} [$master getName] -> prefix base drive]} { return "" }
+  if {![dict exists $::scan_twins $base]} { return "" }
+  set db [ord::get_db]
+  foreach candidate [list $prefix[dict get $::scan_twins $base]_$drive $prefix[dict get $::scan_twins $base]_1] {
+    set twin [$db findMaster $candidate]
+    if {$twin ne "NULL"} { return $twin }
+  }
+  error "scan: no scan twin for [$master getName]"
+}
+
+# Block terminals whose names match a pattern such as name or name[*], in bit order
+proc ports_matching {pattern} {
+  set block [ord::get_db_block]
+  if {[regsub {\[\*\]$} $pattern {} base]} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^[string map {[ \\[ ] \\]} $base]\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+        lappend found [list $bit $bterm]
+      }
+    }
+    set ports {}
+    foreach entry [lsort -integer -index 0 $found] { lappend ports [lindex $entry 1] }
+  } else {
+    set bterm [$block findBTerm $pattern]
+    set ports [expr {$bterm eq "NULL" ? {} : [list $bterm]}]
+  }
+  if {![llength $ports]} { error "no port matches $pattern" }
+  return $ports
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc write_stage {name} {
+  write_db $::env(FLOW_OUT)/$name.odb
+}
+
+# Reads an SDC and stops on any name that matches nothing
+proc read_checked_sdc {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-\d+\].*(not found|matches nothing).*$} $text line]} {
+    error "sdc: $file names an object that does not exist: $line"
+  }
+}
+
+# Stops on an unconstrained endpoint or an unclocked register
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^Warning: .*$} $text line]} {
+    error "sdc: $line"
+  }
+}
+
+# Worst and total negative slack of each clock at one corner
+proc report_clock_slack {corner delay file} {
+  foreach clock {clk_core clk_dec} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -path_group $clock \
+      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set worst 0.0
+    set total 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+    if {![llength $paths]} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -path_group $clock] 0]
+      if {$path ne ""} { set worst [get_property $path slack] }
+    }
+    set line [format "%s %s %s wns %.3f tns %.3f failing %d" $corner $delay $clock $worst $total [llength $paths]]
+    puts "timing: $line"
+    puts $file $line
+  }
+}

@@ -1,0 +1,112 @@
+# SETTINGS
+FLOW_DESIGN ?= design.json
+FLOW_OUT ?= build/flow
+FLOW_THREADS := 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+KLAYOUT ?= klayout
+
+FLOW_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(FLOW_DESIGN)"))["top"])' 2>/dev/null)
+FLOW_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_OUT)/views.stamp $(FLOW_OUT)/tools.txt
+FLOW_SDC = constraints/clocks.sdc constraints/interfaces.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+FLOW_VERSIONS = $(FLOW_OUT)/tools.txt
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+OPENROAD_RUN = FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit
+
+# A stage reruns when the content of its inputs or its command changes, never on file dates alone.
+# $(1) stage, $(2) input files, $(3) command
+define flow_stage
+	@mkdir -p $(FLOW_OUT)
+	@hash=$$( { echo '$(3)'; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(FLOW_OUT)/$(1).stamp ] && [ "$$(cat $(FLOW_OUT)/$(1).stamp)" = "$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_OUT)/$(1).stamp; \
+	  echo "flow: $(1) running, log in $(FLOW_OUT)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(3) ) > $(FLOW_OUT)/$(1).log 2>&1; then \
+	    tail -n 25 $(FLOW_OUT)/$(1).log; echo "flow: $(1) FAILED"; exit 1; \
+	  fi; \
+	  echo $$(( $$(date +%s) - start )) > $(FLOW_OUT)/$(1).seconds; \
+	  echo "$$hash" > $(FLOW_OUT)/$(1).stamp; \
+	  echo "flow: $(1) done in $$(cat $(FLOW_OUT)/$(1).seconds) s"; \
+	fi
+endef
+
+.PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
+.PHONY: flow-ci flow-early flow-picture flow-times check-floorplan check-floorplan-selftest
+
+# TOOLS
+flow-tools:
+	@mkdir -p $(FLOW_OUT)
+	@{ $(OPENROAD) -version; $(YOSYS) -V; } > $(FLOW_OUT)/tools.new 2>&1
+	@cmp -s $(FLOW_OUT)/tools.new $(FLOW_VERSIONS) || mv $(FLOW_OUT)/tools.new $(FLOW_VERSIONS)
+	@rm -f $(FLOW_OUT)/tools.new
+
+# STAGES
+flow-views: flow-tools
+	$(call flow_stage,views,flow/sram_views.py $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  $(SRAM_KIT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib,$(PYTHON) flow/sram_views.py $(FLOW_OUT)/views)
+
+flow-synth: flow-views
+	@test -n "$(FLOW_RTL)" || { echo "flow: $(FLOW_DESIGN) lists no RTL files"; exit 1; }
+	$(call flow_stage,synth,flow/synth.tcl flow/settings.tcl $(FLOW_DESIGN) $(FLOW_RTL) $(FLOW_VERSIONS),\
+	  FLOW_OUT=$(FLOW_OUT) SYNTH_TOP=$(FLOW_TOP) SYNTH_PERIOD_PS=12200 SYNTH_FILES="$(FLOW_RTL)" \
+	  $(YOSYS) -q -l $(FLOW_OUT)/synth.yosys.log -c flow/synth.tcl)
+
+flow-floorplan: flow-synth
+	$(call flow_stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_OUT)/synth.v,\
+	  $(OPENROAD_RUN) flow/floorplan.tcl)
+
+flow-scan: flow-floorplan
+	$(call flow_stage,scan,flow/scan.tcl $(FLOW_COMMON) $(FLOW_OUT)/floorplan.odb,$(OPENROAD_RUN) flow/scan.tcl)
+
+flow-taps: flow-scan
+	$(call flow_stage,taps,flow/taps.tcl $(FLOW_COMMON) $(FLOW_OUT)/scan.odb,$(OPENROAD_RUN) flow/taps.tcl)
+
+flow-pdn: flow-taps
+	$(call flow_stage,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_OUT)/taps.odb,$(OPENROAD_RUN) flow/pdn.tcl)
+
+flow-place: flow-pdn
+	$(call flow_stage,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/pdn.odb,$(OPENROAD_RUN) flow/place.tcl)
+
+flow-repair: flow-place
+	$(call flow_stage,repair,flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/place.odb,$(OPENROAD_RUN) flow/repair.tcl)
+
+flow-detail: flow-repair
+	$(call flow_stage,detail,flow/detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/repair.odb,$(OPENROAD_RUN) flow/detail.tcl)
+
+# CHECKS
+flow-early: flow-place
+	signoff run signoff/pcc.toml --early $(FLOW_OUT)/place.odb
+
+check-floorplan: flow-place
+	FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  --settings flow/settings.tcl --scan-db $(FLOW_OUT)/scan.odb --db $(FLOW_OUT)/place.odb \
+	  --signoff signoff/pcc.toml --sources $(FLOW_OUT)/power_sources.toml
+
+check-floorplan-selftest: flow-place
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  if FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	      --settings $$case --scan-db $(FLOW_OUT)/scan.odb --db $(FLOW_OUT)/place.odb \
+	      --signoff signoff/pcc.toml --sources $(FLOW_OUT)/power_sources.toml > $(FLOW_OUT)/selftest.log 2>&1; then \
+	    cat $(FLOW_OUT)/selftest.log; echo "check-floorplan-selftest: $$case passed, but it must fail"; exit 1; \
+	  fi; \
+	  grep -E "^(FAIL|check_floorplan: FAIL)" $(FLOW_OUT)/selftest.log || { cat $(FLOW_OUT)/selftest.log; exit 1; }; \
+	  echo "check-floorplan-selftest: $$case is rejected as it must be"; \
+	done
+
+flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
+
+flow-times:
+	@for stage in synth floorplan scan taps pdn place repair detail; do \
+	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
+	done; true
+
+# PICTURE
+flow-picture: flow-detail
+	$(KLAYOUT) -b -r flow/layout_picture.py -rd layout=$(FLOW_OUT)/detail.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_OUT))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  -rd out=$(FLOW_OUT)/pcc_placed.png

@@ -1,0 +1,157 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage taps
+set block [ord::get_db_block]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIPS AND COLUMNS
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set columns {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set columns [lsort -real -index 0 $columns]
+set strips {}
+set x $core_x0
+foreach column $columns {
+  lappend strips [list $x [lindex $column 0]]
+  set x [lindex $column 1]
+}
+lappend strips [list $x $core_x1]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+proc on_grid {value} {
+  return [format %.3f [expr {round($value / 0.01) * 0.01}]]
+}
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+
+# Straps alternate VDD and VSS at half the pitch
+foreach strip $strips {
+  lassign $strip x0 x1
+  set count [expr {max(2, int(floor(($x1 - $x0) / ($strap4_pitch / 2))))}]
+  set step [expr {($x1 - $x0) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set center [expr {$x0 + ($i + 0.5) * $step}]
+    add_pdn_stripe -grid core -layer met4 -width $strap4_width \
+      -offset [on_grid [expr {$center - $core_x0}]] -pitch [expr {2 * $core_x1}] \
+      -nets [expr {$i % 2 ? "VSS" : "VDD"}]
+  }
+}
+
+# Each macro end gets a met5 pair laid over its met4 supply bars, which run parallel to the straps
+set bands {}
+set ends {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend ends [microns [$box yMin]] 1 [microns [$box yMax]] -1
+}
+foreach {end direction} [lsort -unique -stride 2 -real -index 0 $ends] {
+  set pair {}
+  foreach {pin from to} $macro_power_bars {
+    set net [expr {$pin eq "vccd1" ? "VDD" : "VSS"}]
+    set y0 [expr {$direction > 0 ? $end + $from : $end - $to}]
+    set y1 [expr {$direction > 0 ? $end + $to : $end - $from}]
+    lappend pair [list $y0 $y1 $net]
+  }
+  # pdngen drops one of two single straps this close together, so the pair goes in as one stripe
+  lassign [lsort -real -index 0 $pair] lower upper
+  add_pdn_stripe -grid core -layer met5 -width [on_grid [expr {[lindex $lower 1] - [lindex $lower 0]}]] \
+    -spacing [on_grid [expr {[lindex $upper 0] - [lindex $lower 1]}]] \
+    -offset [on_grid [expr {([lindex $lower 0] + [lindex $lower 1]) / 2 - $core_y0}]] \
+    -pitch [expr {2 * $core_y1}] -nets [list [lindex $lower 2] [lindex $upper 2]] -extend_to_boundary
+  lappend bands $lower $upper
+}
+
+set clearance [expr {$strap5_width + 2.0}]
+set straps {}
+set index 0
+for {set y [expr {$core_y0 + $strap5_pitch / 4}]} {$y + $strap5_width < $core_y1} {set y [expr {$y + $strap5_pitch / 2}]} {
+  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  incr index
+  set clear 1
+  foreach band $bands {
+    lassign $band y0 y1
+    if {$y + $strap5_width + $clearance > $y0 && $y - $clearance < $y1} { set clear 0 }
+  }
+  if {!$clear} continue
+  add_pdn_stripe -grid core -layer met5 -width $strap5_width \
+    -offset [on_grid [expr {$y + $strap5_width / 2 - $core_y0}]] -pitch [expr {2 * $core_y1}] -nets $net -extend_to_boundary
+  lappend straps [list $y [expr {$y + $strap5_width}] $net]
+}
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# MACRO GRID
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_connect -grid macros -layers {met4 met5}
+
+pdngen
+
+# SUPPLY ENTRY
+# Every met5 strap ends in a pin on the west and east die edges, where the supply enters
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set met5 [$tech findLayer met5]
+set sources {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  foreach strap [lsort -real -index 0 [concat $straps $bands]] {
+    lassign $strap y0 y1 strap_net
+    if {$strap_net ne $net_name} continue
+    foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + [dbu $strap5_width]}] \
+                          [expr {[$die xMax] - [dbu $strap5_width]}] [$die xMax]] {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $met5 $x0 [dbu $y0] $x1 [dbu $y1]
+      $bpin setPlacementStatus FIRM
+      dict lappend sources $net_name [format {["met5", %.2f, %.2f]} [microns [expr {($x0 + $x1) / 2}]] [expr {($y0 + $y1) / 2}]]
+    }
+  }
+}
+
+# Sign-off feeds the grid at the same points; this table goes into the [power] section of signoff/pcc.toml
+set table [open $::env(FLOW_OUT)/power_sources.toml w]
+dict for {net_name points} $sources {
+  puts $table "sources.$net_name = \["
+  for {set i 0} {$i < [llength $points]} {incr i 4} {
+    puts $table "  [join [lrange $points $i [expr {$i + 3}]] {, }],"
+  }
+  puts $table "\]"
+}
+close $table
+
+# SUPPLY CHECKS
+check_power_grid -net VDD -error_file $::env(FLOW_OUT)/pdn_vdd.rpt
+check_power_grid -net VSS -error_file $::env(FLOW_OUT)/pdn_vss.rpt
+foreach inst $macros {
+  foreach pin {vccd1 vssd1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      error "pdn: [$inst getName]/$pin is not on a supply net"
+    }
+  }
+}
+
+write_stage pdn

@@ -378,6 +378,13 @@ def case_config(rng):
     put(8, [(1, 0), (2, 0)], offset=2000)
     put(8, [(4, 10), (4, 20)], offset=3000)
     put(8, [(0, adapt(step=2, smooth=1))], offset=4000)
+    # A refused write between good ones drops the whole packet. The good write
+    # after it is then taken as a header and dropped as well.
+    put(9, [model.header_word(2), model.write_word(0, adapt(step=3, smooth=2)), model.write_word(5, 1),
+            model.write_word(0, adapt(step=5, smooth=2))], offset=3000, raw=True)
+    put(10, [model.header_word(2), model.write_word(0, adapt(step=6, smooth=1)),
+             model.write_word(0, adapt(step=0, smooth=1)), model.write_word(0, adapt(step=7, smooth=1))],
+        offset=3000, raw=True)
 
     segment = simulate(stream)
     segment["stream"] = stream
@@ -425,9 +432,14 @@ def case_resets_both(rng):
     stream = Stream(4)
     stream.reference, stream.rx = carrier_echo(rng, 4, 10, 0, 0)
     stream.eager()
-    stream.add_packet(0, 0, model.packet([(0, adapt(step=1, smooth=0)), (3, 10)]), period=0)
+    # No packet applies at t(0), so block 0 reports the reset values of ADAPT
+    # and DELAY, and the first window and pass A run with them.
+    stream.add_packet(stream.sample_after(1, 2000), 0,
+                      model.packet([(0, adapt(step=1, smooth=0)), (3, 10)]), period=1)
     segment = simulate(stream)
     segment["stream"] = stream
+    if segment["results"][0].status[3] != (model.ADAPT_RESET << 16):
+        raise ValueError("resets_both block 0 does not report the reset configuration")
     return segment
 
 
@@ -451,6 +463,7 @@ def case_leads(rng):
     blocks = 6
     delay = 100
     rates = (0x0004_0000, 0x000A_0000)
+    rate_low = 0x9ABC
     reference, rx = carrier_echo(rng, blocks, delay, 40, rates[0])
     segments = []
     for mode in ("eager", "lazy"):
@@ -462,9 +475,15 @@ def case_leads(rng):
             stream.paced(386, [delay] * blocks)
         writes = [(0, adapt(step=1, smooth=0)), (3, delay), (4, 40), (2, rates[0] >> 16)]
         stream.add_packet(0, 0, model.packet(writes), period=0)
-        for sample, packet_words, period in ((950, model.packet([(2, rates[1] >> 16)]), 2),
-                                             (1206, model.packet([(4, 0xD0)]), 3)):
-            stream.add_packet(sample, int(stream.release[sample - 1]), packet_words, period=period)
+        # FRAC and the DOPPLER low half keep their values through batches that do
+        # not name them, and a FRAC write applies from any staging slot.
+        steady = adapt(step=1, smooth=0)
+        later = ((750, [(1, rate_low), (0, steady)], 1),
+                 (950, [(2, rates[1] >> 16), (3, delay), (4, 40), (0, steady)], 2),
+                 (1206, [(0, steady), (4, 0xD0)], 3))
+        for sample, packet_writes, period in later:
+            stream.add_packet(sample, int(stream.release[sample - 1]), model.packet(packet_writes),
+                              period=period)
         segment = simulate(stream)
         segment["stream"] = stream
         segments.append(segment)

@@ -1,0 +1,65 @@
+# Wantage-PCC: paired-carrier canceller
+
+`pcc` removes our own carrier, returned by the satellite, from the received
+composite ahead of the demodulator of the modem ASIC. It is a
+frequency-domain adaptive filter of the overlap-save kind: 512-point
+transforms in block floating point, 256 new samples a block, a Doppler
+rotator and a fractional-delay ramp on the reference, a constrained gradient
+and per-bin power normalization. The block is flat sky130hd at 82 MHz with
+eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
+bus to the LDPC decoder on its own 96 MHz clock.
+
+![placed layout](runs/pcc_placed.png)
+
+The design is **not signed off**. It is placed, not routed.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | bench `workload` (signoff bench, run 02) |
+| output latency | at most 3,500 cycles | 12 cycles | bench `workload` (run 02) |
+| bench runs | all pass | 11 of 11 | signoff `bench` (run 02) |
+| cells (synthesized) | estimate 38,000; limit 76,000 x 1.5 | 53,909 | run 01 |
+| starting utilization | 46% | 45.6% | run 02 |
+| outline | 1.6:1 | see run 02 | run 02 |
+| setup WNS, placed, ss 1.60 V 100 C | -0.6 ns (placement target) | see run 02 | run 02 |
+| hold, placed, ff | 0 | see run 02 | run 02 |
+| mutants | 26 of 30, 14 of 20 | see run 02 | signoff `mutants` |
+| clk_dec insertion delay | 3.5 ns | not measured (no clock tree yet) | |
+| IR drop | 3% | not measured (not routed) | |
+| DRC, LVS, antennas | clean | not run (not routed) | |
+
+Figures on SRAM paths rest on the macro's typical-only timing view and are
+estimates.
+
+## Using it
+
+The project needs these installed tools: `signoff` (the sign-off command),
+Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command that CI runs: model tests, signoff's lock, design, bench and mutant checks, and the flow through global placement with its checks |
+| `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
+| `make function` | signoff's function checks alone |
+| `make place` | synthesis, floorplan, scan, taps, power grid and global placement, then `signoff run --early` and the floorplan check |
+| `make flow-detail` | timing repair at the slow and fast corners and detailed placement |
+
+`build/` holds every output and is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `pcc` |
+| `tb/` | the self-checking testbench and the SRAM simulation model |
+| `model/` | the bit-exact reference model, its tests and the vector generator |
+| `tests/cases/` | vectors written by `model/make_cases.py` |
+| `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `scripts/` | table generators and the floorplan check |
+| `signoff/` | signoff configuration, locked limits and the list of open items |
+| `doc/` | specification, interface, floorplan and budgets, design review, integration notes |
+| `runs/` | the run table and a record of each run that decided something |

@@ -27,12 +27,15 @@ place: flow-ci
 test:
 	@mkdir -p build
 	$(MAKE) model-test
+	@echo "model tests: passed"
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$function_job; function_status=$$?; \
 	tail -n 60 build/function.log; \
 	echo "place: exit $$place_status, function: exit $$function_status"; \
-	test $$place_status -eq 0 -a $$function_status -eq 0
+	failed=0; for status in $$place_status $$function_status; do test $$status -eq 0 || failed=$$((failed + 1)); done; \
+	echo "test: $$((3 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -1,0 +1,12 @@
+Runs
+====
+
+======= =========================== ========== ===================== ============= =========== ======== ===== ==============
+run     what                        stage      WNS ss (clk_core/dec) TNS clk_core  hold ff     overflow DRC   cell area um2
+======= =========================== ========== ===================== ============= =========== ======== ===== ==============
+01      trial synthesis             synthesis  not timed             not timed     not timed   -        -     430,368
+02      first placement             detailed   -3.822 / +3.187 ns    -347.0 ns     +0.118 ns   not run  -     586,491
+                                    placement
+======= =========================== ========== ===================== ============= =========== ======== ===== ==============
+
+Each run that decided something has its record beside this table.

@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcc_pkg.sv",
     "rtl/pcc_clock_gate.sv",
+    "rtl/pcc_carry_select_add.sv",
     "rtl/pcc_power_update.sv",
     "rtl/pcc_product_sum.sv",
     "rtl/pcc_saturate.sv",

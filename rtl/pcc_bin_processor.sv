@@ -49,17 +49,17 @@ module pcc_bin_processor (
   localparam logic [1:0] PASS_C = 2'd2;
 
   // Pipeline offsets from the cycle t in which a bin's operand read is requested
-  localparam int OPERAND_ARRIVAL = 3;
-  localparam int A_COSINE_LOOKUP = 2;
+  localparam int TABLE_LOOKUP = 2;
   localparam int A_WEIGHT_READ = 2;
-  localparam int A_WEIGHT_ARRIVAL = 5;
-  localparam int PRODUCT_SLOT = 4;
+  localparam int OPERAND_ARRIVAL = 3;
+  localparam int PRODUCT_TOTAL = 4;
   localparam int RESULT_READY = 5;
+  localparam int A_WEIGHT_ARRIVAL = 5;
   localparam int A_R_WRITE = 6;
   localparam int A_OUTPUT_REAL = 6;
-  localparam int A_POWER_SLOT = 7;
+  localparam int A_POWER_SLOT = 6;
   localparam int A_OUTPUT_IMAG = 7;
-  localparam int A_POWER_START = 8;
+  localparam int A_POWER_START = 7;
   localparam int A_W0_WRITE = 9;
   localparam int A_P_WRITE = 13;
   localparam int B_W1_WRITE = 6;
@@ -106,13 +106,14 @@ module pcc_bin_processor (
 
   // Settings and exponents of the pass, taken at start
   logic [5:0]  power_shift;            // 24 - 2 eX
-  logic [33:0] power_half;
+  logic [31:0] power_half;
   logic signed [9:0] gain_offset;      // -2 eR - 9
   logic [8:0]  alignment;              // eGc + 22 - STEP
   logic [3:0]  smooth_active;
   logic        freeze_active;
   logic [2:0]  leak_active;
   logic [7:0]  frac_active;
+  logic        multiplicand_from_w0;   // pass A, for the multiplicand select
   logic signed [7:0] exp_x_value;
   logic [4:0]  exp_x_clamped;
 
@@ -152,6 +153,7 @@ module pcc_bin_processor (
       freeze_active <= 1'b0;
       leak_active <= '0;
       frac_active <= '0;
+      multiplicand_from_w0 <= 1'b0;
     end else begin
       if (abort || done) begin
         busy <= 1'b0;
@@ -162,13 +164,14 @@ module pcc_bin_processor (
         count <= '0;
         history <= '0;
         power_shift <= 6'd24 - 6'(2 * exp_x_clamped);
-        power_half <= (exp_x_clamped > 5'd6) ? 34'd0 : 34'd1 << (5'd12 - 2 * exp_x_clamped);
+        power_half <= (exp_x_clamped > 5'd6) ? 32'd0 : 32'd1 << (5'd12 - 2 * exp_x_clamped);
         gain_offset <= -10'(2 * $signed(exp_r)) - 10'sd9;
         alignment <= 9'($signed(exp_gc)) + 9'sd22 - 9'(step);
         smooth_active <= smooth;
         freeze_active <= freeze;
         leak_active <= leak;
         frac_active <= frac;
+        multiplicand_from_w0 <= (pass == PASS_A);
       end else if (busy) begin
         count <= count + 11'd1;
         history <= {history[HISTORY-1:1], issue_now};
@@ -196,9 +199,9 @@ module pcc_bin_processor (
   assign w0_write_enable = pass_a & issue[A_W0_WRITE];
   assign w0_write_address = bitrev9(paired_bin(count, A_W0_WRITE));
 
-  assign r_enable = (pass_a & issue[A_R_WRITE]) | (pass_b & issue[0]);
+  assign r_enable = (pass_a & issue[A_R_WRITE]) | m_b_read;
   assign r_write = pass_a;
-  assign r_address = pass_a ? bitrev9(paired_bin(count, A_R_WRITE)) : bitrev9(single_bin(count, 1));
+  assign r_address = pass_a ? bitrev9(paired_bin(count, A_R_WRITE)) : bitrev9(single_bin(count, 0));
 
   assign w1_read_enable = (pass_b | pass_c) & issue[0];
   assign w1_read_address = pass_b ? bitrev9(single_bin(count, 1)) : bitrev9(paired_bin(count, 0));
@@ -228,8 +231,6 @@ module pcc_bin_processor (
   // bin, with a jump to 256 FRAC where ks wraps to -256.
   logic [16:0] ramp_phase;
   logic        ramp_clock;
-  logic [8:0]  table_index;
-  logic [14:0] table_value;
 
   pcc_clock_gate u_ramp_gate (
     .clock       (clk),
@@ -248,108 +249,32 @@ module pcc_bin_processor (
     end
   end
 
-  // The cosine magnitude is looked up in cycle t+2 and the sine in t+3.
-  // In odd quadrants they swap.
-  assign table_index = (ramp_phase[15] ^ issue[OPERAND_ARRIVAL]) ? {1'b0, ramp_phase[14:7]} : 9'd256 - {1'b0, ramp_phase[14:7]};
+  // Both magnitudes are looked up in cycle t+2, and in odd quadrants they swap.
+  logic [14:0] direct_value;           // T[r]
+  logic [14:0] mirrored_value;         // T[256 - r]
 
-  pcc_sine_rom u_table (
-    .index (table_index),
-    .value (table_value)
+  pcc_sine_rom u_direct_table (
+    .index ({1'b0, ramp_phase[14:7]}),
+    .value (direct_value)
   );
 
-  // OPERAND REGISTERS
-  logic [31:0] operand_a;              // X, E or Gc
-  logic [15:0] operand_b_high;         // cs magnitude or X'r
-  logic [15:0] operand_b_low;          // sn magnitude or X'i
-  logic        cosine_negative;
-  logic        sine_negative;
-  logic [63:0] weight_data;            // {M0, M1}
-  logic [15:0] delayed_power;
-  logic        operand_a_clock;
-  logic        operand_b_high_clock;
-  logic        operand_b_low_clock;
-  logic        weight_clock;
-  logic        delayed_power_clock;
-  logic        operand_a_load;
-  logic        operand_b_high_load;
-  logic        operand_b_low_load;
-  logic        weight_load;
-
-  assign operand_a_load = issue[OPERAND_ARRIVAL];
-  assign operand_b_high_load = (pass_a & issue[A_COSINE_LOOKUP]) | (pass_b & issue[OPERAND_ARRIVAL]);
-  assign operand_b_low_load = (pass_a | pass_b) & issue[OPERAND_ARRIVAL];
-  assign weight_load = (pass_a & issue[A_WEIGHT_ARRIVAL]) | (pass_b & issue[2]) | (pass_c & issue[OPERAND_ARRIVAL]);
-
-  pcc_clock_gate u_operand_a_gate (
-    .clock       (clk),
-    .enable      (operand_a_load),
-    .scan_enable (scan_enable),
-    .gated_clock (operand_a_clock)
+  pcc_sine_rom u_mirrored_table (
+    .index (9'd256 - {1'b0, ramp_phase[14:7]}),
+    .value (mirrored_value)
   );
-
-  always_ff @(posedge operand_a_clock) begin
-    operand_a <= pass_a ? w0_read_data : w1_read_data;
-  end
-
-  pcc_clock_gate u_operand_b_high_gate (
-    .clock       (clk),
-    .enable      (operand_b_high_load),
-    .scan_enable (scan_enable),
-    .gated_clock (operand_b_high_clock)
-  );
-
-  always_ff @(posedge operand_b_high_clock) begin
-    operand_b_high <= pass_a ? {1'b0, table_value} : r_read_data[31:16];
-    cosine_negative <= pass_a & (ramp_phase[16] ^ ramp_phase[15]);
-  end
-
-  pcc_clock_gate u_operand_b_low_gate (
-    .clock       (clk),
-    .enable      (operand_b_low_load),
-    .scan_enable (scan_enable),
-    .gated_clock (operand_b_low_clock)
-  );
-
-  always_ff @(posedge operand_b_low_clock) begin
-    operand_b_low <= pass_a ? {1'b0, table_value} : r_read_data[15:0];
-    sine_negative <= ~pass_a | ramp_phase[16];
-  end
-
-  pcc_clock_gate u_weight_gate (
-    .clock       (clk),
-    .enable      (weight_load),
-    .scan_enable (scan_enable),
-    .gated_clock (weight_clock)
-  );
-
-  always_ff @(posedge weight_clock) begin
-    weight_data <= {m0_read_data, m1_read_data};
-  end
-
-  pcc_clock_gate u_delayed_power_gate (
-    .clock       (clk),
-    .enable      (pass_a & issue[A_POWER_SLOT]),
-    .scan_enable (scan_enable),
-    .gated_clock (delayed_power_clock)
-  );
-
-  always_ff @(posedge delayed_power_clock) begin
-    delayed_power <= {weight_data[39:32], weight_data[7:0]};
-  end
 
   // GAIN SHIFT OF PASS B
   // n = max(L - 2 eR, 9), kept as n - 9 and cut at 24: from n = 33 on every
-  // sum of two products rounds to zero.
+  // sum of two products rounds to zero. P is taken from the M capture
+  // registers in cycle t+2. Pass A carries its fixed shift of 6 through the
+  // same registers.
   logic [15:0]       stored_power;
   logic [3:0]        mantissa_lead;
   logic signed [9:0] lead_position;    // L
   logic signed [9:0] gain_excess;
-  logic [4:0]        gain_shift;
-  logic [4:0]        gain_shift_delayed;
-  logic [4:0]        result_shift;
-  logic [33:0]       gain_half;
+  logic [4:0]        gain_value;
 
-  assign stored_power = {weight_data[39:32], weight_data[7:0]};
+  assign stored_power = {m0_read_data[7:0], m1_read_data[7:0]};
 
   always_comb begin
     mantissa_lead = 4'd0;
@@ -362,39 +287,65 @@ module pcc_bin_processor (
 
   assign lead_position = (stored_power[11:0] == 12'd0) ? -10'sd1 : 10'(mantissa_lead) + 10'(2 * stored_power[15:12]);
   assign gain_excess = lead_position + gain_offset;
+  assign gain_value = pass_a ? 5'd6 : (gain_excess < 0) ? 5'd0 : (gain_excess > 10'sd24) ? 5'd24 : gain_excess[4:0];
+
+  // PRODUCT SETTINGS
+  // The multipliers (table magnitudes in pass A, X' in pass B, whose R read
+  // goes out a cycle before the bin's other reads), the table signs, the
+  // rounding bias and the result shift of a bin are registered in cycle t+2,
+  // so that the products start from registers and capture registers only.
+  logic        settings_clock;
+  logic [15:0] multiplier_high;        // cs magnitude or X'r
+  logic [15:0] multiplier_low;         // sn magnitude or X'i
+  logic        cosine_negative;
+  logic        sine_negative;
+  logic [33:0] product_bias;
+  logic [4:0]  gain_shift;
+  logic [4:0]  gain_shift_delayed;
+  logic [4:0]  result_shift;
+
+  pcc_clock_gate u_settings_gate (
+    .clock       (clk),
+    .enable      ((pass_a | pass_b) & issue[TABLE_LOOKUP]),
+    .scan_enable (scan_enable),
+    .gated_clock (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    multiplier_high <= pass_a ? {1'b0, ramp_phase[15] ? direct_value : mirrored_value} : r_read_data[31:16];
+    multiplier_low <= pass_a ? {1'b0, ramp_phase[15] ? mirrored_value : direct_value} : r_read_data[15:0];
+    cosine_negative <= pass_a & (ramp_phase[16] ^ ramp_phase[15]);
+    sine_negative <= ~pass_a | ramp_phase[16];
+    product_bias <= 34'd1 << (6'd8 + 6'(gain_value));
+    gain_shift <= gain_value;
+  end
 
   always_ff @(posedge clk) begin
-    if (pass_b & issue[OPERAND_ARRIVAL]) begin
-      gain_shift <= (gain_excess < 0) ? 5'd0 : (gain_excess > 10'sd24) ? 5'd24 : gain_excess[4:0];
-    end
-    if (pass_b & issue[PRODUCT_SLOT]) begin
+    if ((pass_a | pass_b) & issue[OPERAND_ARRIVAL]) begin
       gain_shift_delayed <= gain_shift;
+    end
+    if ((pass_a | pass_b) & issue[PRODUCT_TOTAL]) begin
+      result_shift <= gain_shift_delayed;
     end
   end
 
-  assign gain_half = 34'd1 << (6'd8 + 6'(gain_shift));
-  assign result_shift = pass_a ? 5'd6 : gain_shift_delayed;
-
   // COMPLEX PRODUCTS
-  // Pass A: X times (cs, sn) in the even slot and |X'|**2 in the odd slot.
-  // Pass B: E conj(X'). The table signs and the conjugate are negations of
-  // Booth digits.
-  logic        power_slot;
+  // Pass A: X times (cs, sn). Pass B: E conj(X'). The table signs and the
+  // conjugate are negations of Booth digits. The multiplicand comes straight
+  // from the W0 or W1 capture register in cycle t+3, through a select that is
+  // set at start.
+  logic [31:0] multiplicand;           // X or E
   logic        product_clock;
-  logic [31:0] result;                 // X' or G
-  logic [33:0] product_real;
-  logic [33:0] product_imag;
-  logic [33:0] product_bias;
-  logic [15:0] result_real;
-  logic [15:0] result_imag;
-  logic        result_clock;
+  logic [33:0] real_sum_row;
+  logic [33:0] real_carry_row;
+  logic [33:0] imag_sum_row;
+  logic [33:0] imag_carry_row;
 
-  assign power_slot = pass_a & issue[A_POWER_SLOT];
-  assign product_bias = pass_a ? 34'd16384 : gain_half;
+  assign multiplicand = multiplicand_from_w0 ? w0_read_data : w1_read_data;
 
   pcc_clock_gate u_product_gate (
     .clock       (clk),
-    .enable      ((pass_a & (issue[PRODUCT_SLOT] | issue[A_POWER_SLOT])) | (pass_b & issue[PRODUCT_SLOT])),
+    .enable      ((pass_a | pass_b) & issue[OPERAND_ARRIVAL]),
     .scan_enable (scan_enable),
     .gated_clock (product_clock)
   );
@@ -404,14 +355,15 @@ module pcc_bin_processor (
     .WIDTH              (34)
   ) u_product_real (
     .clk            (product_clock),
-    .multiplicand_0 (power_slot ? result[31:16] : operand_a[31:16]),
-    .multiplier_0   (power_slot ? result[31:16] : operand_b_high),
-    .negate_0       (~power_slot & cosine_negative),
-    .multiplicand_1 (power_slot ? result[15:0] : operand_a[15:0]),
-    .multiplier_1   (power_slot ? result[15:0] : operand_b_low),
-    .negate_1       (~power_slot & ~sine_negative),
-    .bias           (power_slot ? power_half : product_bias),
-    .sum            (product_real)
+    .multiplicand_0 (multiplicand[31:16]),
+    .multiplier_0   (multiplier_high),
+    .negate_0       (cosine_negative),
+    .multiplicand_1 (multiplicand[15:0]),
+    .multiplier_1   (multiplier_low),
+    .negate_1       (~sine_negative),
+    .bias           (product_bias),
+    .sum_row        (real_sum_row),
+    .carry_row      (real_carry_row)
   );
 
   pcc_product_sum #(
@@ -419,22 +371,100 @@ module pcc_bin_processor (
     .WIDTH              (34)
   ) u_product_imag (
     .clk            (product_clock),
-    .multiplicand_0 (operand_a[31:16]),
-    .multiplier_0   (operand_b_low),
+    .multiplicand_0 (multiplicand[31:16]),
+    .multiplier_0   (multiplier_low),
     .negate_0       (sine_negative),
-    .multiplicand_1 (operand_a[15:0]),
-    .multiplier_1   (operand_b_high),
+    .multiplicand_1 (multiplicand[15:0]),
+    .multiplier_1   (multiplier_high),
     .negate_1       (cosine_negative),
     .bias           (product_bias),
-    .sum            (product_imag)
+    .sum_row        (imag_sum_row),
+    .carry_row      (imag_carry_row)
   );
 
+  // PRODUCT TOTALS
+  // The carry-propagate sum is split at bit 17 over cycles t+4 and t+5. In
+  // t+4 the low half is added and the high half is formed for both carries.
+  logic [17:0] real_low;
+  logic [16:0] real_high;
+  logic [16:0] real_high_carried;
+  logic [17:0] imag_low;
+  logic [16:0] imag_high;
+  logic [16:0] imag_high_carried;
+
+  pcc_carry_select_add #(.WIDTH(18)) u_real_low_add (
+    .a        ({1'b0, real_sum_row[16:0]}),
+    .b        ({1'b0, real_carry_row[16:0]}),
+    .carry_in (1'b0),
+    .sum      (real_low)
+  );
+
+  pcc_carry_select_add #(.WIDTH(17)) u_real_high_add (
+    .a        (real_sum_row[33:17]),
+    .b        (real_carry_row[33:17]),
+    .carry_in (1'b0),
+    .sum      (real_high)
+  );
+
+  pcc_carry_select_add #(.WIDTH(17)) u_real_high_carried_add (
+    .a        (real_sum_row[33:17]),
+    .b        (real_carry_row[33:17]),
+    .carry_in (1'b1),
+    .sum      (real_high_carried)
+  );
+
+  pcc_carry_select_add #(.WIDTH(18)) u_imag_low_add (
+    .a        ({1'b0, imag_sum_row[16:0]}),
+    .b        ({1'b0, imag_carry_row[16:0]}),
+    .carry_in (1'b0),
+    .sum      (imag_low)
+  );
+
+  pcc_carry_select_add #(.WIDTH(17)) u_imag_high_add (
+    .a        (imag_sum_row[33:17]),
+    .b        (imag_carry_row[33:17]),
+    .carry_in (1'b0),
+    .sum      (imag_high)
+  );
+
+  pcc_carry_select_add #(.WIDTH(17)) u_imag_high_carried_add (
+    .a        (imag_sum_row[33:17]),
+    .b        (imag_carry_row[33:17]),
+    .carry_in (1'b1),
+    .sum      (imag_high_carried)
+  );
+
+  logic        total_clock;
+  logic [42:0] split_real;             // {high + 1, high, low carry, low bits 16:9}
+  logic [42:0] split_imag;
+  logic signed [24:0] total_real;      // bits 33:9 of the sums
+  logic signed [24:0] total_imag;
+
+  pcc_clock_gate u_total_gate (
+    .clock       (clk),
+    .enable      ((pass_a | pass_b) & issue[PRODUCT_TOTAL]),
+    .scan_enable (scan_enable),
+    .gated_clock (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    split_real <= {real_high_carried, real_high, real_low[17:9]};
+    split_imag <= {imag_high_carried, imag_high, imag_low[17:9]};
+  end
+
+  assign total_real = {split_real[8] ? split_real[42:26] : split_real[25:9], split_real[7:0]};
+  assign total_imag = {split_imag[8] ? split_imag[42:26] : split_imag[25:9], split_imag[7:0]};
+
   // ROUND AND SATURATE TO X' OR G
+  logic [31:0] result;                 // X' or G
   logic signed [24:0] shifted_real;
   logic signed [24:0] shifted_imag;
+  logic [15:0] result_real;
+  logic [15:0] result_imag;
+  logic        result_clock;
 
-  assign shifted_real = $signed(product_real[33:9]) >>> result_shift;
-  assign shifted_imag = $signed(product_imag[33:9]) >>> result_shift;
+  assign shifted_real = total_real >>> result_shift;
+  assign shifted_imag = total_imag >>> result_shift;
 
   pcc_saturate #(
     .WIDTH (25)
@@ -464,17 +494,56 @@ module pcc_bin_processor (
   assign r_write_data = result;
   assign w1_write_data = result;
 
+  // WEIGHT REGISTERS
+  // Pass A keeps P for the power update, pass C both parts of W.
+  logic [63:0] weight_data;            // {M0, M1}
+  logic        weight_clock;
+
+  pcc_clock_gate u_weight_gate (
+    .clock       (clk),
+    .enable      ((pass_a & issue[A_WEIGHT_ARRIVAL]) | (pass_c & issue[OPERAND_ARRIVAL])),
+    .scan_enable (scan_enable),
+    .gated_clock (weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
+    weight_data <= {m0_read_data, m1_read_data};
+  end
+
   // OUTPUT PRODUCT Y = W X'
+  // The multipliers stay X'r and X'i in both slots. The weight parts are
+  // loaded as (Wr, Wi) for the real slot and swapped for the imaginary one,
+  // which leaves no select in front of the Booth rows.
+  logic        output_weight_clock;
+  logic [23:0] output_weight_0;        // Wr, then Wi
+  logic [23:0] output_weight_1;        // Wi, then Wr
   logic        output_clock;
-  logic        output_imag_slot;
+  logic [40:0] output_sum_row;
+  logic [40:0] output_carry_row;
   logic [40:0] output_sum;
-  logic [15:0] output_rounded;
-  logic [15:0] output_real;
-  logic [15:0] output_imag;
   logic        output_real_clock;
   logic        output_imag_clock;
+  logic [16:0] output_real_sum;        // bits 40:24, saturated at the write
+  logic [16:0] output_imag_sum;
+  logic [15:0] output_real;
+  logic [15:0] output_imag;
 
-  assign output_imag_slot = issue[A_OUTPUT_IMAG];
+  pcc_clock_gate u_output_weight_gate (
+    .clock       (clk),
+    .enable      (pass_a & (issue[A_WEIGHT_ARRIVAL] | issue[A_OUTPUT_REAL])),
+    .scan_enable (scan_enable),
+    .gated_clock (output_weight_clock)
+  );
+
+  always_ff @(posedge output_weight_clock) begin
+    if (issue[A_OUTPUT_REAL]) begin
+      output_weight_0 <= output_weight_1;
+      output_weight_1 <= output_weight_0;
+    end else begin
+      output_weight_0 <= m0_read_data[31:8];
+      output_weight_1 <= m1_read_data[31:8];
+    end
+  end
 
   pcc_clock_gate u_output_gate (
     .clock       (clk),
@@ -488,21 +557,24 @@ module pcc_bin_processor (
     .WIDTH              (41)
   ) u_output_product (
     .clk            (output_clock),
-    .multiplicand_0 (weight_data[63:40]),
-    .multiplier_0   (output_imag_slot ? result[15:0] : result[31:16]),
+    .multiplicand_0 (output_weight_0),
+    .multiplier_0   (result[31:16]),
     .negate_0       (1'b0),
-    .multiplicand_1 (weight_data[31:8]),
-    .multiplier_1   (output_imag_slot ? result[31:16] : result[15:0]),
-    .negate_1       (~output_imag_slot),
+    .multiplicand_1 (output_weight_1),
+    .multiplier_1   (result[15:0]),
+    .negate_1       (~issue[A_OUTPUT_IMAG]),
     .bias           (41'd8388608),
-    .sum            (output_sum)
+    .sum_row        (output_sum_row),
+    .carry_row      (output_carry_row)
   );
 
-  pcc_saturate #(
-    .WIDTH (17)
-  ) u_output_saturate (
-    .value     (output_sum[40:24]),
-    .saturated (output_rounded)
+  pcc_carry_select_add #(
+    .WIDTH (41)
+  ) u_output_add (
+    .a        (output_sum_row),
+    .b        (output_carry_row),
+    .carry_in (1'b0),
+    .sum      (output_sum)
   );
 
   pcc_clock_gate u_output_real_gate (
@@ -520,14 +592,66 @@ module pcc_bin_processor (
   );
 
   always_ff @(posedge output_real_clock) begin
-    output_real <= output_rounded;
+    output_real_sum <= output_sum[40:24];
   end
 
   always_ff @(posedge output_imag_clock) begin
-    output_imag <= output_rounded;
+    output_imag_sum <= output_sum[40:24];
   end
 
+  pcc_saturate #(
+    .WIDTH (17)
+  ) u_output_real_saturate (
+    .value     (output_real_sum),
+    .saturated (output_real)
+  );
+
+  pcc_saturate #(
+    .WIDTH (17)
+  ) u_output_imag_saturate (
+    .value     (output_imag_sum),
+    .saturated (output_imag)
+  );
+
   assign w0_write_data = {output_real, output_imag};
+
+  // POWER |X'|**2
+  logic        power_clock;
+  logic [31:0] power_sum_row;
+  logic [31:0] power_carry_row;
+  logic [31:0] power_sum;
+
+  pcc_clock_gate u_power_gate (
+    .clock       (clk),
+    .enable      (pass_a & issue[A_POWER_SLOT]),
+    .scan_enable (scan_enable),
+    .gated_clock (power_clock)
+  );
+
+  pcc_product_sum #(
+    .MULTIPLICAND_WIDTH (16),
+    .WIDTH              (32)
+  ) u_power_product (
+    .clk            (power_clock),
+    .multiplicand_0 (result[31:16]),
+    .multiplier_0   (result[31:16]),
+    .negate_0       (1'b0),
+    .multiplicand_1 (result[15:0]),
+    .multiplier_1   (result[15:0]),
+    .negate_1       (1'b0),
+    .bias           (power_half),
+    .sum_row        (power_sum_row),
+    .carry_row      (power_carry_row)
+  );
+
+  pcc_carry_select_add #(
+    .WIDTH (32)
+  ) u_power_add (
+    .a        (power_sum_row),
+    .b        (power_carry_row),
+    .carry_in (1'b0),
+    .sum      (power_sum)
+  );
 
   // POWER UPDATE
   logic [15:0] updated_power;
@@ -537,17 +661,30 @@ module pcc_bin_processor (
     .rst_n       (rst_n),
     .scan_enable (scan_enable),
     .in_valid    (pass_a & issue[A_POWER_START]),
-    .power       (product_real[31:0]),
-    .previous    (delayed_power),
+    .power       (power_sum),
+    .previous    ({weight_data[39:32], weight_data[7:0]}),
     .scale_shift (power_shift),
     .smooth      (smooth_active),
     .updated     (updated_power)
   );
 
   // WEIGHT UPDATE
+  logic [31:0] gradient_data;          // Gc
+  logic        gradient_clock;
   logic [23:0] weight_real;
   logic [23:0] weight_imag;
   logic        weight_imag_slot;
+
+  pcc_clock_gate u_gradient_gate (
+    .clock       (clk),
+    .enable      (pass_c & issue[OPERAND_ARRIVAL]),
+    .scan_enable (scan_enable),
+    .gated_clock (gradient_clock)
+  );
+
+  always_ff @(posedge gradient_clock) begin
+    gradient_data <= w1_read_data;
+  end
 
   assign weight_imag_slot = issue[OPERAND_ARRIVAL+2];
 
@@ -557,7 +694,7 @@ module pcc_bin_processor (
     .scan_enable  (scan_enable),
     .in_valid     (pass_c & (issue[OPERAND_ARRIVAL+1] | issue[OPERAND_ARRIVAL+2])),
     .in_imag      (weight_imag_slot),
-    .gradient     (weight_imag_slot ? operand_a[15:0] : operand_a[31:16]),
+    .gradient     (weight_imag_slot ? gradient_data[15:0] : gradient_data[31:16]),
     .weight       (weight_imag_slot ? weight_data[31:8] : weight_data[63:40]),
     .alignment    (alignment),
     .leak         (leak_active),

@@ -200,10 +200,21 @@ module pcc_butterfly (
   assign imag_rows[17] = negation_row(operand_twiddle_re, 1'b0);
 
   // CARRY-SAVE REDUCTION
-  // Eighteen rows come down to three in five levels of 3:2 compressors before the register,
-  // the last level sits in front of the final adder.
+  // Eighteen rows come down to three in five levels of 3:2 compressors, and a
+  // sixth level leaves two rows for the register, so that only the final
+  // adder follows it.
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-1:0] sum_row;
+    logic [WIDTH-1:0] carry_row;
+    sum_row = x ^ y ^ z;
+    carry_row = ((x & y) | (x & z) | (y & z)) << 1;
+    compress = {carry_row, sum_row};
+  endfunction
+
   logic [WIDTH-1:0] real_reduced [3];
   logic [WIDTH-1:0] imag_reduced [3];
+  logic [WIDTH-1:0] real_pair [2];
+  logic [WIDTH-1:0] imag_pair [2];
 
   pcc_carry_save_tree u_real_tree (
     .rows(real_rows),
@@ -213,9 +224,12 @@ module pcc_butterfly (
     .rows(imag_rows),
     .reduced(imag_reduced));
 
+  assign {real_pair[1], real_pair[0]} = compress(real_reduced[0], real_reduced[1], real_reduced[2]);
+  assign {imag_pair[1], imag_pair[0]} = compress(imag_reduced[0], imag_reduced[1], imag_reduced[2]);
+
   logic               clock_product;
-  logic [WIDTH-1:0]   product_real [3];
-  logic [WIDTH-1:0]   product_imag [3];
+  logic [WIDTH-1:0]   product_real [2];
+  logic [WIDTH-1:0]   product_imag [2];
   logic signed [19:0] product_pass_re;
   logic signed [19:0] product_pass_im;
 
@@ -226,30 +240,35 @@ module pcc_butterfly (
     .gated_clock(clock_product));
 
   always_ff @(posedge clock_product) begin
-    product_real[0] <= real_reduced[0];
-    product_real[1] <= real_reduced[1];
-    product_real[2] <= real_reduced[2];
-    product_imag[0] <= imag_reduced[0];
-    product_imag[1] <= imag_reduced[1];
-    product_imag[2] <= imag_reduced[2];
+    product_real[0] <= real_pair[0];
+    product_real[1] <= real_pair[1];
+    product_imag[0] <= imag_pair[0];
+    product_imag[1] <= imag_pair[1];
     product_pass_re <= operand_pass_re;
     product_pass_im <= operand_pass_im;
   end
 
   // FINAL ADD AND ROUNDING
-  function automatic logic [WIDTH-1:0] add_rows(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
-    logic [WIDTH-1:0] sum_row;
-    logic [WIDTH-1:0] carry_row;
-    sum_row = x ^ y ^ z;
-    carry_row = ((x & y) | (x & z) | (y & z)) << 1;
-    add_rows = sum_row + carry_row;
-  endfunction
-
   logic [WIDTH-1:0] real_total;
   logic [WIDTH-1:0] imag_total;
 
-  assign real_total = add_rows(product_real[0], product_real[1], product_real[2]);
-  assign imag_total = add_rows(product_imag[0], product_imag[1], product_imag[2]);
+  pcc_carry_select_add #(
+    .WIDTH (WIDTH)
+  ) u_real_add (
+    .a        (product_real[0]),
+    .b        (product_real[1]),
+    .carry_in (1'b0),
+    .sum      (real_total)
+  );
+
+  pcc_carry_select_add #(
+    .WIDTH (WIDTH)
+  ) u_imag_add (
+    .a        (product_imag[0]),
+    .b        (product_imag[1]),
+    .carry_in (1'b0),
+    .sum      (imag_total)
+  );
 
   logic               clock_sum;
   logic signed [19:0] rotated_re;

@@ -91,10 +91,10 @@ module pcc_front_end (
   // keeps the adders short. A new D thus enters the rule three cycles after
   // it appears on the delay input.
   logic [15:0] delay_held;       // D of the previous cycle
-  logic [16:0] delay_step;       // D two cycles back less D one cycle back
+  logic [16:0] delay_step;       // D of the previous cycle less D of this cycle
   logic [16:0] delay_step_less;  // the same less one, for a reference sample
   logic [31:0] slack;            // rx_count - ref_count - D two cycles back + WINDOW_LEAD
-  logic [16:0] slack_step;
+  logic [16:0] slack_step;       // step of the update in this cycle
   logic        slack_from_minus_1;
   logic        slack_from_0;
   logic        slack_from_1;
@@ -130,22 +130,34 @@ module pcc_front_end (
     endcase
   end
 
-  // The reference sample selects the step less one, and the received
-  // sample enters as the carry, so the update is a single addition.
-  assign slack_step = reference_sample ? delay_step_less : delay_step;
+  // A reference sample takes the step less one, and the received sample
+  // enters as the carry, so the update is a single addition. The step is
+  // selected a cycle early from the pin transfer, which is the same as the
+  // reference sample of the next cycle.
+  assign delay_step = {delay_held[15], delay_held} - {delay[15], delay};
+  assign delay_step_less = {delay_held[15], delay_held} + {~delay[15], ~delay};
+
+  logic [31:0] slack_next;
+
+  pcc_carry_select_add #(
+    .WIDTH (32)
+  ) u_slack_add (
+    .a        (slack),
+    .b        ({{15{slack_step[16]}}, slack_step}),
+    .carry_in (rx_taken),
+    .sum      (slack_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_held <= '0;
-      delay_step <= '0;
-      delay_step_less <= '1;
+      slack_step <= '0;
       slack <= 32'(WINDOW_LEAD);
       ref_ready <= 1'b0;
     end else begin
       delay_held <= delay;
-      delay_step <= {delay_held[15], delay_held} - {delay[15], delay};
-      delay_step_less <= {delay_held[15], delay_held} + {~delay[15], ~delay};
-      slack <= slack + {{15{slack_step[16]}}, slack_step} + {31'd0, rx_taken};
+      slack_step <= ref_pin_sample ? delay_step_less : delay_step;
+      slack <= slack_next;
       ref_ready <= streams_enable & ready_next;
     end
   end
@@ -198,20 +210,30 @@ module pcc_front_end (
   // window_begin update to one addition. The register holds the values of
   // the previous cycle, and D and k change at block_end, so window_begin
   // must come at least two cycles after block_end. Only w0 mod 1024 is kept
-  // for the addresses, and ref_count - (w0 + 512) is kept as a running
-  // difference, so that window_complete leaves a register.
+  // for the addresses.
   logic        window_clock;
   logic [31:0] window_bias;      // -(w0 + 512) of a window starting now
+  logic [31:0] window_limit;     // -(w0 + 512) of the latched window
   logic [9:0]  window_offset;    // w0 mod 1024
-  logic [31:0] window_remaining; // ref_count - (w0 + 512)
   logic        block_recent;     // block_end in the previous cycle
+  logic [31:0] window_bias_next;
+  logic [31:0] remaining_next;   // ref_count - (w0 + 512) of the next cycle
+
+  pcc_carry_select_add #(
+    .WIDTH (32)
+  ) u_bias_add (
+    .a        ({{16{delay[15]}}, delay}),
+    .b        (~{block_ahead, 8'h80}),
+    .carry_in (1'b1),
+    .sum      (window_bias_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_bias <= -32'sd640;
       block_recent <= 1'b0;
     end else begin
-      window_bias <= {{16{delay[15]}}, delay} - {block_ahead, 8'h80};
+      window_bias <= window_bias_next;
       block_recent <= block_end;
     end
   end
@@ -226,22 +248,34 @@ module pcc_front_end (
   always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_offset <= '0;
+      window_limit <= -32'sd512;
     end else begin
       window_offset <= {block_held[1:0], 8'h80} - delay[9:0];
+      window_limit <= window_bias;
     end
   end
+
+  // WINDOW COMPLETE
+  // The sign of ref_count - (w0 + 512) of the next cycle is registered, so
+  // that window_complete leaves a register. It takes the new window two
+  // cycles after window_begin; the scheduler asks for it only after the
+  // read-out of the block, hundreds of cycles later.
+  pcc_carry_select_add #(
+    .WIDTH (32)
+  ) u_remaining_add (
+    .a        (ref_count),
+    .b        (window_limit),
+    .carry_in (reference_sample),
+    .sum      (remaining_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_remaining <= -32'sd512;
-    end else if (window_begin) begin
-      window_remaining <= ref_count + window_bias + {31'd0, reference_sample};
+      window_complete <= 1'b0;
     end else begin
-      window_remaining <= window_remaining + {31'd0, reference_sample};
+      window_complete <= ~remaining_next[31];
     end
   end
-
-  assign window_complete = ~window_remaining[31];
 
   // WINDOW START CHECK
   // The check waits for a cycle with rst_n low, since the state before the

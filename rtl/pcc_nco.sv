@@ -18,6 +18,16 @@ module pcc_nco (
   logic        window_clock;
   logic [23:0] start_phase;      // phi0[31:8] of the latched window
   logic [31:0] rate;             // r of the latched window
+  logic [12:0] next_phase_low;   // phi0[19:8] + r[11:0] with its carry
+  logic [23:0] next_phase;       // phi0[31:8] + r[23:0]
+
+  // The next window's phase is added in two halves, one cycle apart, so that
+  // window_begin only copies it. Both operands change only at window_begin,
+  // once a block, so the sum is settled two cycles later.
+  always_ff @(posedge clk) begin
+    next_phase_low <= {1'b0, start_phase[11:0]} + {1'b0, rate[11:0]};
+    next_phase <= {start_phase[23:12] + rate[23:12] + 12'(next_phase_low[12]), next_phase_low[11:0]};
+  end
 
   pcc_clock_gate u_window_gate (
     .clock(clk),
@@ -31,7 +41,7 @@ module pcc_nco (
       start_phase <= '0;
       rate <= '0;
     end else begin
-      start_phase <= start_phase + rate[23:0];
+      start_phase <= next_phase;
       rate <= doppler_rate;
     end
   end
@@ -114,7 +124,14 @@ module pcc_nco (
   logic [31:0] phase_word;
   logic [9:0]  phase_early;
 
-  assign phase_word = partial_sum + partial_carry;
+  pcc_carry_select_add #(
+    .WIDTH (32)
+  ) u_phase_add (
+    .a        (partial_sum),
+    .b        (partial_carry),
+    .carry_in (1'b0),
+    .sum      (phase_word)
+  );
 
   pcc_clock_gate u_phase_gate (
     .clock(clk),

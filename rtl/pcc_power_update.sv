@@ -8,25 +8,39 @@ module pcc_power_update (
   input  logic [15:0] previous,        // P, sampled with in_valid
   input  logic [5:0]  scale_shift,     // 24 - 2 eX
   input  logic [3:0]  smooth,
-  output logic [15:0] updated          // four cycles after in_valid
+  output logic [15:0] updated          // six cycles after in_valid
 );
 
-  logic [2:0]         valid;
+  logic [4:0]         valid;
+
+  logic [31:0]        stage1_power;
+  logic [15:0]        stage1_previous;
 
   logic [42:0]        scaled_power;
   logic [41:0]        previous_value;
-  logic [42:0]        stage1_power;    // v
-  logic [41:0]        stage1_value;    // vP
+  logic [22:0]        difference_low;
+  logic [42:0]        stage2_power;    // v
+  logic [41:0]        stage2_value;    // vP
+  logic [21:0]        stage2_low;
+  logic               stage2_carry;
 
-  logic [44:0]        half;            // rounding half of rnd(vP - v, SMOOTH)
-  logic [44:0]        difference;
-  logic signed [44:0] stage2_difference;
-  logic [41:0]        stage2_value;
+  logic [21:0]        difference_high;
+  logic signed [43:0] stage3_difference;
+  logic [42:0]        stage3_power;
+  logic [41:0]        stage3_value;
 
+  logic [42:0]        decay_bits;      // the last bit shifted out ends in bit 0
   logic               grows;
-  logic [44:0]        decay;
-  logic [44:0]        new_value;
-  logic [42:0]        stage3_value;    // vN
+  logic [22:0]        lowered_low;
+  logic [19:0]        stage4_decay;    // bits 41:22
+  logic [21:0]        stage4_low;
+  logic               stage4_carry;
+  logic               stage4_grows;
+  logic [42:0]        stage4_power;
+  logic [19:0]        stage4_value;    // vP bits 41:22
+
+  logic [20:0]        lowered_high;
+  logic [42:0]        stage5_value;    // vN
 
   logic [4:0]         exponent;
   logic [44:0]        extended;
@@ -38,22 +52,19 @@ module pcc_power_update (
   logic               stage2_clock;
   logic               stage3_clock;
   logic               stage4_clock;
+  logic               stage5_clock;
+  logic               stage6_clock;
 
   // VALID
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[1:0], in_valid};
+      valid <= {valid[3:0], in_valid};
     end
   end
 
-  // STAGE 1: SCALE TO THE FIXED SCALE OF P AND DECODE P
-  // v = rnd(pw << 2 eX, 13). The rounding half came in with the power, so
-  // one right shift of pw << 11 covers both directions.
-  assign scaled_power = {power, 11'd0} >> scale_shift;
-  assign previous_value = 42'(previous[11:0]) << (2 * previous[15:12]);
-
+  // STAGE 1: INPUT REGISTERS
   pcc_clock_gate u_stage1_gate (
     .clock       (clk),
     .enable      (in_valid),
@@ -62,13 +73,24 @@ module pcc_power_update (
   );
 
   always_ff @(posedge stage1_clock) begin
-    stage1_power <= scaled_power;
-    stage1_value <= previous_value;
+    stage1_power <= power;
+    stage1_previous <= previous;
   end
 
-  // STAGE 2: DIFFERENCE WITH THE ROUNDING HALF
-  assign half = (smooth == 4'd0) ? 45'd0 : 45'd1 << (smooth - 4'd1);
-  assign difference = 45'(stage1_value) - 45'(stage1_power) + half;
+  // STAGE 2: SCALE TO THE FIXED SCALE OF P, DECODE P, LOW HALF OF vP - v
+  // v = rnd(pw << 2 eX, 13). The rounding half came in with the power, so
+  // one right shift of pw << 11 covers both directions. The 44-bit
+  // subtraction is split at bit 22 over this stage and the next.
+  assign scaled_power = {stage1_power, 11'd0} >> scale_shift;
+  assign previous_value = 42'(stage1_previous[11:0]) << (2 * stage1_previous[15:12]);
+  pcc_carry_select_add #(
+    .WIDTH (23)
+  ) u_difference_low_add (
+    .a        ({1'b0, previous_value[21:0]}),
+    .b        ({1'b0, ~scaled_power[21:0]}),
+    .carry_in (1'b1),
+    .sum      (difference_low)
+  );
 
   pcc_clock_gate u_stage2_gate (
     .clock       (clk),
@@ -78,16 +100,21 @@ module pcc_power_update (
   );
 
   always_ff @(posedge stage2_clock) begin
-    stage2_difference <= difference;
-    stage2_value <= stage1_value;
+    stage2_power <= scaled_power;
+    stage2_value <= previous_value;
+    stage2_low <= difference_low[21:0];
+    stage2_carry <= difference_low[22];
   end
 
-  // STAGE 3: RISE AT ONCE OR FALL BY rnd(vP - v, SMOOTH)
-  // The power rises when vP - v + half is at most the half. On a rise adding
-  // the half back gives v exactly.
-  assign grows = stage2_difference[44] | ((stage2_difference[43:16] == 28'd0) && (stage2_difference[15:0] <= half[15:0]));
-  assign decay = grows ? stage2_difference : stage2_difference >>> smooth;
-  assign new_value = 45'(stage2_value) - decay + (grows ? half : 45'd0);
+  // STAGE 3: HIGH HALF OF vP - v
+  pcc_carry_select_add #(
+    .WIDTH (22)
+  ) u_difference_high_add (
+    .a        ({2'b00, stage2_value[41:22]}),
+    .b        ({1'b1, ~stage2_power[42:22]}),
+    .carry_in (stage2_carry),
+    .sum      (difference_high)
+  );
 
   pcc_clock_gate u_stage3_gate (
     .clock       (clk),
@@ -97,13 +124,68 @@ module pcc_power_update (
   );
 
   always_ff @(posedge stage3_clock) begin
-    stage3_value <= new_value[42:0];
+    stage3_difference <= $signed({difference_high, stage2_low});
+    stage3_power <= stage2_power;
+    stage3_value <= stage2_value;
   end
 
-  // STAGE 4: ENCODE
+  // STAGE 4: SHIFT BY SMOOTH, LOW HALF OF THE FALL
+  // The power rises at once when v >= vP. Otherwise the difference is
+  // positive, below 2**42, and rnd(vP - v, SMOOTH) is its shift plus the
+  // last bit shifted out. vP - (decay + round) is formed as
+  // vP + ~decay + ~round, split at bit 22 like the difference.
+  assign grows = stage3_difference[43] | (stage3_difference == 44'sd0);
+  assign decay_bits = {stage3_difference[41:0], 1'b0} >> smooth;
+  pcc_carry_select_add #(
+    .WIDTH (23)
+  ) u_lowered_low_add (
+    .a        ({1'b0, stage3_value[21:0]}),
+    .b        ({1'b0, ~decay_bits[22:1]}),
+    .carry_in (~decay_bits[0]),
+    .sum      (lowered_low)
+  );
+
+  pcc_clock_gate u_stage4_gate (
+    .clock       (clk),
+    .enable      (valid[2]),
+    .scan_enable (scan_enable),
+    .gated_clock (stage4_clock)
+  );
+
+  always_ff @(posedge stage4_clock) begin
+    stage4_decay <= decay_bits[42:23];
+    stage4_low <= lowered_low[21:0];
+    stage4_carry <= lowered_low[22];
+    stage4_grows <= grows;
+    stage4_power <= stage3_power;
+    stage4_value <= stage3_value[41:22];
+  end
+
+  // STAGE 5: RISE OR FALL
+  pcc_carry_select_add #(
+    .WIDTH (21)
+  ) u_lowered_high_add (
+    .a        ({1'b0, stage4_value}),
+    .b        ({1'b1, ~stage4_decay}),
+    .carry_in (stage4_carry),
+    .sum      (lowered_high)
+  );
+
+  pcc_clock_gate u_stage5_gate (
+    .clock       (clk),
+    .enable      (valid[3]),
+    .scan_enable (scan_enable),
+    .gated_clock (stage5_clock)
+  );
+
+  always_ff @(posedge stage5_clock) begin
+    stage5_value <= stage4_grows ? stage4_power : {lowered_high, stage4_low};
+  end
+
+  // STAGE 6: ENCODE
   // The exponent is the highest bit pair above the mantissa that holds a one.
   // Rounding can carry the mantissa to 4096, which moves to the next exponent.
-  assign extended = {1'b0, stage3_value, 1'b0};
+  assign extended = {1'b0, stage5_value, 1'b0};
 
   always_comb begin
     exponent = 5'd0;
@@ -127,14 +209,14 @@ module pcc_power_update (
     end
   end
 
-  pcc_clock_gate u_stage4_gate (
+  pcc_clock_gate u_stage6_gate (
     .clock       (clk),
-    .enable      (valid[2]),
+    .enable      (valid[4]),
     .scan_enable (scan_enable),
-    .gated_clock (stage4_clock)
+    .gated_clock (stage6_clock)
   );
 
-  always_ff @(posedge stage4_clock) begin
+  always_ff @(posedge stage6_clock) begin
     updated <= encoded;
   end
 

@@ -1,4 +1,4 @@
-// Sum of two signed products and a bias, held in carry-save form across one register.
+// Sum of two signed products and a bias, left in carry-save form after one register.
 module pcc_product_sum #(
   parameter int MULTIPLICAND_WIDTH = 16,
   parameter int WIDTH = 33                    // result, modulo 2**WIDTH
@@ -11,7 +11,8 @@ module pcc_product_sum #(
   input  logic [15:0]                   multiplier_1,
   input  logic                          negate_1,
   input  logic [WIDTH-1:0]              bias,
-  output logic [WIDTH-1:0]              sum         // after the register
+  output logic [WIDTH-1:0]              sum_row,    // after the register, sum_row + carry_row is the result
+  output logic [WIDTH-1:0]              carry_row
 );
 
   localparam int A = MULTIPLICAND_WIDTH;
@@ -60,8 +61,6 @@ module pcc_product_sum #(
   logic [15:0]      multiplier [2];
   logic             negate [2];
   logic [WIDTH-1:0] inputs [ROWS];
-  logic [WIDTH-1:0] sum_row;
-  logic [WIDTH-1:0] carry_row;
 
   assign multiplicand[0] = multiplicand_0;
   assign multiplicand[1] = multiplicand_1;
@@ -134,12 +133,10 @@ module pcc_product_sum #(
     end
   end
 
-  // REGISTER AND FINAL ADDITION
+  // REGISTER
   always_ff @(posedge clk) begin
     sum_row <= g_level[LEVELS].rows[0];
     carry_row <= g_level[LEVELS].rows[1];
   end
-
-  assign sum = sum_row + carry_row;
 
 endmodule

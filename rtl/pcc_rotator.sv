@@ -16,6 +16,10 @@ module pcc_rotator (
   logic        stage1_cosine_negative;
   logic        stage1_sine_negative;
 
+  logic [32:0] real_sum_row;
+  logic [32:0] real_carry_row;
+  logic [32:0] imag_sum_row;
+  logic [32:0] imag_carry_row;
   logic [32:0] real_sum;
   logic [32:0] imag_sum;
   logic [15:0] real_saturated;
@@ -57,7 +61,8 @@ module pcc_rotator (
     .multiplier_1   (stage1_sine),
     .negate_1       (~stage1_sine_negative),
     .bias           (33'd16384),
-    .sum            (real_sum)
+    .sum_row        (real_sum_row),
+    .carry_row      (real_carry_row)
   );
 
   pcc_product_sum #(
@@ -72,10 +77,29 @@ module pcc_rotator (
     .multiplier_1   (stage1_cosine),
     .negate_1       (stage1_cosine_negative),
     .bias           (33'd16384),
-    .sum            (imag_sum)
+    .sum_row        (imag_sum_row),
+    .carry_row      (imag_carry_row)
   );
 
-  // STAGE 3: SATURATION
+  // STAGE 3: FINAL ADDITION AND SATURATION
+  pcc_carry_select_add #(
+    .WIDTH (33)
+  ) u_real_add (
+    .a        (real_sum_row),
+    .b        (real_carry_row),
+    .carry_in (1'b0),
+    .sum      (real_sum)
+  );
+
+  pcc_carry_select_add #(
+    .WIDTH (33)
+  ) u_imag_add (
+    .a        (imag_sum_row),
+    .b        (imag_carry_row),
+    .carry_in (1'b0),
+    .sum      (imag_sum)
+  );
+
   pcc_saturate #(
     .WIDTH (18)
   ) u_real_saturate (

@@ -162,9 +162,28 @@ module pcc_subtractor (
   logic [15:0] error_real;
   logic [15:0] error_imaginary;
 
-  function automatic logic [15:0] subtract_saturate(input logic [15:0] minuend, input logic [15:0] subtrahend);
-    logic [16:0] difference;
-    difference = {minuend[15], minuend} - {subtrahend[15], subtrahend};
+  logic [16:0] difference_real;
+  logic [16:0] difference_imaginary;
+
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_real_subtract (
+    .a        ({w2_read_data[31], w2_read_data[31:16]}),
+    .b        (~{aligned_real[15], aligned_real}),
+    .carry_in (1'b1),
+    .sum      (difference_real)
+  );
+
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_imaginary_subtract (
+    .a        ({w2_read_data[15], w2_read_data[15:0]}),
+    .b        (~{aligned_imaginary[15], aligned_imaginary}),
+    .carry_in (1'b1),
+    .sum      (difference_imaginary)
+  );
+
+  function automatic logic [15:0] saturate_difference(input logic [16:0] difference);
     if (difference[16] == difference[15]) begin
       return difference[15:0];
     end else if (difference[16]) begin
@@ -182,8 +201,8 @@ module pcc_subtractor (
   );
 
   always_ff @(posedge error_clock) begin
-    error_real <= subtract_saturate(w2_read_data[31:16], aligned_real);
-    error_imaginary <= subtract_saturate(w2_read_data[15:0], aligned_imaginary);
+    error_real <= saturate_difference(difference_real);
+    error_imaginary <= saturate_difference(difference_imaginary);
   end
 
   // OUTPUT AND W1 WRITE

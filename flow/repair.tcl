@@ -44,6 +44,10 @@ if {[llength $strung]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }
+
+# Sizing for setup can leave a weak driver on a wide net, so slew and capacitance are repaired once more
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -9,6 +9,8 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
                                     placement
 03      split wide additions        synthesis  -2.35 ns ideal, no    not timed     not timed   -        -     455,132
                                                wires
+04      placement after split       detailed   -3.434 / +3.096 ns    -21.6 ns      +0.117 ns   not run  -     618,987
+                                    placement
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

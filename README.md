@@ -12,7 +12,7 @@ bus to the LDPC decoder on its own 96 MHz clock.
 ![placed layout](runs/pcc_placed.png)
 
 The design is **not signed off**: it is placed, not routed, and setup
-timing at placement is still 3.8 ns short.
+timing at placement is still 3.4 ns short on one input path.
 
 ## Targets and results
 
@@ -26,10 +26,10 @@ timing at placement is still 3.8 ns short.
 | cells after synthesis | estimate 38,000; locked 76,000 | 55,640 | run 03 (53,909 in run 01) |
 | starting utilization | 46% of the placeable area | 45.9% | run 02 |
 | core outline | 1.6:1 | 2,428.3 x 1,517.8 um (die 2,438.5 x 1,528.6) | run 02 |
-| setup WNS, clk_core, placed, ss 1.60 V 100 C | -0.6 ns at placement, 0 at sign-off | -3.822 ns (open) | run 02 |
+| setup WNS, clk_core, placed, ss 1.60 V 100 C | -0.6 ns at placement, 0 at sign-off | -3.434 ns, 15 endpoints (open) | run 04 |
 | setup WNS, clk_core, synthesized netlist, ideal clocks, no wires | positive | -2.35 ns, 11 endpoints (open) | run 03 |
-| setup WNS, clk_dec, placed, ss | -0.5 ns at placement | +3.187 ns | run 02 |
-| hold, placed, ff -40 C 1.95 V | 0 | +0.118 ns | run 02 |
+| setup WNS, clk_dec, placed, ss | -0.5 ns at placement | +3.096 ns | run 04 |
+| hold, placed, ff -40 C 1.95 V | 0 | +0.117 ns | run 04 |
 | signoff --early (constraints, taps) | pass | pass | run 02 |
 | clk_dec insertion delay | at most 3.5 ns | not measured: no clock tree yet | |
 | IR drop | 3% per rail | not measured: not routed | |
@@ -40,10 +40,10 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 ## What is open
 
-- Setup at clk_core misses by 3.8 ns after placement. The failing paths are
-  wide additions that synthesis maps as ripple chains (run 02). Run 03
-  split most of them over pipeline stages; the last power-update stage
-  still fails at synthesis, and placement has not been rerun on that RTL.
+- Setup at clk_core misses by 3.4 ns after placement (run 04). Ten of the
+  fifteen failing endpoints come from `ref_valid`, which enters deep pacing
+  logic without a register at the pin; the other four miss by under 70 ps.
+  The wide additions that failed in run 02 were split over stages (run 03).
 - Six mutants of the full draw survive (24 of 30, 26 needed). Four change
   nothing that reaches a pin (run 02); two in the re-pipelined power update
   need new cases (run 03, `signoff/pending`).

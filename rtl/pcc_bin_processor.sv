@@ -61,10 +61,10 @@ module pcc_bin_processor (
   localparam int A_OUTPUT_IMAG = 7;
   localparam int A_POWER_START = 7;
   localparam int A_W0_WRITE = 9;
-  localparam int A_P_WRITE = 13;
+  localparam int A_P_WRITE = 15;
   localparam int B_W1_WRITE = 6;
   localparam int C_WEIGHT_WRITE = 7;
-  localparam int HISTORY = 13;
+  localparam int HISTORY = 15;
 
   // Count of the cycle after the last write request of each pass
   localparam logic [10:0] A_LAST = 11'(1022 + A_P_WRITE + 1);
@@ -113,7 +113,7 @@ module pcc_bin_processor (
   logic        freeze_active;
   logic [2:0]  leak_active;
   logic [7:0]  frac_active;
-  logic        multiplicand_from_w0;   // pass A, for the multiplicand select
+  logic [1:0]  multiplicand_from_w0;   // pass A, one copy for each half of the multiplicand select
   logic signed [7:0] exp_x_value;
   logic [4:0]  exp_x_clamped;
 
@@ -153,7 +153,9 @@ module pcc_bin_processor (
       freeze_active <= 1'b0;
       leak_active <= '0;
       frac_active <= '0;
-      multiplicand_from_w0 <= 1'b0;
+      // The copies reset to different values, which keeps synthesis from
+      // merging them; both are loaded at start before any use.
+      multiplicand_from_w0 <= 2'b10;
     end else begin
       if (abort || done) begin
         busy <= 1'b0;
@@ -171,7 +173,7 @@ module pcc_bin_processor (
         freeze_active <= freeze;
         leak_active <= leak;
         frac_active <= frac;
-        multiplicand_from_w0 <= (pass == PASS_A);
+        multiplicand_from_w0 <= {2{pass == PASS_A}};
       end else if (busy) begin
         count <= count + 11'd1;
         history <= {history[HISTORY-1:1], issue_now};
@@ -341,7 +343,8 @@ module pcc_bin_processor (
   logic [33:0] imag_sum_row;
   logic [33:0] imag_carry_row;
 
-  assign multiplicand = multiplicand_from_w0 ? w0_read_data : w1_read_data;
+  assign multiplicand[31:16] = multiplicand_from_w0[1] ? w0_read_data[31:16] : w1_read_data[31:16];
+  assign multiplicand[15:0] = multiplicand_from_w0[0] ? w0_read_data[15:0] : w1_read_data[15:0];
 
   pcc_clock_gate u_product_gate (
     .clock       (clk),
@@ -392,42 +395,54 @@ module pcc_bin_processor (
   logic [16:0] imag_high;
   logic [16:0] imag_high_carried;
 
-  pcc_carry_select_add #(.WIDTH(18)) u_real_low_add (
+  pcc_carry_select_add #(
+    .WIDTH (18)
+  ) u_real_low_add (
     .a        ({1'b0, real_sum_row[16:0]}),
     .b        ({1'b0, real_carry_row[16:0]}),
     .carry_in (1'b0),
     .sum      (real_low)
   );
 
-  pcc_carry_select_add #(.WIDTH(17)) u_real_high_add (
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_real_high_add (
     .a        (real_sum_row[33:17]),
     .b        (real_carry_row[33:17]),
     .carry_in (1'b0),
     .sum      (real_high)
   );
 
-  pcc_carry_select_add #(.WIDTH(17)) u_real_high_carried_add (
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_real_high_carried_add (
     .a        (real_sum_row[33:17]),
     .b        (real_carry_row[33:17]),
     .carry_in (1'b1),
     .sum      (real_high_carried)
   );
 
-  pcc_carry_select_add #(.WIDTH(18)) u_imag_low_add (
+  pcc_carry_select_add #(
+    .WIDTH (18)
+  ) u_imag_low_add (
     .a        ({1'b0, imag_sum_row[16:0]}),
     .b        ({1'b0, imag_carry_row[16:0]}),
     .carry_in (1'b0),
     .sum      (imag_low)
   );
 
-  pcc_carry_select_add #(.WIDTH(17)) u_imag_high_add (
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_imag_high_add (
     .a        (imag_sum_row[33:17]),
     .b        (imag_carry_row[33:17]),
     .carry_in (1'b0),
     .sum      (imag_high)
   );
 
-  pcc_carry_select_add #(.WIDTH(17)) u_imag_high_carried_add (
+  pcc_carry_select_add #(
+    .WIDTH (17)
+  ) u_imag_high_carried_add (
     .a        (imag_sum_row[33:17]),
     .b        (imag_carry_row[33:17]),
     .carry_in (1'b1),

@@ -11,10 +11,11 @@ module pcc_carry_select_add #(
 
   localparam int BLOCKS = (WIDTH + BLOCK - 1) / BLOCK;
 
-  // The area recovery of the technology mapping turns a plain adder back into
-  // a ripple chain as long as the slowest path of the whole netlist allows
-  // it. The kept carries bound each chain to one block, so the adder stays
-  // at one block ripple plus one select a block.
+  // The technology mapping turns a plain adder of this width into a ripple
+  // chain whenever its delay target allows it. Each block here is formed for
+  // both incoming carries, so a chain spans one block plus one select a block.
+  // The block carries are kept as nets: in trial syntheses of the whole block
+  // this gave shorter paths than leaving them to the optimizer.
   (* keep *) logic [BLOCKS-1:0] carry;
 
   assign carry[0] = carry_in;

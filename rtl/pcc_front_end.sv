@@ -137,16 +137,38 @@ module pcc_front_end (
   assign delay_step = {delay_held[15], delay_held} - {delay[15], delay};
   assign delay_step_less = {delay_held[15], delay_held} + {~delay[15], ~delay};
 
+  // Above bit 17 the step is only its sign, so the high part of the sum is
+  // the high part of the slack, one more or one less, chosen by the sign and
+  // the carry of the low part.
+  logic [17:0] slack_low;
+  logic [14:0] slack_high_up;
+  logic [14:0] slack_high_down;
+  logic [14:0] slack_high_next;
   logic [31:0] slack_next;
 
   pcc_carry_select_add #(
-    .WIDTH (32)
+    .WIDTH (18)
   ) u_slack_add (
-    .a        (slack),
-    .b        ({{15{slack_step[16]}}, slack_step}),
+    .a        ({1'b0, slack[16:0]}),
+    .b        ({1'b0, slack_step}),
     .carry_in (rx_taken),
-    .sum      (slack_next)
+    .sum      (slack_low)
   );
+
+  assign slack_high_up = slack[31:17] + 15'd1;
+  assign slack_high_down = slack[31:17] - 15'd1;
+
+  always_comb begin
+    if (slack_step[16] == slack_low[17]) begin
+      slack_high_next = slack[31:17];
+    end else if (slack_low[17]) begin
+      slack_high_next = slack_high_up;
+    end else begin
+      slack_high_next = slack_high_down;
+    end
+  end
+
+  assign slack_next = {slack_high_next, slack_low[16:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,11 +228,10 @@ module pcc_front_end (
 
   // WINDOW START
   // 256 (k + 1) - 128 is {k, 8'h80}, so w0 + 512 is {k + 2, 8'h80} - D. Its
-  // negative is kept in a register loaded every cycle, which keeps the
-  // window_begin update to one addition. The register holds the values of
-  // the previous cycle, and D and k change at block_end, so window_begin
-  // must come at least two cycles after block_end. Only w0 mod 1024 is kept
-  // for the addresses.
+  // negative is kept in a register loaded every cycle, which window_begin
+  // only latches. The register holds the values of the previous cycle, and D
+  // and k change at block_end, so window_begin must come at least two cycles
+  // after block_end. Only w0 mod 1024 is kept for the addresses.
   logic        window_clock;
   logic [31:0] window_bias;      // -(w0 + 512) of a window starting now
   logic [31:0] window_limit;     // -(w0 + 512) of the latched window

@@ -11,6 +11,8 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
                                                wires
 04      placement after split       detailed   -3.434 / +3.096 ns    -21.6 ns      +0.117 ns   not run  -     618,987
                                     placement
+05      remaining long paths        synthesis  -0.89 ns ideal, no    not timed     not timed   -        -     not measured
+                                               wires
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

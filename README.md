@@ -21,13 +21,13 @@ timing at placement is still 3.4 ns short on one input path.
 | block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | bench `workload`, signoff bench (run 02) |
 | output latency | at most 3,500 cycles | 12 cycles | bench `workload` (run 02) |
 | bench runs | all pass | 11 of 11 | signoff bench (run 02) |
-| mutants, full draw | 26 of 30 | 24 of 30 (open) | signoff mutants (run 03) |
+| mutants, full draw | 26 of 30 | 25 of 30 (open) | signoff mutants (run 05) |
 | mutants, control draw | 14 of 20 | 17 of 20 | signoff mutants (run 02) |
-| cells after synthesis | estimate 38,000; locked 76,000 | 55,640 | run 03 (53,909 in run 01) |
+| cells after synthesis | estimate 38,000; locked 76,000 | 55,047 | run 05 (53,909 in run 01) |
 | starting utilization | 46% of the placeable area | 45.9% | run 02 |
 | core outline | 1.6:1 | 2,428.3 x 1,517.8 um (die 2,438.5 x 1,528.6) | run 02 |
 | setup WNS, clk_core, placed, ss 1.60 V 100 C | -0.6 ns at placement, 0 at sign-off | -3.434 ns, 15 endpoints (open) | run 04 |
-| setup WNS, clk_core, synthesized netlist, ideal clocks, no wires | positive | -2.35 ns, 11 endpoints (open) | run 03 |
+| setup WNS, clk_core, synthesized netlist, ideal clocks, no wires | positive | -0.89 ns, 15 endpoints (open) | run 05 |
 | setup WNS, clk_dec, placed, ss | -0.5 ns at placement | +3.096 ns | run 04 |
 | hold, placed, ff -40 C 1.95 V | 0 | +0.117 ns | run 04 |
 | signoff --early (constraints, taps) | pass | pass | run 02 |
@@ -43,10 +43,11 @@ paths rest on the macro's typical-only timing view and are estimates.
 - Setup at clk_core misses by 3.4 ns after placement (run 04). Ten of the
   fifteen failing endpoints come from `ref_valid`, which enters deep pacing
   logic without a register at the pin; the other four miss by under 70 ps.
-  The wide additions that failed in run 02 were split over stages (run 03).
-- Six mutants of the full draw survive (24 of 30, 26 needed). Four change
-  nothing that reaches a pin (run 02); two in the re-pipelined power update
-  need new cases (run 03, `signoff/pending`).
+  The wide additions that failed in run 02 were split over stages (run 03),
+  and the rest of the long paths in run 05, which has not been placed yet.
+- Five mutants of the full draw survive (25 of 30, 26 needed). Four change
+  nothing that reaches a pin (run 02); one in a carry-select adder of the
+  power update needs a new case (run 05, `signoff/pending`).
 - Clock trees, routing, extraction, GDS, hand-off views and every sign-off
   check after placement have not been run. Coverage, the scan shift
   simulation and the four-state simulation scripts are not written yet.

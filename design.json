@@ -75,7 +75,8 @@
       "+test=lead_lazy",
       "+test=extremes",
       "+test=weak_bins",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=power_fall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -561,6 +561,132 @@ def case_weak_bins(rng):
     return segment
 
 
+POWER_FALL_BIN = 38        # even, so that a tone on it repeats every 256 samples
+POWER_FALL_DELAY = 128     # windows start at 256 (j - 1): window j is segments j-1 and j
+POWER_CARRY_BIN = 90
+
+
+def window_power(reference, block, delay, frac=0):
+    """v = rnd(|X'|**2 << 2 eX, 13) of every address, and eX, for the window of
+    block (Doppler rate zero, so the window is not rotated)."""
+    start = model.BLOCK * block - delay - model.WINDOW_OFFSET
+    samples = np.zeros((model.POINTS, 2), dtype=np.int64)
+    for i in range(model.POINTS):
+        if start + i >= 0:
+            samples[i] = reference[start + i]
+    x, exp_x, _ = model.fft_forward(model.rotate(samples, np.zeros(model.POINTS, dtype=np.int64)), 15)
+    xp = model.rotate(x, model.ramp_phase(np.arange(model.POINTS), frac))
+    power = xp[:, 0] * xp[:, 0] + xp[:, 1] * xp[:, 1]
+    return model.rnd(model.align(power, 2 * exp_x), 13), exp_x
+
+
+def fall_shift(v_p, v, smooth, exp_r):
+    """P after a smoothed fall from value v_p to power v, and pass B's shift n."""
+    v_p = np.asarray(v_p, dtype=np.int64)
+    v = np.asarray(v, dtype=np.int64)
+    v_n = np.where(v >= v_p, v, v_p - model.rnd(np.maximum(v_p - v, 0), smooth))
+    p16 = model.power_encode(v_n)
+    lead = model.leading_one(model.power_value(p16))
+    return p16, np.maximum(lead - 2 * exp_r, 9)
+
+
+def case_power_fall(rng):
+    """One strong bin whose smoothed fall lands on the last value below a
+    leading-one step of P, so that pass B's shift hangs on the exact low bits
+    of vP - v and of its rounding.
+
+    A tone on bin 38 is loud in segments 0 and 1 (window 1) and weaker from
+    segment 2 on. Window 1 sets P of the bin with SMOOTH 0. At t(1) SMOOTH
+    becomes 2, and window 2 (segments 1 and 2) is tuned so that
+    vN = vP - rnd(vP - v, 2) is one below the value that encodes with the next
+    leading one, with vP - v = 3 (mod 4), the last difference that rounds
+    down. Pass B of block 2 then uses n = 10 at the bin, where vN + 1 would
+    give 11, and the gradient of the bin reaches the output from block 4 on.
+
+    A second tone, on bin 90 and in segments 0 and 1 only, is tuned so that
+    the power of window 1 rounds up to a mantissa of 4096 in encode(v), which
+    P takes as the next exponent with a mantissa of 1024.
+    """
+    blocks = 6
+    delay = POWER_FALL_DELAY
+    count = blocks * model.BLOCK
+    reference_count = count + model.POINTS + 16
+    address = int(np.nonzero(model.bitrev9(np.arange(model.POINTS)) == POWER_FALL_BIN)[0][0])
+    carry_address = int(np.nonzero(model.bitrev9(np.arange(model.POINTS)) == POWER_CARRY_BIN)[0][0])
+    n = np.arange(reference_count)
+    carrier = np.exp(2j * np.pi * POWER_FALL_BIN * n / model.POINTS + 0.3j)
+    second = np.exp(2j * np.pi * POWER_CARRY_BIN * n / model.POINTS) * (n < 2 * model.BLOCK)
+    loud = 138.6
+    search = np.random.default_rng(5)
+
+    def reference_with(weak, carry):
+        amplitude = np.where(n < 2 * model.BLOCK, loud, 0) + np.where(n >= 2 * model.BLOCK, weak, 0)
+        return quantize(amplitude * carrier + carry * second)
+
+    # Window 1: the second tone's power lies just below 4096 * 4**4 and
+    # rounds up to the next exponent.
+    radius = np.sqrt((4096 << 8) * 32.0) / 32.0
+    for _ in range(20000):
+        carry = radius * (1 + search.uniform(-1e-3, 0)) * np.exp(1j * search.uniform(0, 2 * np.pi))
+        reference = reference_with(0, carry)
+        powers, exp_first = window_power(reference, 1, delay)
+        code = int(model.power_encode(powers[carry_address]))
+        if exp_first == 4 and code == 0x5400 and powers[carry_address] < (4096 << 8):
+            break
+    else:
+        raise ValueError("power_fall: window 1 does not round the second tone up to a new exponent")
+
+    # Window 1 sets P: a fall from full scale with SMOOTH 0 gives P = encode(v).
+    powers_first = powers
+    p_first, _ = fall_shift(model.power_value(model.FULL_SCALE_POWER), powers_first[address], 0, exp_first)
+    v_p = int(model.power_value(p_first))
+
+    # Every power of window 2 that puts vN one below a leading-one step that
+    # moves n, with a difference that is 3 modulo 4
+    candidates = np.arange(1, v_p, dtype=np.int64)
+    difference = v_p - candidates
+    _, shift = fall_shift(v_p, candidates, 2, 4)
+    v_n = v_p - model.rnd(difference, 2)
+    lead_above = model.leading_one(model.power_value(model.power_encode(v_n + 1)))
+    moves = np.maximum(lead_above - 2 * 4, 9) != shift
+    targets = candidates[moves & (difference % 4 == 3)]
+    if len(targets) == 0:
+        raise ValueError("power_fall: no power of window 2 lands below a step of P")
+    target = int(targets[0])
+
+    # Tune the phase and amplitude of the weak tone until window 2 gives it.
+    radius = np.sqrt(target * 32.0) / 16.0
+    for _ in range(20000):
+        theta = search.uniform(-np.pi, np.pi)
+        c = np.cos(theta)
+        weak = (-loud * c + np.sqrt((loud * c) ** 2 - loud ** 2 + radius ** 2)) * np.exp(1j * theta)
+        reference = reference_with(weak, carry)
+        powers, exp_second = window_power(reference, 2, delay)
+        if int(powers[address]) == target and exp_second == 4:
+            break
+    else:
+        raise ValueError("power_fall: window 2 does not reach power %d" % target)
+
+    rx = np.zeros(count, dtype=complex)
+    source = reference[:count - delay, 0] + 1j * reference[:count - delay, 1]
+    rx[delay:] = 0.5 * np.exp(0.7j) * source
+    rx += 2.0 * (rng.normal(size=count) + 1j * rng.normal(size=count))
+    stream = Stream(blocks)
+    stream.reference = reference
+    stream.rx = quantize(rx)
+    stream.eager()
+    stream.add_packet(0, 0, model.packet([(0, adapt(step=1, smooth=0)), (3, delay)]), period=0)
+    stream.add_packet(stream.sample_after(1, 2000), 0, model.packet([(0, adapt(step=1, smooth=2))]),
+                      period=1)
+    segment = simulate(stream)
+    segment["stream"] = stream
+    p_second, shift = fall_shift(v_p, target, 2, 4)
+    segment["power_fall"] = dict(address=address, p_first=int(p_first), target=target,
+                                 carry=int(powers_first[carry_address]),
+                                 p_second=int(p_second), shift=int(shift))
+    return segment
+
+
 def case_overrun(rng):
     blocks = 5
     stream = Stream(blocks, interval=20)
@@ -628,6 +754,13 @@ def main():
     segment = case_overrun(rng)
     write_case(root, "overrun", [segment])
     report("overrun", segment)
+
+    segment = case_power_fall(rng)
+    write_case(root, "power_fall", [segment])
+    report("power_fall", segment)
+    print("%-12s address %d: P %04x, then v %d gives P %04x and shift %d" % (
+        "", segment["power_fall"]["address"], segment["power_fall"]["p_first"],
+        segment["power_fall"]["target"], segment["power_fall"]["p_second"], segment["power_fall"]["shift"]))
 
 
 if __name__ == "__main__":

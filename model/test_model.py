@@ -275,5 +275,49 @@ def test_leak_clears_forbidden_taps():
     assert max(np.abs(weights_r).max(), np.abs(weights_i).max()) <= 1 << 10
 
 
+# BENCH CASES
+
+def test_power_fall_case_sits_on_a_step_of_p():
+    """The power_fall case leaves P of its bin one below a leading-one step
+    after window 2, and one more unit of vN there would change the output."""
+    segment = cases.case_power_fall(np.random.default_rng(7))
+    info = segment["power_fall"]
+    v_p = int(model.power_value(info["p_first"]))
+    target = info["target"]
+    p_second, shift = cases.fall_shift(v_p, target, 2, 4)
+    v_n = v_p - int(model.rnd(v_p - target, 2))
+    lifted = int(model.power_encode(v_n + 1))
+    lifted_shift = max(int(model.leading_one(model.power_value(lifted))) - 8, 9)
+    print("P %04x, v %d: vN %d encodes as %04x (n %d), vN + 1 as %04x (n %d); second tone v %d encodes as %04x"
+          % (info["p_first"], target, v_n, int(p_second), int(shift), lifted, lifted_shift,
+             info["carry"], int(model.power_encode(info["carry"]))))
+    assert (v_p - target) % 4 == 3
+    assert int(shift) == 10 and lifted_shift == 11
+    assert int(model.power_encode(info["carry"])) == 0x5400 and info["carry"] < 4096 << 8
+
+    # The same stream with P one unit higher after window 2 gives other outputs
+    original = model.pass_a
+    calls = []
+
+    def lifted_pass_a(*args):
+        xp, y, power, peak = original(*args)
+        calls.append(1)
+        if len(calls) == 2:
+            assert int(power[info["address"]]) == int(p_second)
+            power = power.copy()
+            power[info["address"]] = lifted
+        return xp, y, power, peak
+
+    model.pass_a = lifted_pass_a
+    try:
+        other = cases.case_power_fall(np.random.default_rng(7))
+    finally:
+        model.pass_a = original
+    changed = [k for k, (a, b) in enumerate(zip(segment["results"], other["results"]))
+               if a.words() != b.words()]
+    print("blocks changed by one unit of P: %s" % changed)
+    assert changed and changed[0] <= 4
+
+
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-s", "-q"]))

@@ -249,7 +249,7 @@ foreach {root chains in_pattern out_pattern} [list clk_core $scan_core_chains sc
         $latch setPlacementStatus PLACED
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$latch findITerm Q] connect $net
         puts $report "  $name"
         incr lockups
@@ -269,7 +269,7 @@ foreach {root chains in_pattern out_pattern} [list clk_core $scan_core_chains sc
       $buffer setLocation {*}[[lindex $previous 0] getLocation]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
     }
     $out connect $net

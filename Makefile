@@ -8,6 +8,9 @@ CONFIG = signoff/pcc.toml
 all: place
 
 include flow/flow.mk
+include mk/handoff.mk
+include mk/verify.mk
+include mk/checks.mk
 
 # MODEL AND VECTORS
 model-test:

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set top [$block getName]
+set out $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# LIBRARIES
+# Only this corner is loaded. With several corners in one session the model of the fast corner takes
+# its clock-to-output delays from the slow one, which hides hold misses at the top.
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+read_liberty $macro_lib
+
+# PARASITICS
+set spef $out/${top}_$corner.spef
+if {$::env(HANDOFF_PARASITICS) eq "extracted"} {
+  if {$mode eq "func"} {
+    if {!$routed} {
+      error "handoff: $::env(HANDOFF_DB) has no routed net, so it cannot be extracted"
+    }
+    set rules [glob -nocomplain $platform_dir/*.rules]
+    if {[llength $rules] != 1} {
+      error "handoff: expected one OpenRCX rules file in $platform_dir, found [llength $rules]"
+    }
+    # The sky130hd rules hold a single nominal model, so every corner is extracted with the same RC
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file [lindex $rules 0]
+    write_spef $spef
+  }
+  read_spef $spef
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set annotation [utl::teeStringEnd]
+  if {![regexp {Found 0 unannotated drivers\.\s+Found 0 partially unannotated drivers\.} $annotation]} {
+    error "handoff: $spef leaves nets without parasitics"
+  }
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS
+# A routed database has its clock tree, so its clocks are propagated and the port budgets refer to
+# the mean clock arrival
+set ::clock_tree_built $routed
+read_checked_sdc constraints/$mode.sdc
+check_constrained
+
+# VIEWS
+if {$mode eq "func"} {
+  write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+}
+# Each mode's SDC comes from the session of the slow corner, at which setup is signed off
+if {[string match *__$corner.lib [lindex $slow_libs 0]]} {
+  write_sdc -no_timestamp $out/${top}_$mode.sdc
+}

@@ -2,6 +2,8 @@
 FLOW_DESIGN ?= design.json
 FLOW_OUT ?= build/flow
 FLOW_THREADS := 8
+# ABC maps to a tighter delay than the clock, because it downsizes every path to its target and wires come later
+SYNTH_PERIOD_PS := 8500
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
@@ -36,6 +38,7 @@ define flow_stage
 endef
 
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
+.PHONY: flow-cts flow-route flow-droute flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-times check-floorplan check-floorplan-selftest
 
 # TOOLS
@@ -53,7 +56,7 @@ flow-views: flow-tools
 flow-synth: flow-views
 	@test -n "$(FLOW_RTL)" || { echo "flow: $(FLOW_DESIGN) lists no RTL files"; exit 1; }
 	$(call flow_stage,synth,flow/synth.tcl flow/settings.tcl $(FLOW_DESIGN) $(FLOW_RTL) $(FLOW_VERSIONS),\
-	  FLOW_OUT=$(FLOW_OUT) SYNTH_TOP=$(FLOW_TOP) SYNTH_PERIOD_PS=12200 SYNTH_FILES="$(FLOW_RTL)" \
+	  FLOW_OUT=$(FLOW_OUT) SYNTH_TOP=$(FLOW_TOP) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_FILES="$(FLOW_RTL)" \
 	  $(YOSYS) -q -l $(FLOW_OUT)/synth.yosys.log -c flow/synth.tcl)
 
 flow-floorplan: flow-synth
@@ -78,6 +81,35 @@ flow-repair: flow-place
 flow-detail: flow-repair
 	$(call flow_stage,detail,flow/detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/repair.odb,$(OPENROAD_RUN) flow/detail.tcl)
 
+flow-cts: flow-detail
+	$(call flow_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/detail.odb,$(OPENROAD_RUN) flow/cts.tcl)
+
+flow-route: flow-cts
+	$(call flow_stage,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/cts.odb,$(OPENROAD_RUN) flow/route.tcl)
+
+# Detailed routing has the machine to itself
+flow-droute: flow-route
+	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/route.odb,\
+	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/droute.tcl)
+
+flow-finish: flow-droute
+	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/droute.odb,$(OPENROAD_RUN) flow/finish.tcl)
+
+# The technology file names its LEFs relative to the DEF's folder, so both sit in FLOW_OUT
+SC_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_KIT)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+flow-gds: flow-finish
+	$(call flow_stage,gds,$(FLOW_OUT)/final.def $(SC_GDS) $(SRAM_GDS) $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt,\
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --output $(FLOW_OUT)/klayout.lyt --reference-dir $(FLOW_OUT) \
+	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	      $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_OUT))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef && \
+	  $(KLAYOUT) -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_OUT)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
+	    -rd seal_file="" -rd out_file=$(FLOW_OUT)/final.gds -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+flow-final: flow-gds
+
 # CHECKS
 flow-early: flow-place
 	signoff run signoff/pcc.toml --early $(FLOW_OUT)/place.odb
@@ -101,7 +133,7 @@ check-floorplan-selftest: flow-place
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 
 flow-times:
-	@for stage in synth floorplan scan taps pdn place repair detail; do \
+	@for stage in synth floorplan scan taps pdn place repair detail cts route droute finish gds; do \
 	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
 	done; true
 

@@ -95,6 +95,9 @@ module pcc_front_end (
   logic [16:0] delay_step_less;  // the same less one, for a reference sample
   logic [31:0] slack;            // rx_count - ref_count - D two cycles back + WINDOW_LEAD
   logic [16:0] slack_step;       // step of the update in this cycle
+  logic [16:0] step_held;        // delay step of the previous cycle
+  logic [16:0] step_less_held;   // the same less one
+  logic        sample_held;      // reference sample at the pins in the previous cycle
   logic        slack_from_minus_1;
   logic        slack_from_0;
   logic        slack_from_1;
@@ -131,9 +134,11 @@ module pcc_front_end (
   end
 
   // A reference sample takes the step less one, and the received sample
-  // enters as the carry, so the update is a single addition. The step is
-  // selected a cycle early from the pin transfer, which is the same as the
-  // reference sample of the next cycle.
+  // enters as the carry, so the update is a single addition. The pin
+  // transfer, which is the reference sample of the next cycle, is registered
+  // alone and both steps beside it, and the choice is made after the
+  // registers. Choosing before them let synthesis fold the select into the
+  // step's carry chain, 17 bits deep behind the ref_valid pin.
   assign delay_step = {delay_held[15], delay_held} - {delay[15], delay};
   assign delay_step_less = {delay_held[15], delay_held} + {~delay[15], ~delay};
 
@@ -169,16 +174,21 @@ module pcc_front_end (
   end
 
   assign slack_next = {slack_high_next, slack_low[16:0]};
+  assign slack_step = sample_held ? step_less_held : step_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_held <= '0;
-      slack_step <= '0;
+      step_held <= '0;
+      step_less_held <= '0;
+      sample_held <= 1'b0;
       slack <= 32'(WINDOW_LEAD);
       ref_ready <= 1'b0;
     end else begin
       delay_held <= delay;
-      slack_step <= ref_pin_sample ? delay_step_less : delay_step;
+      step_held <= delay_step;
+      step_less_held <= delay_step_less;
+      sample_held <= ref_pin_sample;
       slack <= slack_next;
       ref_ready <= streams_enable & ready_next;
     end

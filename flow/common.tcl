@@ -109,3 +109,32 @@ proc report_clock_slack {corner delay file} {
     puts $file $line
   }
 }
+
+# Failing setup paths at the slow corner, grouped by start and end register, with the deepest logic of each group
+proc report_failing_groups {file} {
+  set groups {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    regsub {\[\d+\]} [regsub {\$_.*} [get_full_name [get_property $path startpoint]] {}] {[*]} start
+    regsub {\[\d+\]} [regsub {\$_.*} [get_full_name [get_property $path endpoint]] {}] {[*]} end
+    set depth 0
+    foreach point [get_property $path points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} { incr depth }
+    }
+    set slack [get_property $path slack]
+    set key "$start -> $end"
+    if {[dict exists $groups $key]} {
+      lassign [dict get $groups $key] worst deepest count
+      dict set groups $key [list [expr {min($worst, $slack)}] [expr {max($deepest, $depth)}] [incr count]]
+    } else {
+      dict set groups $key [list $slack $depth 1]
+    }
+  }
+  set report [open $file w]
+  puts $report "worst_slack_ns depth endpoints start -> end"
+  set rows {}
+  dict for {key values} $groups { lappend rows [list {*}$values $key] }
+  foreach row [lsort -real -index 0 $rows] {
+    puts $report [format "%.3f %d %d %s" {*}$row]
+  }
+  close $report
+}

@@ -21,32 +21,7 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(FLOW_OUT)/detail_setup_ends.rpt
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/detail_setup_path.rpt
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/detail_hold_path.rpt
-# Failing paths grouped by start and end register, with the deepest logic of each group
-set groups {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-  regsub {\[\d+\]} [regsub {\$_.*} [get_full_name [get_property $path startpoint]] {}] {[*]} start
-  regsub {\[\d+\]} [regsub {\$_.*} [get_full_name [get_property $path endpoint]] {}] {[*]} end
-  set depth 0
-  foreach point [get_property $path points] {
-    if {[get_property [get_property $point pin] direction] eq "output"} { incr depth }
-  }
-  set slack [get_property $path slack]
-  set key "$start -> $end"
-  if {[dict exists $groups $key]} {
-    lassign [dict get $groups $key] worst deepest count
-    dict set groups $key [list [expr {min($worst, $slack)}] [expr {max($deepest, $depth)}] [incr count]]
-  } else {
-    dict set groups $key [list $slack $depth 1]
-  }
-}
-set report [open $::env(FLOW_OUT)/detail_failing_groups.rpt w]
-puts $report "worst_slack_ns depth endpoints start -> end"
-set rows {}
-dict for {key values} $groups { lappend rows [list {*}$values $key] }
-foreach row [lsort -real -index 0 $rows] {
-  puts $report [format "%.3f %d %d %s" {*}$row]
-}
-close $report
+report_failing_groups $::env(FLOW_OUT)/detail_failing_groups.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/detail_electrical.rpt
 
 set cells 0
@@ -59,5 +34,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "detail: %d cells, %.0f um2 without taps and macros" $cells $area]
 
+# Cells added by repair and the tree get their supply pins here
+global_connect
 write_stage detail
 write_def $::env(FLOW_OUT)/detail.def

@@ -21,6 +21,22 @@ while not node.at_end():
     view.set_layer_properties(node, properties)
     node.next()
 
+# Congested global-routing cells from the router's report, when one is given
+if 'congestion' in globals() and congestion:
+    import re
+    boxes = re.findall(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)', open(congestion).read())
+    top = cells.top_cell()
+    layer = cells.layer(pya.LayerInfo(999, 0, 'CONGESTION'))
+    for box in boxes:
+        top.shapes(layer).insert(pya.DBox(*[float(value) for value in box]))
+    marker = pya.LayerPropertiesNode()
+    marker.source = '999/0@1'
+    marker.fill_color = 0xff0000
+    marker.frame_color = 0xff0000
+    marker.dither_pattern = 0
+    view.insert_layer(view.end_layers(), marker)
+    print(f'layout_picture: {len(boxes)} congested cells')
+
 view.max_hier()
 view.zoom_fit()
 view.save_image_with_options(out, 1000, 640, 0, 0, 0, pya.DBox(), False)

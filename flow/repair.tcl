@@ -57,4 +57,6 @@ report_clock_slack slow max $report
 report_clock_slack fast min $report
 close $report
 
+# Cells added by repair and the tree get their supply pins here
+global_connect
 write_stage repair

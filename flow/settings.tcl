@@ -69,7 +69,25 @@ set conb_padding 1
 set hold_margin 0.05
 set setup_margin 0.0
 
+# CLOCK TREE
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+
 # ROUTING
 set min_routing_layer met1
 set max_routing_layer met5
 set power_layers {met4 met5}
+set clock_min_routing_layer met3
+# Capacity held back from global routing on each layer. The strips need nearly all of it: with 0.45 on
+# met1 and 0.35 on met2 the demand on met1 was 103% of the capacity left.
+set route_adjustments {met1 0.10 met2 0.10 met3 0.10 met4 0.10 met5 0.0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_threads 14
+# The detailed router stops after this many iterations and reports what is left, which bounds its run time
+set route_iterations 10
+
+# FILL
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage detail
+read_corners
+read_checked_sdc constraints/flow.sdc
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well ahead of the registers that
+# drive and capture them. Their clock pins are taken off the net here and joined to the nearest register
+# leaf once the tree stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -dont_use_dummy_load -repair_clock_nets
+
+# Each macro clock pin gets a buffer of its own, driven from the same net as the nearest register leaf
+# buffer of its clock, so that the macro sees leaf latency without loading a register leaf
+proc clock_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [set input [$driver findITerm A]] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || !$registers || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+  lappend leaves [list $driver [clock_port $net] {*}[$driver getLocation]]
+}
+
+set macro_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry iterm old_net
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  set port [[lindex [$old_net getBTerms] 0] getName]
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_port leaf_x leaf_y
+    if {$leaf_port ne $port} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  set name clkbuf_macro_$macro_buffers\_$port
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  incr macro_buffers
+  puts [format "cts: %s/%s by %s, beside leaf %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$best getName]]
+}
+global_connect
+
+# The tree's buffers are legalized before timing, and the port budgets are read again against the tree
+detailed_placement
+set ::clock_tree_built 1
+read_checked_sdc constraints/flow.sdc
+estimate_parasitics -placement
+report_clock_skew > $::env(FLOW_OUT)/cts_skew.rpt
+report_clock_latency > $::env(FLOW_OUT)/cts_latency.rpt
+set report [open $::env(FLOW_OUT)/cts_timing_before_repair.rpt w]
+report_clock_slack slow max $report
+report_clock_slack fast min $report
+close $report
+report_failing_groups $::env(FLOW_OUT)/cts_failing_groups_before_repair.rpt
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [open $::env(FLOW_OUT)/cts_timing.rpt w]
+report_clock_slack slow max $report
+report_clock_slack fast min $report
+close $report
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/cts_setup_path.rpt
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/cts_hold_path.rpt
+report_failing_groups $::env(FLOW_OUT)/cts_failing_groups.rpt
+check_constrained
+
+# Cells added by repair and the tree get their supply pins here
+global_connect
+write_stage cts

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage cts
+read_corners
+set ::clock_tree_built 1
+read_checked_sdc constraints/flow.sdc
+set_wire_parasitics
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# The tree builder gives clock nets a double-width rule, which the global router under congestion takes
+# off a few nets at a time, in rounds that took most of its run time. The nets keep the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# A layout that still overflows goes on to detailed routing, so that every later check runs on it; the
+# overflow is in the log and the congestion report
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report [open $::env(FLOW_OUT)/route_timing_before_repair.rpt w]
+report_clock_slack slow max $report
+report_clock_slack fast min $report
+close $report
+
+# TIMING REPAIR
+# Wires from global routing are longer than the placement estimate, so slew, setup and hold are
+# repaired once more and only the changed nets are routed again
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion_repair.rpt
+
+# ANTENNAS
+# The margin leaves room for the detailed router's longer wires
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $::env(FLOW_OUT)/route_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+set report [open $::env(FLOW_OUT)/route_timing.rpt w]
+report_clock_slack slow max $report
+report_clock_slack fast min $report
+close $report
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/route_setup_path.rpt
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/route_hold_path.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/route_electrical.rpt
+
+# Cells added by repair and the tree get their supply pins here
+global_connect
+write_stage route

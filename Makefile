@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/pcc.toml
 
-.PHONY: all test model-test cases function early place signoff clean-flow
+.PHONY: all test model-test cases function early place signoff signoff-run signoff-own clean-flow
 
 all: place
 
@@ -19,9 +19,9 @@ model-test:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# FUNCTION (bench and mutants, from the sources alone)
+# FUNCTION (bench, coverage and mutants, from the sources alone)
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW THROUGH GLOBAL PLACEMENT, WITH ITS CHECKS
 place: flow-ci
@@ -42,3 +42,31 @@ test:
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
+
+# SIGN-OFF
+# The flow to GDS, the hand-off views, every check of the command in both modes and at every corner,
+# then the project's own scripts on the final database and netlist. Each part runs even after a
+# failure, and the target fails if any part did.
+SIGNOFF_OUT = build/signoff/pcc
+FINAL_CHECKS = CHECK_DB=$(FLOW_OUT)/final.odb UTILIZATION_DB=$(FLOW_OUT)/final.odb INSERTION_DB=$(FLOW_OUT)/final.odb \
+  INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef FOURSTATE_NETLIST=build/checks/final.v
+
+signoff: flow-final
+	@failed=""; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) signoff-run || failed="$$failed signoff"; \
+	$(MAKE) signoff-own || failed="$$failed own-checks"; \
+	echo "make signoff: failed parts:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+
+signoff-own:
+	@failed=""; \
+	$(MAKE) $(FINAL_CHECKS) check-own || failed="$$failed check-own"; \
+	$(MAKE) $(FINAL_CHECKS) check-own-selftest || failed="$$failed check-own-selftest"; \
+	$(MAKE) $(FINAL_CHECKS) build/checks/final.v fourstate || failed="$$failed fourstate"; \
+	$(MAKE) $(FINAL_CHECKS) fourstate-selftest || failed="$$failed fourstate-selftest"; \
+	echo "own checks: failed:$${failed:- none}"; \
+	test -z "$$failed"

@@ -13,6 +13,12 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
                                     placement
 05      remaining long paths        synthesis  -0.89 ns ideal, no    not timed     not timed   -        -     not measured
                                                wires
+06      synthesis target 8.5 ns     detailed   -4.244 / +3.187 ns    -26.2 ns      +0.120 ns   not run  -     625,755
+                                    placement
+07      pin transfer registered     detailed   -0.029 / +2.757 ns    -0.036 ns     +0.120 ns   not run  -     628,253
+                                    placement
+08      clock trees, global route   global     -0.994 / +1.409 ns    -12.2 ns      -0.043 ns   91,494   not   681,544
+                                    route      after the tree                                            run
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -11,46 +11,68 @@ bus to the LDPC decoder on its own 96 MHz clock.
 
 ![placed layout](runs/pcc_placed.png)
 
-The design is **not signed off**: it is placed, not routed, and setup
-timing at placement is still 3.4 ns short on one input path.
+The design is **not signed off**. The RTL is final for this release
+(commit `c8eba8f`, see below) and meets its timing targets after placement,
+but the block does not route: global routing overflows over the macro
+columns (run 08), so no routed database, GDS or full sign-off run exists.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | bench `workload`, signoff bench (run 02) |
-| output latency | at most 3,500 cycles | 12 cycles | bench `workload` (run 02) |
-| bench runs | all pass | 11 of 11 | signoff bench (run 02) |
-| mutants, full draw | 26 of 30 | 25 of 30 (open) | signoff mutants (run 05) |
-| mutants, control draw | 14 of 20 | 17 of 20 | signoff mutants (run 02) |
-| cells after synthesis | estimate 38,000; locked 76,000 | 55,047 | run 05 (53,909 in run 01) |
-| starting utilization | 46% of the placeable area | 45.9% | run 02 |
-| core outline | 1.6:1 | 2,428.3 x 1,517.8 um (die 2,438.5 x 1,528.6) | run 02 |
-| setup WNS, clk_core, placed, ss 1.60 V 100 C | -0.6 ns at placement, 0 at sign-off | -3.434 ns, 15 endpoints (open) | run 04 |
-| setup WNS, clk_core, synthesized netlist, ideal clocks, no wires | positive | -0.89 ns, 15 endpoints (open) | run 05 |
-| setup WNS, clk_dec, placed, ss | -0.5 ns at placement | +3.096 ns | run 04 |
-| hold, placed, ff -40 C 1.95 V | 0 | +0.117 ns | run 04 |
-| signoff --early (constraints, taps) | pass | pass | run 02 |
-| clk_dec insertion delay | at most 3.5 ns | not measured: no clock tree yet | |
-| IR drop | 3% per rail | not measured: not routed | |
-| DRC, LVS, antennas | clean | not run: not routed | |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | bench `workload`, signoff bench (run 07) |
+| output latency | at most 3,500 cycles | 12 cycles | bench `workload` (run 07) |
+| bench runs | all pass | 12 of 12 | signoff bench (run 07) |
+| coverage, lines and branches | 90% | 98.98% and 97.97% | signoff coverage (run 07) |
+| mutants, full draw | 26 of 30 | 26 of 30 | signoff mutants (run 07) |
+| mutants, control draw | 14 of 20 | 17 of 20 | signoff mutants (run 07) |
+| cells after synthesis | estimate 38,000; locked 76,000 | 55,047 (465,938 um2) | run 07 |
+| starting utilization | 46% of the placeable area | 46.10% | `check-utilization` (run 08) |
+| core outline | 1.6:1 | 2,467.44 x 1,542.24 um (die 2,477.56 x 1,553.12) | run 07 |
+| setup WNS after placement, ss 1.60 V 100 C | -0.6 ns clk_core, -0.5 ns clk_dec | -0.029 ns and +2.757 ns | run 07 |
+| hold after placement, ff -40 C 1.95 V | 0 | +0.120 ns and +0.135 ns | run 07 |
+| setup WNS after the tree, ss | 0 at sign-off | -0.994 ns (97 endpoints) and +1.409 ns | run 08 |
+| hold after the tree, ff | 0 | -0.043 ns (2 endpoints) and +0.051 ns | run 08 |
+| clk_dec insertion delay | at most 3.5 ns | 3.157 ns, placement parasitics | `check-insertion` (run 08) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 08) |
+| global routing overflow | none | 91,494 | run 08 (open) |
+| signoff --early (constraints, taps) | pass | pass | CI, run 07 |
+| equivalence, synthesis against the tree's netlist | pass | pass | signoff equiv (run 08) |
+| IR drop, DRC, LVS, antennas, extracted timing | signoff limits | not measured: not routed | |
 
-Placed figures use ideal clocks and placement parasitics. Figures on SRAM
-paths rest on the macro's typical-only timing view and are estimates.
+Placed figures use placement parasitics. Figures on SRAM paths rest on the
+macro's typical-only timing view and are estimates. Run 08's trial
+sign-off is listed in its record.
+
+## RTL freeze
+
+The RTL is final at commit `c8eba8f`. Its synthesized cell area is
+465,938 um2 (55,047 cells with the eight SRAMs, ABC target 8.5 ns). At 46%
+starting utilization and 1.6:1 the floorplan script gives a core of
+2,467.44 x 1,542.24 um and a die of 2,477.56 x 1,553.12 um, 3,847,948 um2.
+Coverage runs in CI from this commit on.
 
 ## What is open
 
-- Setup at clk_core misses by 3.4 ns after placement (run 04). Ten of the
-  fifteen failing endpoints come from `ref_valid`, which enters deep pacing
-  logic without a register at the pin; the other four miss by under 70 ps.
-  The wide additions that failed in run 02 were split over stages (run 03),
-  and the rest of the long paths in run 05, which has not been placed yet.
-- Five mutants of the full draw survive (25 of 30, 26 needed). Four change
-  nothing that reaches a pin (run 02); one in a carry-select adder of the
-  power update needs a new case (run 05, `signoff/pending`).
-- Clock trees, routing, extraction, GDS, hand-off views and every sign-off
-  check after placement have not been run. Coverage, the scan shift
-  simulation and the four-state simulation scripts are not written yet.
+- Routing. Global routing overflows by 91,494 cells, over the macros,
+  where only met5 crosses a column (run 08). Placement leaves 4,640 of
+  6,602 unit registers outside their strips, so units straddle the columns
+  and 512 to 868 nets cross each one. Placement fences by unit are the next
+  step; the two quick attempts in run 08 failed. Detailed routing, fill,
+  GDS and the hand-off views have therefore not run on this design, and the
+  stages `flow/droute.tcl`, `flow/finish.tcl` and the GDS rule are written
+  but have not run.
+- Setup after the tree misses by 0.994 ns on clk_core, between registers
+  behind different clock gates (run 08). The tree builder balances the gate
+  tree against the register tree with long delay chains (8.05 ns latency).
+- Sign-off groups that need routing (timing with extraction, routing,
+  antennas, IR drop, DRC, LVS) have not run. `signoff/pending` lists the
+  items.
+- Four mutants of the full draw survive (26 of 30 caught, as needed). None
+  can be seen at a pin: an engine write after an abort is rewritten before
+  any read, subtractor peaks below 12 all give shift 0, the negative
+  saturation of Y needs a product the transform bounds out, and R is read
+  before its first write only while P is at full scale, where G is zero.
 
 ## Using it
 
@@ -60,11 +82,17 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, signoff's lock, design, bench and mutant checks, and the flow through global placement with its checks |
+| `make test` | the test command that CI runs: model tests, signoff's lock, design, bench, coverage and mutant checks, and the flow through global placement with its checks |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make function` | signoff's function checks alone |
 | `make place` | synthesis, floorplan, scan, taps, power grid and global placement, then `signoff run --early` and the floorplan check |
 | `make flow-detail` | timing repair at the slow and fast corners and detailed placement |
+| `make flow-cts`, `flow-route` | clock trees with repair, then global routing, repair and antennas |
+| `make flow-final` | detailed routing, fill, final database and GDS (not yet run on this design) |
+| `make handoff` | abstract, netlists, pin list, Liberty and SPEF per corner, SDC per mode |
+| `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, and their bad inputs |
+| `make fourstate`, `fourstate-selftest` | four-state Icarus simulation after reset, and its bad input |
+| `make signoff` | all of the above from a clean checkout, `signoff run` in both modes at every corner, and the own checks |
 
 `build/` holds every output and is never committed.
 
@@ -75,10 +103,11 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file; top `pcc` |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
-| `tests/cases/` | vectors written by `model/make_cases.py` |
+| `tests/cases/` | vectors written by `model/make_cases.py`, and the bad inputs of the own checks |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `scripts/` | table generators and the floorplan check |
+| `scripts/` | table generators, the floorplan check and the own checks |
+| `mk/` | make rules of the own checks, the four-state simulation and the hand-off views |
 | `signoff/` | signoff configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, floorplan and budgets, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |

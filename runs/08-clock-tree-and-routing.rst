@@ -108,10 +108,23 @@ Fences were tried at placement and failed:
   while everything else was placed again gave 19,078 to 32,103 crossing
   nets a column, against 512 to 788 from the free placement.
 
-Neither change is in the flow. The next attempt should keep the hierarchy
-through synthesis, so that every cell carries its unit's name and can be
-fenced with the placer's own regions, and count the crossings at placement
-before any tree or routing is run.
+- Synthesis was tried with the hierarchy kept (``read_slang
+  --best-effort-hierarchy``, ABC per module, cells renamed before the final
+  flatten), so that every cell carries its unit's name. It worked, but the
+  logic grew by 12% (about 521,000 against 465,938 um2) and the outline to
+  2,538.74 x 1,591.20 um. Cell area by strip was A 33,592, B 196,305,
+  C 176,777, D 146,583 and E 14,466 um2, so equal strips cannot hold the
+  units, and strip shares of 0.45, 1.35, 1.2 and 1.0 gave widths of 73.4,
+  220.2, 195.7 and 163.1 um.
+- With every unit in an exclusive region of its strip (strip C left as the
+  free area), the placer diverged at its first iteration (GPL-0304). Its
+  region set-up counts the macros and the other strips as fixed area inside
+  each region and reports a utilization of -1.6% for strip A.
+
+None of these changes is in the flow. The next attempt needs fences that
+the placer accepts beside the macros, or a placement of each strip on its
+own, and should count the crossings at placement before any tree or
+routing is run.
 
 Trial sign-off on the tree's database
 -------------------------------------

@@ -111,7 +111,7 @@ Fences were tried at placement and failed:
 - Synthesis was tried with the hierarchy kept (``read_slang
   --best-effort-hierarchy``, ABC per module, cells renamed before the final
   flatten), so that every cell carries its unit's name. It worked, but the
-  logic grew by 12% (about 521,000 against 465,938 um2) and the outline to
+  logic grew by 12% (520,269 against 465,938 um2) and the outline to
   2,538.74 x 1,591.20 um. Cell area by strip was A 33,592, B 196,305,
   C 176,777, D 146,583 and E 14,466 um2, so equal strips cannot hold the
   units, and strip shares of 0.45, 1.35, 1.2 and 1.0 gave widths of 73.4,

@@ -19,6 +19,8 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
                                     placement
 08      clock trees, global route   global     -0.994 / +1.409 ns    -12.2 ns      -0.043 ns   91,494   not   681,544
                                     route      after the tree                                            run
+09      strip projection (trial)    global     -1.386 / +1.150 ns    -62.2 ns      +0.007 ns   53,905   not   738,814
+                                    route      after the tree                                            run
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -58,7 +58,9 @@ Coverage runs in CI from this commit on.
   where only met5 crosses a column (run 08). Placement leaves 4,640 of
   6,602 unit registers outside their strips, so units straddle the columns
   and 512 to 868 nets cross each one. Placement fences by unit are the next
-  step; the two quick attempts in run 08 failed. Detailed routing, fill,
+  step; the quick attempts in run 08 failed. A trial that moved every cell
+  into its unit's strip (run 09, outside the flow, with hierarchical
+  synthesis at 12% more logic) cut the overflow to 53,905, not to zero. Detailed routing, fill,
   GDS and the hand-off views have therefore not run on this design, and the
   stages `flow/droute.tcl`, `flow/finish.tcl` and the GDS rule are written
   but have not run.

@@ -74,6 +74,32 @@ about 130 um. The pass-through stages sit at the north and south edges of
 strip E, so the long wire between them is a full ``clk_dec`` cycle and no
 pass-through wire crosses a macro.
 
+Strips A to D share the rest in proportion to the cell area of their units,
+with at least 60 um each. The floorplan script finds each cell's strip from
+the netlist before it places the macros:
+
+- registers of the units listed in ``flow/settings.tcl`` take their unit's
+  strip, each SRAM wrapper's port logic the strip on that port's face;
+- SRAM pins count for the strip on their face, west ports for strip A and
+  all other ports for strip E;
+- every other cell takes the strip of most of its neighbours, and is then
+  moved, one cell at a time, to the strip that lets its nets cross the
+  fewest columns (nets of more than 64 cells are left out).
+
+At the frozen RTL the strips get 60, 209, 175, 148 and 130 um, and the
+netlist alone would have 266, 262, 599 and 179 nets across the four columns.
+Global placement is free, however, and does not keep to the strips. Run 10
+tried to hold every cell in its strip after a first placement, and it cost
+2.3 ns of setup and made global routing far worse, so the placer decides.
+The placer's own fences cannot serve here, because it counts the macros and
+the held cells a second time inside them and diverges.
+
+Over a macro only met5 can carry a wire, east to west. The global router
+treats a block cell as an obstruction on every layer, met5 included, so it
+saw no capacity at all over the columns. While it runs the macros are
+therefore given to it as plain cells, with their met1 to met4 obstructions
+copied into the block (``open_macro_tops`` in ``flow/common.tcl``).
+
 Clocking
 --------
 

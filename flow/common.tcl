@@ -138,3 +138,51 @@ proc report_failing_groups {file} {
   }
   close $report
 }
+
+# The global router blocks every layer over a block cell, met5 too, although the SRAM abstract obstructs
+# met1 to met4 only, and the macro columns then leave no way across the die. While it runs, the macros
+# stand as plain cells and their obstructions are copied into the block.
+proc open_macro_tops {} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    lassign [rotate_point $orient 0 0] ax ay
+    lassign [rotate_point $orient [$master getWidth] [$master getHeight]] bx by
+    set dx [expr {[$box xMin] - min($ax, $bx)}]
+    set dy [expr {[$box yMin] - min($ay, $by)}]
+    foreach shape [$master getObstructions] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL"} continue
+      lassign [rotate_point $orient [$shape xMin] [$shape yMin]] x0 y0
+      lassign [rotate_point $orient [$shape xMax] [$shape yMax]] x1 y1
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {min($x0, $x1) + $dx}] \
+        [expr {min($y0, $y1) + $dy}] [expr {max($x0, $x1) + $dx}] [expr {max($y0, $y1) + $dy}]]
+    }
+    lappend ::open_masters $master
+  }
+  foreach master [lsort -unique $::open_masters] { $master setType CORE }
+  set ::open_obstructions $obstructions
+}
+
+proc close_macro_tops {} {
+  foreach obstruction $::open_obstructions { odb::dbObstruction_destroy $obstruction }
+  foreach master [lsort -unique $::open_masters] { $master setType BLOCK }
+  set ::open_obstructions {}
+  set ::open_masters {}
+}
+set open_obstructions {}
+set open_masters {}
+
+proc rotate_point {orient x y} {
+  switch $orient {
+    R0 { return [list $x $y] }
+    R90 { return [list [expr {-$y}] $x] }
+    R180 { return [list [expr {-$x}] [expr {-$y}]] }
+    R270 { return [list $y [expr {-$x}]] }
+  }
+  error "macro orientation $orient is not handled"
+}

@@ -6,6 +6,55 @@ read_checked_sdc constraints/flow.sdc
 set_wire_parasitics
 set block [ord::get_db_block]
 
+# CLOCK GATE COPIES
+# A clock gate whose registers lie far apart gets a copy for each square of gate_cluster um that holds
+# some of them. A gated branch then stays short, and the tree builder no longer delays every other
+# branch to match the longest one.
+set cluster [dbu $gate_cluster]
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups "[expr {$x / $cluster}] [expr {$y / $cluster}]" $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set first 1
+  dict for {square sinks} $groups {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    if {$first} {
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    set name [$gate getName]_copy[incr copies]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: $copies clock gate copies"
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the registers that
 # drive and capture them. Their clock pins are taken off the net here and joined to the nearest register

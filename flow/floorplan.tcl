@@ -91,20 +91,8 @@ set vertical_pitch [expr {$edge_pin_tracks * [track_pitch [dict get $edge_pin_la
 set edge_pins [expr {max([llength $north_ports], [llength $south_ports])}]
 set strip_e [expr {$edge_pins * $vertical_pitch + 2 * $strip_e_margin}]
 
-set shares [dict values $strip_shares]
-set share_total [tcl::mathop::+ {*}$shares]
-set shared_width [expr {$core_width - $column_count * $column_width - $strip_e}]
-set strips {}
-foreach {name share} $strip_shares {
-  dict set strips $name [expr {$shared_width * $share / $share_total}]
-}
-dict set strips E $strip_e
-puts "floorplan: strip widths (um) [dict map {name width} $strips {format %.1f $width}]"
-if {$shared_width / $column_count < 60.0} {
-  error "floorplan: strips A to D narrower than the 60 um kept between macros"
-}
-
-# MACROS
+# MACRO ORIENTATION
+# Port 0 faces west on every macro but those listed in port0_east
 set orient_pin {dout0[0]}
 proc port0_faces_west {inst} {
   set box [[$inst findITerm $::orient_pin] getBBox]
@@ -112,6 +100,63 @@ proc port0_faces_west {inst} {
   return [expr {[$box xMin] + [$box xMax] < [$inst_box xMin] + [$inst_box xMax]}]
 }
 
+set columns {}
+set orients {}
+set index 0
+foreach column $macro_columns {
+  foreach name $column {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "floorplan: macro $name not found" }
+    set want_west [expr {$name ni $port0_east}]
+    foreach orient {R90 R270} {
+      $inst setOrient $orient
+      if {[port0_faces_west $inst] == $want_west} break
+    }
+    dict set columns $name $index
+    dict set orients $name $orient
+  }
+  incr index
+}
+
+# STRIP WIDTHS
+# Strips A to D share the free width in proportion to the cell area of their units
+source [file join [file dirname [info script]] strips.tcl]
+set crossings [assign_strips $block $columns]
+set areas [strip_areas $block]
+puts "floorplan: nets across the four columns, counted from the strips: $crossings"
+puts "floorplan: cell area by strip (um2) [dict map {name area} $areas {format %.0f $area}]"
+
+set shared_width [expr {$core_width - $column_count * $column_width - $strip_e}]
+set narrow {}
+while {1} {
+  set strips {}
+  set free_width $shared_width
+  set free_area 0.0
+  foreach name {A B C D} {
+    if {$name in $narrow} {
+      set free_width [expr {$free_width - $strip_min_width}]
+    } else {
+      set free_area [expr {$free_area + [dict get $areas $name]}]
+    }
+  }
+  set widened 0
+  foreach name {A B C D} {
+    if {$name in $narrow} {
+      dict set strips $name $strip_min_width
+      continue
+    }
+    dict set strips $name [expr {$free_width * [dict get $areas $name] / $free_area}]
+    if {[dict get $strips $name] < $strip_min_width} {
+      lappend narrow $name
+      set widened 1
+    }
+  }
+  if {!$widened} break
+}
+dict set strips E $strip_e
+puts "floorplan: strip widths (um) [dict map {name width} $strips {format %.1f $width}]"
+
+# MACROS
 # The middle gap takes 60 um where the core is tall enough, and never less than the end gap
 set spare [expr {$core_height - 2 * $macro_long - 2 * $column_end_gap - $grid_step}]
 set middle_gap [expr {floor(min($column_middle_gap, $spare) / $grid_step) * $grid_step}]
@@ -136,12 +181,7 @@ foreach column $macro_columns strip [lrange $strip_names 0 end-1] {
   set macro_x [expr {ceil(($x + $macro_halo) / $site_width) * $site_width}]
   foreach name $column y [list $top_y $bottom_y] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "floorplan: macro $name not found" }
-    set want_west [expr {$name ni $port0_east}]
-    foreach orient {R90 R270} {
-      $inst setOrient $orient
-      if {[port0_faces_west $inst] == $want_west} break
-    }
+    set orient [dict get $orients $name]
     place_macro -macro_name $name -location [list $macro_x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-20s %s at (%.2f %.2f)" $name $orient $macro_x $y]
@@ -241,6 +281,9 @@ puts $report [format "core_um %.2f %.2f %.2f %.2f" {*}$core]
 puts $report [format "placeable_area_um2 %.1f" $free_area]
 puts $report [format "utilization_pct %.2f" [expr {100 * $placed_area / $free_area}]]
 puts $report "outline_set_by $binding"
+puts $report "strip_widths_um [dict map {name width} $strips {format %.2f $width}]"
+puts $report "strip_cell_area_um2 [dict map {name area} $areas {format %.0f $area}]"
+puts $report "column_crossings $crossings"
 close $report
 
 write_stage floorplan

@@ -152,6 +152,18 @@ puts "place: [llength [dict get $bands north]] pass-through cells by the north e
 # GLOBAL PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# STRIP EDGES
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+foreach box [lsort -integer -index 0 [lmap blockage [$block getBlockages] {
+    list [[$blockage getBBox] xMin] [[$blockage getBBox] xMax]}]] {
+  lappend edges {*}$box
+}
+lappend edges [$core xMax]
+if {[llength $edges] != 10} { error "place: [expr {[llength $edges] / 2 - 1}] column blockages, the floorplan has four" }
+set strip_edges {}
+foreach {x0 x1} $edges name {A B C D E} { dict set strip_edges $name [list $x0 $x1] }
 foreach inst $stage_cells { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
@@ -175,13 +187,18 @@ proc next_stage {inst} {
   return ""
 }
 
+# Chains run strip by strip, and up and down the bands of each strip, so that few of their wires cross a column
 set band_height [expr {([$die yMax] - [$die yMin]) / $scan_core_chains}]
 proc serpentine {entries band_height} {
   set keyed {}
   foreach entry $entries {
     lassign $entry inst domain x y
+    set strip 0
+    dict for {name span} $::strip_edges {
+      if {$x >= [lindex $span 1]} { incr strip }
+    }
     set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $entry]
+    lappend keyed [list [expr {$strip * 1000 + ($strip % 2 ? 999 - $band : $band)}] [expr {$band % 2 ? -$x : $x}] $entry]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }

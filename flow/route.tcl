@@ -14,6 +14,7 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+open_macro_tops
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -40,6 +41,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(F
 # ANTENNAS
 # The margin leaves room for the detailed router's longer wires
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+close_macro_tops
 check_placement -verbose
 check_antennas -report_file $::env(FLOW_OUT)/route_antennas.rpt
 

@@ -29,10 +29,32 @@ set macro_halo 10.0                        ;# on the long pin edges
 set column_end_gap 20.0                    ;# end pins at the north and south ends
 set column_middle_gap 62.1                 ;# 60 um between macros where the core allows, on the 6.9 um grid
 set macro_edge_grid {6.9 0.8}              ;# macro top edges sit 0.8 um above a multiple of 6.9 um
-set strip_shares {A 1.0 B 1.0 C 1.0 D 1.0} ;# share of the free width west of strip E
+set strip_min_width 60.0                   ;# strips A to D
 set edge_pin_layer {west met3 east met3 north met2 south met2}
 set edge_pin_tracks 2                      ;# pin pitch in tracks of the pin layer
 set strip_e_margin 2.0
+
+# STRIPS
+# Registers of these units take the strip; the first pattern that matches wins. Each SRAM wrapper's port
+# logic sits on that port's face, and the far-port captures of W0 and W1 in strip C.
+set strip_units {
+  u_sram_v0.g_port1_reads.* B  u_sram_v1.g_port1_reads.* B  u_sram_v0.* A  u_sram_v1.* A
+  u_sram_w0.g_port1_reads.* C  u_sram_w2.g_port1_reads.* C  u_sram_w0.* B  u_sram_w2.* B
+  u_sram_w1.g_port1_reads.* C  u_sram_w1.* D  u_sram_r.* C  u_sram_m0.* D  u_sram_m1.* D
+  u_v0_p0_select.* A  u_v1_p0_select.* A  u_w0_p0_select.* B  u_w2_p0_select.* B  u_w0_p1_select.* C
+  u_w1_p0_select.* D  u_w1_p1_select.* C  u_r_p0_select.* C  u_m0_p0_select.* D  u_m1_p0_select.* D
+  u_far_read0.* C  g_engine1.u_far_read1.* C
+  u_front_end.u_nco.* B  u_front_end.u_rotator.* B  u_front_end.window_* B  u_front_end.request_* B
+  u_front_end.valid_pipe* B  u_front_end.block_* B
+  u_front_end.rx_* A  u_front_end.ref_* A  u_front_end.running* A  u_front_end.slack* A
+  u_front_end.delay_* A  u_front_end.step_* A  u_front_end.sample_held* A  u_config_parser.* A
+  u_reset_sync_core.* A
+  u_engine0.* B
+  u_bin_processor.u_weight_update.* D  u_bin_processor.* C  u_subtractor.* C  u_scheduler.* C
+  g_engine1.* D
+  u_output_framer.* E  u_passthrough.* E  u_reset_sync_dec.* E
+}
+set strip_net_limit 64                     ;# wider nets are left out of the strip assignment
 
 # PINS
 set pin_sides {
@@ -74,6 +96,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 20
 set cts_cluster_diameter 60
+set gate_cluster 200.0                     ;# um, square served by one copy of a clock gate
 
 # ROUTING
 set min_routing_layer met1

@@ -21,29 +21,14 @@ foreach {layer adjustment} $route_adjustments {
 # A layout that still overflows goes on to detailed routing, so that every later check runs on it; the
 # overflow is in the log and the congestion report
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-set report [open $::env(FLOW_OUT)/route_timing_before_repair.rpt w]
-report_clock_slack slow max $report
-report_clock_slack fast min $report
-close $report
 
-# TIMING REPAIR
-# Wires from global routing are longer than the placement estimate, so slew, setup and hold are
-# repaired once more and only the changed nets are routed again
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion_repair.rpt
+# No timing repair here. Against the global routes of the congested die, repair_design alone ran for
+# over 50 minutes without an end (run 10); timing is repaired on the routed database instead.
 
-# ANTENNAS
-# The margin leaves room for the detailed router's longer wires
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+# Antenna diodes go in after detailed routing. Here the router took over 25 minutes to route again the
+# 13,452 nets of a first round of 6,898 diodes (run 10).
 close_macro_tops
 check_placement -verbose
-check_antennas -report_file $::env(FLOW_OUT)/route_antennas.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -55,6 +40,4 @@ report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/route_hold_path.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/route_electrical.rpt
 
-# Cells added by repair and the tree get their supply pins here
-global_connect
 write_stage route

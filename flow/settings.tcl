@@ -110,7 +110,7 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_threads 14
 # The detailed router stops after this many iterations and reports what is left, which bounds its run time
-set route_iterations 10
+set route_iterations 4
 
 # FILL
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,9 +1,3 @@
-# Strip of each standard cell, stored on the instance as the property "strip". Cells are visited in the
-# block's order, never in the order of a Tcl array, so that a run repeats exactly.
-# Registers of a unit named in strip_units take that unit's strip, SRAM pins the strip on their own
-# face and ports the strip on their edge. Every other cell takes the strip of most of its neighbours,
-# and is then moved, a cell at a time, to the strip that lets its nets cross the fewest columns.
-
 set strip_names {A B C D E}
 
 # Strip beside a macro pin, from the pin's side of the macro; columns maps each macro to its column
@@ -15,6 +9,8 @@ proc macro_pin_strip {iterm columns} {
   return [expr {$column + 1}]
 }
 
+# Strip of each standard cell, kept on the instance as the property "strip". Cells are visited in the
+# block's order, never in a Tcl array's, so that a run repeats exactly.
 proc assign_strips {block columns} {
   global strip_units strip_names strip_net_limit
   global net_cells net_fixed cell_nets

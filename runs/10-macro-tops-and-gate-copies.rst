@@ -61,12 +61,25 @@ met2 and met4 use                                98.3%, 107.3%   78.5%, 59.7%
 ================================================ =============== ===============
 
 The flow therefore keeps the free placement. With it the derived widths are
-worse than run 08's equal strips: the router alone on the placed database,
-15 congestion iterations, overflows by 19,966 with the derived widths and by
-12,122 with equal strips, and after the tree 857, 733, 651 and 1,037 nets
-cross the columns (run 08: 571, 868, 675, 847). Strip A at 60 um leaves the
-front end's logic east of the V column, and strip E draws logic of strip D
-across the M column. The next run goes back to equal strips.
+worse than run 08's equal strips. After the tree 857, 733, 651 and 1,037
+nets cross the columns (run 08: 571, 868, 675, 847): strip A at 60 um leaves
+the front end's logic east of the V column, and strip E draws logic of
+strip D across the M column. The same flow with equal strips, run beside it
+to global routing:
+
+================================================ =============== ===============
+figure                                           derived widths  equal strips
+================================================ =============== ===============
+router alone on the placed database, 15 rounds   19,966          12,122 (run 08)
+setup WNS after detailed placement, ss           -0.042 ns       -0.005 ns
+setup WNS after the tree and repair, ss          -0.467 ns       -0.105 ns
+hold after the tree, ff                          +0.041 ns       +0.037 ns
+global routing overflow after the tree           47,472          33,966
+setup WNS on global routes, ss (no repair)       -6.016 ns       -3.302 ns
+================================================ =============== ===============
+
+The routed database of this run was already under way with the derived
+widths, so it keeps them; the next run goes back to equal strips.
 
 Clock gate copies
 -----------------

@@ -12,9 +12,12 @@ bus to the LDPC decoder on its own 96 MHz clock.
 ![placed layout](runs/pcc_placed.png)
 
 The design is **not signed off**. The RTL is final for this release
-(commit `c8eba8f`, see below) and meets its timing targets after placement,
-but the block does not route: global routing overflows over the macro
-columns (run 08), so no routed database, GDS or full sign-off run exists.
+(commit `c8eba8f`, see below). Run 10 is the first to reach detailed
+routing: the global router now sees met5 over the macros, and the clock
+gates are copied by region, but global routing still overflows by 47,472
+cells over the V and M columns, so the routed layout is not clean. The
+results of that run and of its sign-off are in `runs/` and
+`signoff/pending`.
 
 ## Targets and results
 

@@ -111,7 +111,79 @@ Global routing after the tree
     met5   131386   91028  69.28%   5 / 1 / 12772
     Total 1425588  988933  69.37%  18 / 18 / 47472
 
-The overflow sits over the V and M columns (``pcc_congestion.png``), where
+The overflow sits over the V and M columns (``pcc_congestion_run10.png``), where
 the narrow strips A and E send the most nets across. Routing clock nets on
 met1 to met5 instead of met3 to met5, without timing weights, gave 46,738,
 so the clock layers are not the cause.
+
+The route stage first also repaired timing on the global routes and put in
+antenna diodes. ``repair_design`` ran for over 50 minutes without an end,
+and the first round of 6,898 diodes then took over 25 minutes to route
+13,452 nets again, so both were taken out of ``flow/route.tcl``.
+
+Detailed routing, GDS and sign-off
+----------------------------------
+
+``flow/droute.tcl`` ran with 14 threads and ``route_iterations`` of 1, which
+is the first pass and one repair pass (about 25 minutes each). The first
+pass ended with 602,554 violations and the repair pass with 475,140.
+Fill, the final database and the GDS followed (``flow/finish.tcl`` and the
+GDS rule, run by hand on this flow folder, ``pcc_routed.png``).
+
+For want of time the sign-off command ran as five ``--only`` runs side by
+side on this database (``-D flow=build/flow_f``: timing, layout, decks,
+logic with project, function), not as one run, so there is no single
+verdict and no ``runs/signoff.csv``. Every part ended FAIL or OPEN:
+
+=============================== =====================================================
+check                           result
+=============================== =====================================================
+lock, size, structure, equiv,   pass (``rtl``: 7 of 7, partly on random cycles)
+rtl, crossings
+design, bench, coverage,        pass (function run; bench 8,997 cycles a block,
+mutants, gatesim                latency 12 cycles)
+placement, macros, grid         pass
+power, ir                       pass: 161.2 mW (92.4 mW in the SRAMs), static drop
+                                0.755% (13.6 mV)
+corners, parasitics, sdc,       pass
+constrained, exceptions
+routing                         fail: 50,171 violations (met1 spacing 5,200,
+                                via4 shorts 5,224, via3 shorts 4,859, ...)
+antenna                         fail: 1,469 nets
+slack                           fail: func setup -9.387 ns at ss (1,284 endpoints),
+                                +0.795 ns at tt, +3.821 ns at ff; hold -0.539 ns at ss,
+                                -0.446 ns at tt, -0.296 ns at ff (75 endpoints);
+                                shift setup -2.136 ns and recovery -1.765 ns at ss
+clocks                          fail: one clk_core port register 0.637 ns from the
+                                mean at ss; 25 clock pins over 150 ps at tt
+electrical                      fail: 9,162 pins over slew and 222 over capacitance
+                                at ss
+lvs                             fail: 1,291 shorts, 2,010 wires on the SRAMs' met1
+drc                             fail: 47,663 errors in 25 of 28 rules (m1.2 spacing
+                                15,015, ct.2 692, ...)
+goals                           error in the logic run, which has no bench figures
+record                          open: no full run with ``--record``
+=============================== =====================================================
+
+The worst setup paths and the worst slew end at the enable pins of clock
+gate copies. The copies share their gate's enable net, which the tree
+stage never buffers: one enable register drives 833 fF, and the slew at a
+copy's enable reaches 12.6 ns at ss. The copies need ``repair_design`` on
+their enable nets before the tree. The hold misses are short paths into
+the framer's status registers, left because no repair ran after routing.
+The hand-off views stopped at the fast corner's SPEF, which leaves nets
+without parasitics on this unfinished routing.
+
+The project's own checks on the final database (``make signoff-own`` with
+``SIGNOFF_OUT`` at the timing run):
+
+- scan shift simulation: pass on all 17 chains (7,483 flops, 123 lockup
+  latches, 918 shift cycles);
+- starting utilization: pass, 46.10%;
+- pass-through stages: pass, two on all 133 bits;
+- clk_dec insertion delay: fail, 4.435 ns with the extracted SPEF against
+  3.5 ns (3.157 ns at run 08 with placement parasitics);
+- four-state simulation: fail, ``ref_ready``, ``out_valid`` and ``out_tag``
+  unknown in every sample after reset; not yet diagnosed, and it passed on
+  run 08's tree netlist;
+- every bad input of these checks was rejected.

@@ -21,6 +21,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
                                     route      after the tree                                            run
 09      strip projection (trial)    global     -1.386 / +1.150 ns    -62.2 ns      +0.007 ns   53,905   not   738,814
                                     route      after the tree                                            run
+10      met5 over macros, gate      detailed   -9.387 ns extracted   -1,507 ns     -0.296 ns   47,472   47663 700,606
+        copies, derived strips      route      (-0.467 / +1.055 ns
+                                               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

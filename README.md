@@ -9,15 +9,16 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![placed layout](runs/pcc_placed.png)
+![routed layout, run 10](runs/pcc_routed.png)
 
 The design is **not signed off**. The RTL is final for this release
 (commit `c8eba8f`, see below). Run 10 is the first to reach detailed
-routing: the global router now sees met5 over the macros, and the clock
-gates are copied by region, but global routing still overflows by 47,472
-cells over the V and M columns, so the routed layout is not clean. The
-results of that run and of its sign-off are in `runs/` and
-`signoff/pending`.
+routing, GDS and sign-off: the global router now sees met5 over the macros
+and the clock gates are copied by region, but global routing still
+overflows by 47,472 cells over the V and M columns, so the routed layout is
+far from clean. Its sign-off ran as five `--only` runs for want of time and
+failed in routing, antenna, DRC, LVS, slack, clocks and electrical
+(run 10, `signoff/pending`).
 
 ## Targets and results
 
@@ -34,18 +35,28 @@ results of that run and of its sign-off are in `runs/` and
 | core outline | 1.6:1 | 2,467.44 x 1,542.24 um (die 2,477.56 x 1,553.12) | run 07 |
 | setup WNS after placement, ss 1.60 V 100 C | -0.6 ns clk_core, -0.5 ns clk_dec | -0.029 ns and +2.757 ns | run 07 |
 | hold after placement, ff -40 C 1.95 V | 0 | +0.120 ns and +0.135 ns | run 07 |
-| setup WNS after the tree, ss | 0 at sign-off | -0.994 ns (97 endpoints) and +1.409 ns | run 08 |
-| hold after the tree, ff | 0 | -0.043 ns (2 endpoints) and +0.051 ns | run 08 |
-| clk_dec insertion delay | at most 3.5 ns | 3.157 ns, placement parasitics | `check-insertion` (run 08) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 08) |
-| global routing overflow | none | 91,494 | run 08 (open) |
+| setup WNS after the tree, ss | 0 at sign-off | -0.467 ns (22 endpoints) and +1.055 ns | run 10 |
+| hold after the tree, ff | 0 | +0.041 ns and +0.064 ns | run 10 |
+| global routing overflow | none | 47,472 | run 10 (open) |
+| setup WNS, extracted, func | 0 | -9.387 ns at ss, +0.795 ns at tt, +3.821 ns at ff | signoff slack (run 10, open) |
+| hold WNS, extracted | 0 | -0.539 ns at ss, -0.446 ns at tt, -0.296 ns at ff | signoff slack (run 10, open) |
+| setup WNS, extracted, shift | 0 | -2.136 ns at ss | signoff slack (run 10, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.435 ns, extracted | `check-insertion` (run 10, open) |
+| static IR drop | 3% per rail | 0.755% (13.6 mV), 161.2 mW | signoff ir (run 10) |
+| router violations | 0 | 50,171 | signoff routing (run 10, open) |
+| DRC | 0 | 47,663 in 25 of 28 rules | signoff drc (run 10, open) |
+| LVS | clean | 1,291 shorts | signoff lvs (run 10, open) |
+| antenna | 0 | 1,469 nets | signoff antenna (run 10, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 10) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops | `check-scan-shift` (run 10) |
+| four-state outputs after reset | none unknown | ref_ready, out_valid, out_tag unknown | `fourstate` (run 10, open) |
 | signoff --early (constraints, taps) | pass | pass | CI, run 07 |
-| equivalence, synthesis against the tree's netlist | pass | pass | signoff equiv (run 08) |
-| IR drop, DRC, LVS, antennas, extracted timing | signoff limits | not measured: not routed | |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 10) |
 
-Placed figures use placement parasitics. Figures on SRAM paths rest on the
-macro's typical-only timing view and are estimates. Run 08's trial
-sign-off is listed in its record.
+Figures before routing use placement parasitics, and sign-off figures
+parasitics extracted from run 10's unfinished routing. Figures on SRAM
+paths rest on the macro's typical-only timing view and are estimates. The
+sign-off of run 10 is listed check by check in its record.
 
 ## RTL freeze
 
@@ -57,22 +68,22 @@ Coverage runs in CI from this commit on.
 
 ## What is open
 
-- Routing. Global routing overflows by 91,494 cells, over the macros,
-  where only met5 crosses a column (run 08). Placement leaves 4,640 of
-  6,602 unit registers outside their strips, so units straddle the columns
-  and 512 to 868 nets cross each one. Placement fences by unit are the next
-  step; the quick attempts in run 08 failed. A trial that moved every cell
-  into its unit's strip (run 09, outside the flow, with hierarchical
-  synthesis at 12% more logic) cut the overflow to 53,905, not to zero. Detailed routing, fill,
-  GDS and the hand-off views have therefore not run on this design, and the
-  stages `flow/droute.tcl`, `flow/finish.tcl` and the GDS rule are written
-  but have not run.
-- Setup after the tree misses by 0.994 ns on clk_core, between registers
-  behind different clock gates (run 08). The tree builder balances the gate
-  tree against the register tree with long delay chains (8.05 ns latency).
-- Sign-off groups that need routing (timing with extraction, routing,
-  antennas, IR drop, DRC, LVS) have not run. `signoff/pending` lists the
-  items.
+- Routing. Global routing overflows by 47,472 cells, mostly over the V and
+  M columns, and one pass of the detailed router leaves 50,171 violations
+  (run 10). The strip widths that follow the units' cell area leave strips
+  A and E narrow; with equal strips the same flow overflowed by 33,966
+  and met timing better after the tree (-0.105 ns), so the next run goes
+  back to them. Holding cells in their strips made routing far worse.
+- No repair runs after routing, and antenna diodes are not inserted: both
+  took too long against the congested global routes (run 10).
+- The clock gate copies share their gate's enable net unbuffered (833 fF),
+  which gives the worst setup and slew misses.
+- clk_dec insertion delay is 4.435 ns against 3.5 ns with extraction.
+- The four-state simulation of the final netlist leaves three outputs
+  unknown; not yet diagnosed.
+- The hand-off views stopped at the fast corner's SPEF on this routing.
+- The sign-off ran as five `--only` runs, not as one `make signoff`, so
+  there is no single verdict and no `runs/signoff.csv`.
 - Four mutants of the full draw survive (26 of 30 caught, as needed). None
   can be seen at a pin: an engine write after an abort is rewritten before
   any read, subtractor peaks below 12 all give shift 0, the negative
@@ -92,8 +103,8 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make function` | signoff's function checks alone |
 | `make place` | synthesis, floorplan, scan, taps, power grid and global placement, then `signoff run --early` and the floorplan check |
 | `make flow-detail` | timing repair at the slow and fast corners and detailed placement |
-| `make flow-cts`, `flow-route` | clock trees with repair, then global routing, repair and antennas |
-| `make flow-final` | detailed routing, fill, final database and GDS (not yet run on this design) |
+| `make flow-cts`, `flow-route` | clock trees with clock gate copies and repair, then global routing |
+| `make flow-final` | detailed routing, fill, final database and GDS |
 | `make handoff` | abstract, netlists, pin list, Liberty and SPEF per corner, SDC per mode |
 | `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, and their bad inputs |
 | `make fourstate`, `fourstate-selftest` | four-state Icarus simulation after reset, and its bad input |

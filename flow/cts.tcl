@@ -53,6 +53,10 @@ foreach gate [$block getInsts] {
   }
 }
 puts "cts: $copies clock gate copies"
+
+# Every copy loads its gate's enable and test enable nets, which are buffered again before the tree
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -68,6 +72,30 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# CLOCK PORT BUFFERS
+# The port drove 0.32 pF of wire to the tree's root at the sink centre, 1.1 ns at ss. A strong buffer
+# beside each clock pin now drives that wire, and the tree is built below it.
+set core [$block getCoreArea]
+foreach port {clk_core clk_dec} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [dbu 20], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [dbu 20], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${port}_port_buffer]
+  set tree_net [odb::dbNet_create $block ${port}_port]
+  $tree_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tree_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
 
 # CLOCK TREE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding

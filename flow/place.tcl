@@ -92,8 +92,19 @@ foreach inst [$block getInsts] {
   lappend stage_cells $inst
 }
 
+# Column keep-outs span the core's height, the keep-outs inside strip E do not
+proc column_blockages {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set columns {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} { lappend columns $blockage }
+  }
+  return $columns
+}
+
 set strip_x0 [$die xMin]
-foreach blockage [$block getBlockages] {
+foreach blockage [column_blockages] {
   set strip_x0 [expr {max($strip_x0, [[$blockage getBBox] xMax])}]
 }
 set strip_x1 [[$block getCoreArea] xMax]
@@ -156,7 +167,7 @@ global_placement -density $place_density -pad_left $place_padding -pad_right $pl
 # STRIP EDGES
 set core [$block getCoreArea]
 set edges [list [$core xMin]]
-foreach box [lsort -integer -index 0 [lmap blockage [$block getBlockages] {
+foreach box [lsort -integer -index 0 [lmap blockage [column_blockages] {
     list [[$blockage getBBox] xMin] [[$blockage getBBox] xMax]}]] {
   lappend edges {*}$box
 }

@@ -183,7 +183,8 @@ The project's own checks on the final database (``make signoff-own`` with
 - pass-through stages: pass, two on all 133 bits;
 - clk_dec insertion delay: fail, 4.435 ns with the extracted SPEF against
   3.5 ns (3.157 ns at run 08 with placement parasitics);
-- four-state simulation: fail, ``ref_ready``, ``out_valid`` and ``out_tag``
-  unknown in every sample after reset; not yet diagnosed, and it passed on
-  run 08's tree netlist;
+- four-state simulation: pass, no control output unknown in 4,000
+  ``clk_core`` and 4,693 ``clk_dec`` samples after reset. The unknown
+  ``ref_ready``, ``out_valid`` and ``out_tag`` first listed here came from
+  the bad-input run, which holds ``rst_core_n`` high and must fail;
 - every bad input of these checks was rejected.

@@ -24,6 +24,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 10      met5 over macros, gate      detailed   -9.387 ns extracted   -1,507 ns     -0.296 ns   47,472   47663 700,606
         copies, derived strips      route      (-0.467 / +1.055 ns
                                                after the tree)
+11      placement and tree trials   global     not timed             not timed     not timed   9,257    not   not measured
+        (strip E kept out,          route,                                                     (placed  run
+        routability-driven)         placed                                                     only)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -49,7 +49,7 @@ failed in routing, antenna, DRC, LVS, slack, clocks and electrical
 | antenna | 0 | 1,469 nets | signoff antenna (run 10, open) |
 | pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 10) |
 | scan shift through every chain | pass | 17 chains, 7,483 flops | `check-scan-shift` (run 10) |
-| four-state outputs after reset | none unknown | ref_ready, out_valid, out_tag unknown | `fourstate` (run 10, open) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 10) |
 | signoff --early (constraints, taps) | pass | pass | CI, run 07 |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 10) |
 
@@ -74,13 +74,20 @@ Coverage runs in CI from this commit on.
   A and E narrow; with equal strips the same flow overflowed by 33,966
   and met timing better after the tree (-0.105 ns), so the next run goes
   back to them. Holding cells in their strips made routing far worse.
+- Trials on run 10's databases (run 11) put the overflow over the macro
+  columns, where only met5 crosses, and trace it to units split across a
+  column, since the placer fills every strip to the same density. Keeping
+  cells out of strip E but for its own, with routability-driven placement,
+  cut the overflow of a placed database from 11,831 to 9,257; that is not
+  yet in the flow, and nothing has been routed again.
 - No repair runs after routing, and antenna diodes are not inserted: both
   took too long against the congested global routes (run 10).
-- The clock gate copies share their gate's enable net unbuffered (833 fF),
-  which gives the worst setup and slew misses.
-- clk_dec insertion delay is 4.435 ns against 3.5 ns with extraction.
-- The four-state simulation of the final netlist leaves three outputs
-  unknown; not yet diagnosed.
+- The clock gate copies shared their gate's enable net unbuffered (833 fF),
+  which gave the worst setup and slew misses. The tree stage now repairs
+  those nets and puts a clkbuf_16 beside each clock pin (run 11 trials:
+  clk_dec latency 0.95 to 2.78 ns with placement parasitics, against 1.00
+  to 3.12 ns), but no full build has run with it yet.
+- clk_dec insertion delay is 4.435 ns against 3.5 ns with extraction (run 10).
 - The hand-off views stopped at the fast corner's SPEF on this routing.
 - The sign-off ran as five `--only` runs, not as one `make signoff`, so
   there is no single verdict and no `runs/signoff.csv`.

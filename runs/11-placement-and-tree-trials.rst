@@ -111,7 +111,13 @@ and ``signoff/pending`` are corrected.
 What was not run
 ----------------
 
-No trial went through repair, the tree, detailed routing or sign-off, so
-every figure above is at global routing or before. The committed
-``flow/cts.tcl`` was run on the equal-strip variant's placement, not through
-a full build.
+No trial went through detailed routing or sign-off, so every figure above
+is at global routing or before. The committed ``flow/cts.tcl`` ran whole
+on the equal-strip variant's repaired placement, not in a full build::
+
+    after the tree and repair:  slow max clk_core wns -0.204 tns -0.785 failing 16
+                                slow max clk_dec  wns  1.932
+                                fast min clk_core wns  0.043, clk_dec 0.050
+
+The same stage before the change gave -0.105 ns on that placement, so the
+port buffers bought latency, not setup slack.

@@ -60,7 +60,7 @@ signoff: flow-final
 	test -z "$$failed"
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)
 
 signoff-own:
 	@failed=""; \

@@ -56,6 +56,17 @@ proc ports_matching {pattern} {
   return $ports
 }
 
+# Column keep-outs span the core's height, the keep-outs inside strip E do not
+proc column_blockages {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set columns {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} { lappend columns $blockage }
+  }
+  return $columns
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -119,7 +119,8 @@ foreach column $macro_columns {
 }
 
 # STRIP WIDTHS
-# Strips A to D share the free width in proportion to the cell area of their units
+# Strips A to D take equal shares of the free width. Sized by the cell area of their units, they
+# still filled to one density in global placement, and the larger units spilled over the columns.
 source [file join [file dirname [info script]] strips.tcl]
 set crossings [assign_strips $block $columns]
 set areas [strip_areas $block]
@@ -127,31 +128,9 @@ puts "floorplan: nets across the four columns, counted from the strips: $crossin
 puts "floorplan: cell area by strip (um2) [dict map {name area} $areas {format %.0f $area}]"
 
 set shared_width [expr {$core_width - $column_count * $column_width - $strip_e}]
-set narrow {}
-while {1} {
-  set strips {}
-  set free_width $shared_width
-  set free_area 0.0
-  foreach name {A B C D} {
-    if {$name in $narrow} {
-      set free_width [expr {$free_width - $strip_min_width}]
-    } else {
-      set free_area [expr {$free_area + [dict get $areas $name]}]
-    }
-  }
-  set widened 0
-  foreach name {A B C D} {
-    if {$name in $narrow} {
-      dict set strips $name $strip_min_width
-      continue
-    }
-    dict set strips $name [expr {$free_width * [dict get $areas $name] / $free_area}]
-    if {[dict get $strips $name] < $strip_min_width} {
-      lappend narrow $name
-      set widened 1
-    }
-  }
-  if {!$widened} break
+set strips {}
+foreach name {A B C D} {
+  dict set strips $name [expr {$shared_width / 4}]
 }
 dict set strips E $strip_e
 puts "floorplan: strip widths (um) [dict map {name width} $strips {format %.1f $width}]"
@@ -262,6 +241,27 @@ foreach side {west east} {
 }
 place_edge north $north_ports [expr {$strip_e_x0 + $strip_e_margin}]
 place_edge south $south_ports [expr {$strip_e_x0 + $strip_e_margin}]
+
+# STRIP E KEEP-OUT
+# Strip E keeps its north and south bands for the pass-through stages and a window beside the out_ pins
+# for the framer. The rest is blocked, so that strip D cannot spill into it and add wires over column M.
+set out_ys {}
+foreach bterm [$block getBTerms] {
+  if {![string match out_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend out_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set window_middle [expr {([tcl::mathfunc::min {*}$out_ys] + [tcl::mathfunc::max {*}$out_ys]) / 2}]
+set keep_x0 [dbu $strip_e_x0]
+set keep_x1 [dbu $core_x1]
+set band_y0 [dbu [expr {$core_y0 + $strip_e_band}]]
+set band_y1 [dbu [expr {$core_y1 - $strip_e_band}]]
+set window_y0 [expr {$window_middle - [dbu $strip_e_window]}]
+set window_y1 [expr {$window_middle + [dbu $strip_e_window]}]
+odb::dbBlockage_create $block $keep_x0 $band_y0 $keep_x1 $window_y0
+odb::dbBlockage_create $block $keep_x0 $window_y1 $keep_x1 $band_y1
+puts [format "floorplan: strip E blocked from %.2f to %.2f um and from %.2f to %.2f um" \
+  [microns $band_y0] [microns $window_y0] [microns $window_y1] [microns $band_y1]]
 
 set placed 0
 foreach bterm [$block getBTerms] {

@@ -16,7 +16,7 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set columns {}
-foreach blockage [$block getBlockages] {
+foreach blockage [column_blockages] {
   set box [$blockage getBBox]
   lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
 }

@@ -92,17 +92,6 @@ foreach inst [$block getInsts] {
   lappend stage_cells $inst
 }
 
-# Column keep-outs span the core's height, the keep-outs inside strip E do not
-proc column_blockages {} {
-  set core [[ord::get_db_block] getCoreArea]
-  set columns {}
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} { lappend columns $blockage }
-  }
-  return $columns
-}
-
 set strip_x0 [$die xMin]
 foreach blockage [column_blockages] {
   set strip_x0 [expr {max($strip_x0, [[$blockage getBBox] xMax])}]
@@ -162,7 +151,7 @@ puts "place: [llength [dict get $bands north]] pass-through cells by the north e
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -routability_driven
 
 # STRIP EDGES
 set core [$block getCoreArea]

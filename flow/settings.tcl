@@ -29,10 +29,11 @@ set macro_halo 10.0                        ;# on the long pin edges
 set column_end_gap 20.0                    ;# end pins at the north and south ends
 set column_middle_gap 62.1                 ;# 60 um between macros where the core allows, on the 6.9 um grid
 set macro_edge_grid {6.9 0.8}              ;# macro top edges sit 0.8 um above a multiple of 6.9 um
-set strip_min_width 60.0                   ;# strips A to D
 set edge_pin_layer {west met3 east met3 north met2 south met2}
 set edge_pin_tracks 2                      ;# pin pitch in tracks of the pin layer
 set strip_e_margin 2.0
+set strip_e_band 60.0                      ;# pass-through stages at each end of strip E
+set strip_e_window 100.0                   ;# framer, each side of the middle of the out_ pins
 
 # STRIPS
 # Registers of these units take the strip; the first pattern that matches wins. Each SRAM wrapper's port

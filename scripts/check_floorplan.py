@@ -111,8 +111,11 @@ scan_db = load(args.scan_db)
 block = scan_db.getChip().getBlock()
 cell_area = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
                 for inst in block.getInsts() if not inst.getMaster().isBlock())
-blocked = sum(area(block, blockage.getBBox()) for blockage in block.getBlockages())
 core = block.getCoreArea()
+# Placeable area is the core less the column keep-outs, which span its height; the keep-out in strip E
+# only steers placement
+blocked = sum(area(block, blockage.getBBox()) for blockage in block.getBlockages()
+              if blockage.getBBox().yMin() <= core.yMin() and blockage.getBBox().yMax() >= core.yMax())
 placeable = area(block, core) - blocked
 measured = cell_area / placeable
 verdict(abs(measured - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -178,7 +181,7 @@ for bterm in block.getBTerms():
         misplaced.append(f'{bterm.getName()} (wants {side})')
 verdict(not misplaced, f'pins: every port on its edge{": " + ", ".join(misplaced[:8]) if misplaced else ""}')
 
-strip_e_x0 = max(b.xMax() for b in blockages)
+strip_e_x0 = max(b.xMax() for b in blockages if b.yMin() <= core.yMin() and b.yMax() >= core.yMax())
 outside = [bterm.getName() for bterm in block.getBTerms()
            if side_of(bterm.getName()) in ('north', 'south') and bterm.getBPins()
            and bterm.getBPins()[0].getBBox().xMin() < strip_e_x0]

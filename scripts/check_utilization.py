@@ -77,10 +77,12 @@ def outline(block):
 
 
 # PLACEABLE AREA
-# Core less every placement blockage (macros, halos and column gaps), as the placement check defines it
+# Core less the column keep-outs (macros, halos and column gaps), which span the core's height. The
+# keep-out in strip E steers placement and is not taken off.
 scan_block = load(args.scan_db)
 core = scan_block.getCoreArea()
-blockages = [blockage.getBBox() for blockage in scan_block.getBlockages()]
+blockages = [blockage.getBBox() for blockage in scan_block.getBlockages()
+             if blockage.getBBox().yMin() <= core.yMin() and blockage.getBBox().yMax() >= core.yMax()]
 blocked = sum(area(scan_block, box) for box in blockages)
 placeable = area(scan_block, core) - blocked
 overlaps = [(a, b) for index, a in enumerate(blockages) for b in blockages[index + 1:]

@@ -74,9 +74,9 @@ about 130 um. The pass-through stages sit at the north and south edges of
 strip E, so the long wire between them is a full ``clk_dec`` cycle and no
 pass-through wire crosses a macro.
 
-Strips A to D share the rest in proportion to the cell area of their units,
-with at least 60 um each. The floorplan script finds each cell's strip from
-the netlist before it places the macros:
+Strips A to D share the rest equally, about 148 um each. The floorplan
+script still finds each cell's strip from the netlist, and reports the cell
+area and the column crossings that this gives:
 
 - registers of the units listed in ``flow/settings.tcl`` take their unit's
   strip, each SRAM wrapper's port logic the strip on that port's face;
@@ -86,13 +86,22 @@ the netlist before it places the macros:
   moved, one cell at a time, to the strip that lets its nets cross the
   fewest columns (nets of more than 64 cells are left out).
 
-At the frozen RTL the strips get 60, 209, 175, 148 and 130 um, and the
-netlist alone would have 266, 262, 599 and 179 nets across the four columns.
-Global placement is free, however, and does not keep to the strips. Run 10
-tried to hold every cell in its strip after a first placement, and it cost
-2.3 ns of setup and made global routing far worse, so the placer decides.
-The placer's own fences cannot serve here, because it counts the macros and
-the held cells a second time inside them and diverges.
+Global placement is free, however, and does not keep to the strips. It
+fills every strip to one density, whatever the area of its units, so
+strips sized by cell area (60, 209, 175, 148 and 130 um at the frozen RTL)
+split their larger units across the columns. With equal strips global
+routing overflowed less (runs 10 and 11). Run 10 tried to hold every cell
+in its strip after a first placement, and it cost 2.3 ns of setup and made
+global routing far worse. The placer's own fences cannot serve here,
+because it counts the macros and the held cells a second time inside them
+and diverges.
+
+Strip E carries a hard placement blockage everywhere but in a 60 um band
+at each end, for the pass-through stages, and a 200 um window centred on
+the ``out_`` pins, for the framer. Without it the placer filled strip E
+with logic of strip D, whose nets then crossed the M column. The blockage
+steers placement only, so the utilization figure still takes just the
+column keep-outs off the core.
 
 Over a macro only met5 can carry a wire, east to west. The global router
 treats a block cell as an obstruction on every layer, met5 included, so it

@@ -153,6 +153,13 @@ puts "place: [llength [dict get $bands north]] pass-through cells by the north e
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -routability_driven
 
+# The keep-out in strip E only steers global placement. The repeaters of the pass-through wires and the
+# legalizer need the rest of the strip.
+set columns [column_blockages]
+foreach blockage [$block getBlockages] {
+  if {$blockage ni $columns} { odb::dbBlockage_destroy $blockage }
+}
+
 # STRIP EDGES
 set core [$block getCoreArea]
 set edges [list [$core xMin]]

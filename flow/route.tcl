@@ -25,9 +25,12 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # No timing repair here. Against the global routes of the congested die, repair_design alone ran for
 # over 50 minutes without an end (run 10); timing is repaired on the routed database instead.
 
-# Antenna diodes go in after detailed routing. Here the router took over 25 minutes to route again the
-# 13,452 nets of a first round of 6,898 diodes (run 10).
 close_macro_tops
+
+# ANTENNAS
+# Diodes go in on the global routes, and each round routes their nets again. The SRAM views carry an
+# antenna gate area on every input, which the kit's LEF leaves out.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 
 # REPORTS

@@ -110,10 +110,9 @@ set route_adjustments {met1 0.10 met2 0.10 met3 0.10 met4 0.10 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_threads 14
-# The detailed router stops after this many iterations and reports what is left. With global routing
-# still overflowing, its first pass alone left 123,418 violations at 30% (run 10), and the repair passes
-# wait for a layout that routes globally.
-set route_iterations 1
+# The detailed router stops after this many iterations and reports what is left. Each pass over the
+# congested die takes about 25 minutes on 14 threads (run 10).
+set route_iterations 2
 
 # FILL
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

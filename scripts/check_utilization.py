@@ -72,7 +72,8 @@ def cell_area(block, keep):
 def outline(block):
     core = block.getCoreArea()
     boxes = sorted((b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
-                   for b in block.getBlockages())
+                   for b in block.getBlockages()
+                   if b.getBBox().yMin() <= core.yMin() and b.getBBox().yMax() >= core.yMax())
     return (core.xMin(), core.yMin(), core.xMax(), core.yMax()), boxes
 
 

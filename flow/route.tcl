@@ -23,14 +23,15 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
 
 # No timing repair here. Against the global routes of the congested die, repair_design alone ran for
-# over 50 minutes without an end (run 10); timing is repaired on the routed database instead.
-
-close_macro_tops
+# over 50 minutes without an end (run 10), so timing is last repaired after the tree.
 
 # ANTENNAS
 # Diodes go in on the global routes, and each round routes their nets again. The SRAM views carry an
-# antenna gate area on every input, which the kit's LEF leaves out.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+# antenna gate area on every input, which the kit's LEF leaves out. One round only, because each checks
+# every net on the global routes, which took over 20 minutes on four threads (run 12).
+set antenna_rounds 1
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+close_macro_tops
 check_placement -verbose
 
 # REPORTS

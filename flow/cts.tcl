@@ -168,7 +168,10 @@ foreach entry $macro_clocks {
 global_connect
 
 # The tree's buffers are legalized before timing, and the port budgets are read again against the tree
-detailed_placement
+# Tree and hold buffers crowd the densest spots at the south end of strip D, where the legalizer's
+# default search of 500 sites and 100 rows found no room (run 12)
+set legalize_reach {1500 300}
+detailed_placement -max_displacement $legalize_reach
 set ::clock_tree_built 1
 read_checked_sdc constraints/flow.sdc
 estimate_parasitics -placement
@@ -184,7 +187,7 @@ report_failing_groups $::env(FLOW_OUT)/cts_failing_groups_before_repair.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
 estimate_parasitics -placement

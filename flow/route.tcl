@@ -26,11 +26,8 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # over 50 minutes without an end (run 10), so timing is last repaired after the tree.
 
 # ANTENNAS
-# Diodes go in on the global routes, and each round routes their nets again. The SRAM views carry an
-# antenna gate area on every input, which the kit's LEF leaves out. One round only, because each checks
-# every net on the global routes, which took over 20 minutes on four threads (run 12).
-set antenna_rounds 1
-repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+# Diodes wait for a layout that routes. On the global routes of the placed design a single check took
+# 40 minutes on four threads and found 2,357 violations (run 12).
 close_macro_tops
 check_placement -verbose
 

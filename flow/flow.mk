@@ -139,7 +139,9 @@ flow-times:
 	done; true
 
 # PICTURE
+# PICTURE_CONGESTION=$(FLOW_OUT)/route_congestion.rpt marks the cells that global routing left overflowing
+PICTURE_CONGESTION ?=
 flow-picture: flow-detail
 	$(KLAYOUT) -b -r flow/layout_picture.py -rd layout=$(FLOW_OUT)/detail.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_OUT))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
-	  -rd out=$(FLOW_OUT)/pcc_placed.png
+	  -rd congestion=$(PICTURE_CONGESTION) -rd out=$(FLOW_OUT)/pcc_placed.png

@@ -27,6 +27,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 11      placement and tree trials   global     not timed             not timed     not timed   9,257    not   not measured
         (strip E kept out,          route,                                                     (placed  run
         routability-driven)         placed                                                     only)
+12      full pass: equal strips,    GDS and    -64.101 ns extracted  -5,867 ns     -1.660 ns   58,562   71080 682,450
+        strip E kept out, one       sign-off   (-0.844 / +1.364 ns
+        make signoff                           after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,54 +9,53 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout, run 10](runs/pcc_routed.png)
+![placement of run 12, with the cells that global routing left overflowing in red](runs/pcc_congestion_run12.png)
 
 The design is **not signed off**. The RTL is final for this release
-(commit `c8eba8f`, see below). Run 10 is the first to reach detailed
-routing, GDS and sign-off: the global router now sees met5 over the macros
-and the clock gates are copied by region, but global routing still
-overflows by 47,472 cells over the V and M columns, so the routed layout is
-far from clean. Its sign-off ran as five `--only` runs for want of time and
-failed in routing, antenna, DRC, LVS, slack, clocks and electrical
-(run 10, `signoff/pending`).
+(commit `c8eba8f`, see below). Run 12 is the first full pass: a clean build
+of the flow to GDS and one `make signoff`, whose figures stand in
+`runs/signoff.csv`. Its verdict is SIGNOFF FAIL. Every check of the
+function, the netlist, placement, the power grid and IR drop passes, and
+routing, antennas, DRC, LVS, parasitics, slack, clocks and electrical do
+not, because global routing after the tree still overflows by 58,562 cells
+at the south end of strip D and over the columns beside it (run 12,
+`signoff/pending`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | bench `workload`, signoff bench (run 07) |
-| output latency | at most 3,500 cycles | 12 cycles | bench `workload` (run 07) |
-| bench runs | all pass | 12 of 12 | signoff bench (run 07) |
-| coverage, lines and branches | 90% | 98.98% and 97.97% | signoff coverage (run 07) |
-| mutants, full draw | 26 of 30 | 26 of 30 | signoff mutants (run 07) |
-| mutants, control draw | 14 of 20 | 17 of 20 | signoff mutants (run 07) |
-| cells after synthesis | estimate 38,000; locked 76,000 | 55,047 (465,938 um2) | run 07 |
-| starting utilization | 46% of the placeable area | 46.10% | `check-utilization` (run 08) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 12) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 12) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 12) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 12) |
+| mutants, full draw | 26 of 30 | 26 of 30 | signoff mutants (run 12) |
+| mutants, control draw | 14 of 20 | 17 of 20 | signoff mutants (run 12) |
+| cells after synthesis | estimate 38,000; locked 76,000 | 55,592 | signoff size (run 12) |
+| starting utilization | 46% of the placeable area | 46.10% | `check-floorplan` (run 12) |
 | core outline | 1.6:1 | 2,467.44 x 1,542.24 um (die 2,477.56 x 1,553.12) | run 07 |
-| setup WNS after placement, ss 1.60 V 100 C | -0.6 ns clk_core, -0.5 ns clk_dec | -0.029 ns and +2.757 ns | run 07 |
-| hold after placement, ff -40 C 1.95 V | 0 | +0.120 ns and +0.135 ns | run 07 |
-| setup WNS after the tree, ss | 0 at sign-off | -0.467 ns (22 endpoints) and +1.055 ns | run 10 |
-| hold after the tree, ff | 0 | +0.041 ns and +0.064 ns | run 10 |
-| global routing overflow | none | 47,472 | run 10 (open) |
-| setup WNS, extracted, func | 0 | -9.387 ns at ss, +0.795 ns at tt, +3.821 ns at ff | signoff slack (run 10, open) |
-| hold WNS, extracted | 0 | -0.539 ns at ss, -0.446 ns at tt, -0.296 ns at ff | signoff slack (run 10, open) |
-| setup WNS, extracted, shift | 0 | -2.136 ns at ss | signoff slack (run 10, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.435 ns, extracted | `check-insertion` (run 10, open) |
-| static IR drop | 3% per rail | 0.755% (13.6 mV), 161.2 mW | signoff ir (run 10) |
-| router violations | 0 | 50,171 | signoff routing (run 10, open) |
-| DRC | 0 | 47,663 in 25 of 28 rules | signoff drc (run 10, open) |
-| LVS | clean | 1,291 shorts | signoff lvs (run 10, open) |
-| antenna | 0 | 1,469 nets | signoff antenna (run 10, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 10) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops | `check-scan-shift` (run 10) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 10) |
-| signoff --early (constraints, taps) | pass | pass | CI, run 07 |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 10) |
+| setup WNS after the tree, ss, placement parasitics | 0 at sign-off | -0.844 ns (49 endpoints) and +1.364 ns | run 12 |
+| hold after the tree, ff, placement parasitics | 0 | +0.046 ns and +0.051 ns | run 12 |
+| global routing overflow | none | 58,562 | run 12 (open) |
+| setup WNS, extracted, func | 0 | -64.101 ns at ss, -50.529 ns at tt, -16.559 ns at ff | signoff slack (run 12, open) |
+| hold WNS, extracted | 0 | -4.323 ns at ss, -2.783 ns at tt, -1.660 ns at ff | signoff slack (run 12, open) |
+| setup WNS, extracted, shift | 0 | -26.301 ns at ss | signoff slack (run 12, open) |
+| clk_dec insertion delay | at most 3.5 ns | 3.229 ns, extracted | `check-insertion` (run 12) |
+| static IR drop | 3% per rail | 0.779% VDD, 0.835% VSS (15 mV), at 161.5 mW | signoff ir (run 12) |
+| router violations | 0 | 47,842 in 23 rules, 177,334 shorts | signoff routing (run 12, open) |
+| DRC | 0 | 71,080 in 26 rules | signoff drc (run 12, open) |
+| LVS | clean | 1,176 shorts | signoff lvs (run 12, open) |
+| antenna | 0 | 1,604 nets | signoff antenna (run 12, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 12) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 12) |
+| four-state outputs after reset | none unknown | none unknown in 4,000 clk_core and 4,693 clk_dec samples | `fourstate` (run 12) |
+| signoff --early (constraints, taps) | pass | pass | CI, run 12 |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 12) |
 
 Figures before routing use placement parasitics, and sign-off figures
-parasitics extracted from run 10's unfinished routing. Figures on SRAM
+parasitics extracted from run 12's unfinished routing. Figures on SRAM
 paths rest on the macro's typical-only timing view and are estimates. The
-sign-off of run 10 is listed check by check in its record.
+sign-off of run 12 is listed check by check in its record.
 
 ## RTL freeze
 
@@ -68,29 +67,19 @@ Coverage runs in CI from this commit on.
 
 ## What is open
 
-- Routing. Global routing overflows by 47,472 cells, mostly over the V and
-  M columns, and one pass of the detailed router leaves 50,171 violations
-  (run 10). The strip widths that follow the units' cell area leave strips
-  A and E narrow; with equal strips the same flow overflowed by 33,966
-  and met timing better after the tree (-0.105 ns), so the next run goes
-  back to them. Holding cells in their strips made routing far worse.
-- Trials on run 10's databases (run 11) put the overflow over the macro
-  columns, where only met5 crosses, and trace it to units split across a
-  column, since the placer fills every strip to the same density. Keeping
-  cells out of strip E but for its own, with routability-driven placement,
-  cut the overflow of a placed database from 11,831 to 9,257; that is not
-  yet in the flow, and nothing has been routed again.
-- No repair runs after routing, and antenna diodes are not inserted: both
-  took too long against the congested global routes (run 10).
-- The clock gate copies shared their gate's enable net unbuffered (833 fF),
-  which gave the worst setup and slew misses. The tree stage now repairs
-  those nets and puts a clkbuf_16 beside each clock pin (run 11 trials:
-  clk_dec latency 0.95 to 2.78 ns with placement parasitics, against 1.00
-  to 3.12 ns), but no full build has run with it yet.
-- clk_dec insertion delay is 4.435 ns against 3.5 ns with extraction (run 10).
-- The hand-off views stopped at the fast corner's SPEF on this routing.
-- The sign-off ran as five `--only` runs, not as one `make signoff`, so
-  there is no single verdict and no `runs/signoff.csv`.
+- Routing. Global routing of the tree's database overflows by 58,562
+  cells, and one repair pass of the detailed router leaves 777,669
+  violations (run 12). The overflow gathers at the south end of strip D
+  and over W1 and M1 beside it. The same placement overflowed by only
+  9,257 before repair and 10,114 before the tree, so trials must be judged
+  after the tree, not on the placed database as in run 11.
+- Every timing, clock and electrical miss of run 12 runs through nets that
+  the congested router lengthened (up to 1.7 pF). No repair runs after the
+  tree.
+- Antenna diodes are not inserted: one check on the global routes took 40
+  minutes on four threads (run 12).
+- The hand-off views stop at the slow corner's SPEF, which leaves 385
+  drivers without parasitics on this routing.
 - Four mutants of the full draw survive (26 of 30 caught, as needed). None
   can be seen at a pin: an engine write after an abort is rewritten before
   any read, subtractor peaks below 12 all give shift 0, the negative
@@ -115,7 +104,8 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make handoff` | abstract, netlists, pin list, Liberty and SPEF per corner, SDC per mode |
 | `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, and their bad inputs |
 | `make fourstate`, `fourstate-selftest` | four-state Icarus simulation after reset, and its bad input |
-| `make signoff` | all of the above from a clean checkout, `signoff run` in both modes at every corner, and the own checks |
+| `make signoff` | all of the above from a clean checkout, `signoff run --record` in both modes at every corner, and the own checks |
+| `make flow-picture` | the placement picture; `PICTURE_CONGESTION=build/flow/route_congestion.rpt` marks the overflow |
 
 `build/` holds every output and is never committed.
 

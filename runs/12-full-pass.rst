@@ -113,8 +113,12 @@ and the own checks followed it. ``signoff run --record`` gave::
 The goals and record checks failed only because their pending rows were
 stale: both passed and asked for the rows to be removed. ``parasitics``
 failed on one net (``_04616_``) that the unfinished route leaves open.
-``signoff/pending`` is updated to this run, and the command was run once
-more with it (see below).
+``signoff/pending`` is updated to this run, and ``make signoff-run`` was
+run once more with it, on the same database, with the same figures::
+
+    SIGNOFF OPEN pcc (not signed off): 21 passed; open: routing, antenna, drc, lvs,
+    parasitics, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
 
 =============================== =====================================================
 check                           result

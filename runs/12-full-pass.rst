@@ -182,17 +182,34 @@ detailed router stopped after one repair pass. The placed-only trials of
 run 11 were not repeated after the tree, which is where this run showed
 them to mislead.
 
+Trials after the tree
+---------------------
+
+Two variants were then taken through the committed repair, tree and
+route stages by hand (trial folders, not part of the flow), and judged at
+global routing of the tree's database (30 rounds):
+
+============================================== =========== ===================
+placement                                      overflow    wirelength
+============================================== =========== ===================
+equal strips, strip E kept out (run 12)        58,562      9.36 m
+strips sized by cell area, strip E kept out    55,601      9.43 m
+equal strips, strip E free                     50,077      9.48 m
+============================================== =========== ===================
+
+All three are routability-driven. Placed and routed alone, the middle one
+had overflowed least (8,334, from run 10's power-grid database), and the
+strip E keep-out had helped; after the tree the keep-out costs 8,500
+instead. No placement change tried so far brings the tree's database
+near a routable layout.
+
 Next
 ----
 
-The overflow must be judged after the tree. The first candidates, each to
-be taken to global routing of the tree's database:
-
-- the strips sized by cell area, with the strip E keep-out and
-  routability-driven placement. Placed from run 10's power-grid database
-  and routed globally alone (15 rounds), this trial overflowed by 8,334,
-  the least of all placed trials (9,257 with equal strips);
-- a lower density at the south end of strip D, where the tree stage's
-  legalizer already moved cells up to 323 um;
-- timing repair and antenna diodes as a scripted stage on the routed
+- Find what the tree stage adds: 48,000 cells of overflow and 2.4 m of
+  route for 10% more half-perimeter wirelength. The clock gate copies,
+  the 1,681 tree buffers and the 534 hold buffers are the candidates.
+- A lower density at the south end of strip D, where the tree stage's
+  legalizer already moved cells up to 323 um.
+- Timing repair and antenna diodes as a scripted stage on the routed
   database, once detailed routing converges.

@@ -72,7 +72,8 @@ Coverage runs in CI from this commit on.
   violations (run 12). The overflow gathers at the south end of strip D
   and over W1 and M1 beside it. The same placement overflowed by only
   9,257 before repair and 10,114 before the tree, so trials must be judged
-  after the tree, not on the placed database as in run 11.
+  after the tree, not on the placed database as in run 11. Judged so, the
+  strip E keep-out costs overflow (50,077 without it, run 12 trials).
 - Every timing, clock and electrical miss of run 12 runs through nets that
   the congested router lengthened (up to 1.7 pF). No repair runs after the
   tree.

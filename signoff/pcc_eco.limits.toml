@@ -100,3 +100,7 @@ max = 10000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3500
+
+[[goal]]
+figure = "die_area_um2"
+max = 3847948

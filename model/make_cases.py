@@ -178,7 +178,7 @@ def late_flags(stream, schedule, words):
     return flags
 
 
-def simulate(stream, overrun=None, masked_from=None):
+def simulate(stream, overrun=None, masked_from=None, revision="pcc"):
     words, releases, owners = stream.words()
     schedule = model.Schedule(stream.rx_cycles, words, releases)
     periods = [schedule.period(c) for c in schedule.take]
@@ -208,7 +208,7 @@ def simulate(stream, overrun=None, masked_from=None):
     late.update(stream.late)
     if overrun is None:
         overrun = {k: 0 for k in range(stream.blocks)}
-    canceller = model.Canceller()
+    canceller = model.Canceller(revision)
     results = canceller.run(stream.rx[:stream.blocks * model.BLOCK], words, periods,
                             late=[late.get(k, 0) for k in range(stream.blocks)],
                             overrun=[overrun.get(k, 0) for k in range(stream.blocks)],
@@ -330,7 +330,7 @@ def case_workload(rng):
     return segment
 
 
-def case_config(rng):
+def case_config(rng, revision="pcc"):
     blocks = 11
     lead = 410
     plan = {0: 100, 1: 100, 2: 300, 3: 300, 4: 150, 5: 150, 6: 150, 7: 160, 8: 160, 9: 160, 10: 160}
@@ -386,7 +386,7 @@ def case_config(rng):
              model.write_word(0, adapt(step=0, smooth=1)), model.write_word(0, adapt(step=7, smooth=1))],
         offset=3000, raw=True)
 
-    segment = simulate(stream)
+    segment = simulate(stream, revision=revision)
     segment["stream"] = stream
     delays = segment["schedule"].delays
     for k in range(blocks):

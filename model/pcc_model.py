@@ -14,6 +14,9 @@ ZERO_HIGH = 2   # addresses 256..511 read as zero (constraint FFT)
 
 ADAPT_RESET = 0x0044
 
+# Only revision pcc_eco has the threshold field ADAPT[15:12]
+REVISIONS = ("pcc", "pcc_eco")
+
 
 # ARITHMETIC PRIMITIVES
 
@@ -282,7 +285,14 @@ def pass_b(e_mem, xp_mem, p16, exp_r):
     return g, peakbits(g)
 
 
-def pass_c(gc_mem, w_r, w_i, exp_gc, step, freeze, leak):
+def weight_skip(p16, threshold):
+    """Bins that pass C leaves unchanged in revision pcc_eco: the leading one
+    of value(P) lies below bit THRESHOLD, and a zero P has none."""
+    lead = leading_one(power_value(p16))
+    return (threshold > 0) & (lead < threshold)
+
+
+def pass_c(gc_mem, w_r, w_i, exp_gc, step, freeze, leak, p16=None, threshold=0):
     w_r = np.asarray(w_r, dtype=np.int64)
     w_i = np.asarray(w_i, dtype=np.int64)
     if freeze:
@@ -291,9 +301,13 @@ def pass_c(gc_mem, w_r, w_i, exp_gc, step, freeze, leak):
     a = exp_gc + 22 - step
     leak_r = rnd(w_r, 10 + leak) if leak else 0
     leak_i = rnd(w_i, 10 + leak) if leak else 0
-    new_r = sat24(w_r + align(gc[:, 0], a) - leak_r, "pass_c")
-    new_i = sat24(w_i + align(gc[:, 1], a) - leak_i, "pass_c")
-    return new_r, new_i
+    sum_r = w_r + align(gc[:, 0], a) - leak_r
+    sum_i = w_i + align(gc[:, 1], a) - leak_i
+    if threshold:
+        skip = weight_skip(p16, threshold)
+        sum_r = np.where(skip, w_r, sum_r)
+        sum_i = np.where(skip, w_i, sum_i)
+    return sat24(sum_r, "pass_c"), sat24(sum_i, "pass_c")
 
 
 # SUBTRACTOR
@@ -306,15 +320,20 @@ def subtract(d, y_upper, exp_y):
 # CONFIGURATION
 
 class Config:
-    def __init__(self):
+    def __init__(self, revision="pcc"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %s" % revision)
+        self.revision = revision
         self.adapt = ADAPT_RESET
+        self.threshold = 0
         self.doppler = 0
         self.delay = 0
         self.frac = 0
 
     def copy(self):
-        other = Config()
+        other = Config(self.revision)
         other.adapt = self.adapt
+        other.threshold = self.threshold
         other.doppler = self.doppler
         other.delay = self.delay
         other.frac = self.frac
@@ -347,6 +366,8 @@ class Config:
     def write(self, address, value):
         if address == 0:
             self.adapt = value & 0x0FFF
+            if self.revision == "pcc_eco":
+                self.threshold = (value >> 12) & 0xF
         elif address == 1:
             self.doppler = (self.doppler & 0xFFFF0000) | value
         elif address == 2:
@@ -520,8 +541,8 @@ class Canceller:
     give each block's expected flag: 0, 1 or None when it is not certain.
     """
 
-    def __init__(self):
-        self.config = Config()
+    def __init__(self, revision="pcc"):
+        self.config = Config(revision)
         self.parser = Parser()
         self.weights_r = np.zeros(POINTS, dtype=np.int64)
         self.weights_i = np.zeros(POINTS, dtype=np.int64)
@@ -649,7 +670,8 @@ class Canceller:
         gc, shift_gc, _ = fft_forward(g_time, g_time_peak, ZERO_HIGH)
         exp_gc = exp_g_time + shift_gc
         self.weights_r, self.weights_i = pass_c(gc, self.weights_r, self.weights_i, exp_gc,
-                                                config.step, config.freeze, config.leak)
+                                                config.step, config.freeze, config.leak,
+                                                self.power, config.threshold)
         self.exp_e = exp_e
         self.exp_gc = exp_gc
         trace.update(exp_e=exp_e, exp_g=exp_g, exp_gc=exp_gc, exp_y=self.exp_y)

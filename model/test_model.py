@@ -319,5 +319,59 @@ def test_power_fall_case_sits_on_a_step_of_p():
     assert changed and changed[0] <= 4
 
 
+
+# THRESHOLD FIELD OF REVISION PCC_ECO
+
+def test_threshold_rule_on_the_power_format():
+    # value(P) = m 4**e, so 0x1400 (1024 * 4) and 0x0800 (2048) both lead at bit 11
+    codes = np.array([0x0000, 0x0001, 0x0800, 0x1400, 0x1FFF, 0x2400, 0x7FFF, 0xFFFF])
+    leads = model.leading_one(model.power_value(codes))
+    assert list(leads) == [-1, 0, 11, 12, 13, 14, 25, 41]
+    for threshold in range(16):
+        skip = model.weight_skip(codes, threshold)
+        assert list(skip) == [threshold > 0 and lead < threshold for lead in leads]
+    assert not model.weight_skip(codes, 0).any()
+    assert list(model.weight_skip(codes, 15)) == [True, True, True, True, True, True, False, False]
+
+
+def test_skipped_bins_keep_their_weights():
+    rng = np.random.default_rng(4)
+    gc = rng.integers(-30000, 30000, size=(model.POINTS, 2))
+    w_r = rng.integers(-(1 << 23), 1 << 23, size=model.POINTS)
+    w_i = rng.integers(-(1 << 23), 1 << 23, size=model.POINTS)
+    p16 = rng.integers(0, 1 << 16, size=model.POINTS)
+    p16[:4] = [0, 0x0001, 0x03FF, 0x0FFF]
+    base = model.pass_c(gc, w_r, w_i, 3, 1, 0, 2)
+    for threshold in (0, 1, 9, 12, 15):
+        new_r, new_i = model.pass_c(gc, w_r, w_i, 3, 1, 0, 2, p16, threshold)
+        skip = model.weight_skip(p16, threshold)
+        assert np.array_equal(new_r[skip], w_r[skip]) and np.array_equal(new_i[skip], w_i[skip])
+        assert np.array_equal(new_r[~skip], base[0][~skip]) and np.array_equal(new_i[~skip], base[1][~skip])
+    assert np.count_nonzero(model.weight_skip(p16, 12)) > 4
+
+
+def test_threshold_zero_and_base_revision_are_bit_exact():
+    paths = [(0.6 * np.exp(0.3j), 40.0)]
+    results, received, _ = echo_run(8, paths, [(0, adapt(step=1)), (3, 40)], mute=(3, 5))
+    for revision, field in (("pcc_eco", 0), ("pcc", 15), ("pcc", 6)):
+        other, _, _ = echo_run(8, paths, [(0, adapt(step=1) | field << 12), (3, 40)], mute=(3, 5),
+                               canceller=model.Canceller(revision))
+        assert [r.words() for r in other] == [r.words() for r in results]
+
+
+def test_threshold_skips_weak_bins_from_its_boundary_on():
+    paths = [(0.6 * np.exp(0.3j), 40.0)]
+    writes = [(0, adapt(step=1)), (3, 40)]
+    later = [(3, [(0, adapt(step=1) | 15 << 12)])]
+    base, received, _ = echo_run(8, paths, writes, mute=(3, 5), later=later)
+    eco, _, canceller = echo_run(8, paths, writes, mute=(3, 5), later=later,
+                                 canceller=model.Canceller("pcc_eco"))
+    changed = [k for k, (a, b) in enumerate(zip(base, eco)) if a.words() != b.words()]
+    print("blocks changed by a threshold of 15 from t(3): %s" % changed)
+    assert changed and changed[0] == 5
+    assert all(((r.status[3] >> 28) & 0xF) == 0 for r in eco)
+    assert canceller.config.threshold == 15
+
+
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-s", "-q"]))

@@ -6,6 +6,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases as cases  # noqa: E402
+import make_eco_cases as eco_cases  # noqa: E402
 import pcc_model as model  # noqa: E402
 
 BLOCK = model.BLOCK
@@ -371,6 +372,14 @@ def test_threshold_skips_weak_bins_from_its_boundary_on():
     assert changed and changed[0] == 5
     assert all(((r.status[3] >> 28) & 0xF) == 0 for r in eco)
     assert canceller.config.threshold == 15
+
+
+def test_eco_threshold_case_tells_the_rule_apart():
+    segment = eco_cases.case_threshold()
+    findings = eco_cases.check_threshold(segment)
+    for name, blocks in findings.items():
+        print("%s: blocks %s differ" % (name, blocks))
+    assert findings["against base"][0] == eco_cases.FIRST_SKIP_BLOCK + 2
 
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ include flow/flow.mk
 include mk/handoff.mk
 include mk/verify.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # MODEL AND VECTORS
 model-test:

@@ -1,0 +1,38 @@
+# SETTINGS
+ECO_OUT = build/eco
+ECO_SOURCES = $(ECO_OUT)/src
+ECO_PATCHES = eco/pcc_eco.patch
+ECO_CONFIG = signoff/pcc_eco.toml
+ECO_DESIGN = design_eco.json
+ECO_CORES = 4
+
+.PHONY: eco-sources eco-cases eco-bench eco-function
+
+# PATCHED SOURCES
+# The frozen rtl/ and tb/ are copied and the copy is patched. A hunk that
+# does not apply exactly, with no fuzz, stops the target.
+eco-sources:
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	cp -R rtl tb $(ECO_SOURCES)/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch_file"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) \
+	    -i $(CURDIR)/$$patch_file || { echo "eco: $$patch_file does not apply to rtl/ and tb/"; exit 1; }; \
+	done
+	@if find $(ECO_SOURCES) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "eco: rejected hunks in $(ECO_SOURCES)"; exit 1; fi
+	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(ECO_DESIGN)")); \
+	  missing = [f for f in d["files"] + d["bench"]["files"] if not os.path.exists(f)]; \
+	  print("eco: missing " + " ".join(missing)) if missing else None; sys.exit(1 if missing else 0)'
+
+# VECTORS
+eco-cases:
+	$(PYTHON) model/make_eco_cases.py
+
+# FUNCTION
+eco-bench: eco-sources
+	$(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT)/bench
+
+eco-function: eco-sources
+	$(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_OUT)/function

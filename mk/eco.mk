@@ -6,7 +6,7 @@ ECO_CONFIG = signoff/pcc_eco.toml
 ECO_DESIGN = design_eco.json
 ECO_CORES = 4
 
-.PHONY: eco-sources eco-cases eco-bench eco-function
+.PHONY: eco-sources eco-cases eco-bench eco-function eco-synth eco-points
 
 # PATCHED SOURCES
 # The frozen rtl/ and tb/ are copied and the copy is patched. A hunk that
@@ -36,3 +36,20 @@ eco-bench: eco-sources
 
 eco-function: eco-sources
 	$(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_OUT)/function
+
+# PATCH POINTS
+# Both revisions are synthesized alike, then the changed registers' fan-in
+# cones are compared and the base netlist is searched for the points where
+# the patch attaches. The search uses z3 from the machine's packages.
+ECO_SYNTH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+eco-synth: eco-sources
+	@mkdir -p $(ECO_OUT)/synth/base $(ECO_OUT)/synth/patched
+	TMPDIR=/tmp ECO_SYNTH_OUT=$(ECO_OUT)/synth/base ECO_SYNTH_FILES="$(ECO_SYNTH_FILES)" \
+	  $(YOSYS) -q -l $(ECO_OUT)/synth/base/synth.log -c eco/synth.tcl
+	cd $(ECO_SOURCES) && TMPDIR=/tmp ECO_SYNTH_OUT=$(abspath $(ECO_OUT)/synth/patched) ECO_SYNTH_FILES="$(ECO_SYNTH_FILES)" \
+	  $(YOSYS) -q -l $(abspath $(ECO_OUT)/synth/patched/synth.log) -c $(abspath eco/synth.tcl)
+
+eco-points: eco-synth
+	$(PYTHON) eco/patch_points.py --base $(ECO_OUT)/synth/base --patched $(ECO_OUT)/synth/patched \
+	  --out $(ECO_OUT)/points

@@ -167,6 +167,21 @@ def check_threshold(segment):
     return findings
 
 
+def check_base_cases():
+    """The base vectors hold for pcc_eco too. Only config writes the field
+    (15 at t(3)), while P still falls from its full-scale preset, so no bin
+    lies below it. Its stimulus is drawn after workload's."""
+    rng = np.random.default_rng(20240611)
+    cases.case_workload(rng)
+    state = rng.bit_generator.state
+    base = cases.case_config(rng)
+    rng.bit_generator.state = state
+    eco = cases.case_config(rng, REVISION)
+    blocks = changed_blocks(base, eco)
+    if blocks:
+        raise ValueError("config gives other outputs in pcc_eco, in blocks %s" % blocks)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -186,6 +201,8 @@ def main():
                                                         int(leads[address])))
     for name, blocks in check_threshold(segment).items():
         print("%-12s %s: blocks %s differ" % ("", name, blocks))
+    check_base_cases()
+    print("%-12s config gives the same outputs in pcc and pcc_eco" % "")
 
 
 if __name__ == "__main__":

@@ -110,7 +110,8 @@ word bits       content
                 bit 3 frozen, bits 7:4 zero
 2    [23:16]    zero
 2    [15:0]     busy cycles of the previous block's chains
-3    [31:16]    ADAPT as applied at ``t(k)``
+3    [31:28]    zero
+3    [27:16]    ADAPT[11:0] as applied at ``t(k)``
 3    [15:0]     DELAY as applied at ``t(k)``
 ==== ========== =================================================================
 
@@ -165,7 +166,7 @@ address  register  bits         reset   meaning
 0        ADAPT     [7:4]        4       SMOOTH: power smoothing ``2**-SMOOTH``; above 8 refused
 0        ADAPT     [8]          0       FREEZE: weights are not updated
 0        ADAPT     [11:9]       0       LEAK: 0 none, else leak ``2**-(10+LEAK)`` a block
-0        ADAPT     [15:12]      0       reserved: ignored and reads zero
+0        ADAPT     [15:12]      0       reserved in ``pcc``: ignored; THRESHOLD in ``pcc_eco``
 1        DOPPLER   [15:0]       0       Doppler rate, low half, phase turns ``2**-32`` a sample
 2        DOPPLER   [31:16]      0       Doppler rate, high half, signed
 3        DELAY     [15:0]       0       residual delay D in samples, signed
@@ -173,7 +174,35 @@ address  register  bits         reset   meaning
 4        FRAC      [15:8]       0       reserved: ignored
 ======== ========= ============ ======= ===================================================
 
-There is no register read. The status packet carries ADAPT and DELAY.
+There is no register read. The status packet carries ADAPT[11:0] and DELAY.
+
+Threshold field (revision pcc_eco)
+----------------------------------
+
+Revision ``pcc_eco`` gives ADAPT[15:12] a meaning. Everything else at the
+ports is as in ``pcc``.
+
+======== ========= ============ ======= ===================================================
+address  register  bits         reset   meaning
+======== ========= ============ ======= ===================================================
+0        ADAPT     [15:12]      0       THRESHOLD: no weight update in a bin whose P has
+                                        its leading one below bit THRESHOLD; 0 never skips
+======== ========= ============ ======= ===================================================
+
+The exact rule is in the specification (weight-update threshold).
+
+- No value is refused, so the field never makes a packet drop, as in ``pcc``,
+  where the bits are accepted and ignored.
+- THRESHOLD is applied at a block boundary together with the other ADAPT
+  fields, by the packet rules above. A value applied at ``t(k)`` rules pass C
+  of block ``k``, and the output of block ``k+2`` is the first that can show it.
+- A write to ADAPT sets all its fields, so a packet that only means to change
+  STEP also sets THRESHOLD, to zero if its bits 15:12 are zero.
+- Status word 3 keeps bits [31:28] zero in both revisions. THRESHOLD is
+  therefore not visible at any port, and shows only through the weights in
+  the output.
+- After a core reset THRESHOLD is zero, and ``pcc_eco`` behaves as ``pcc``
+  until a packet sets it.
 
 Order where requests meet
 -------------------------

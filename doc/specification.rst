@@ -192,7 +192,8 @@ Pass B, block ``k``, each bin (one cycle a bin)
 Pass C, block ``k``, each bin (two cycles a bin)
   ``a = eGc + 22 - STEP``, ``leak = LEAK ? rnd(W, 10 + LEAK) : 0`` and
   ``W = sat24(W + align(Gc, a) - leak)`` for each part. With FREEZE set, W is
-  written back unchanged.
+  written back unchanged. Revision ``pcc_eco`` also writes back the W of
+  bins below its threshold (below).
 
 Power format
   P is 16 bits, ``{e[3:0], m[11:0]}``, with ``value(P) = m * 4**e``.
@@ -220,6 +221,34 @@ Rounding drift
   there would add up for ever. LEAK pulls every weight toward zero by
   ``2**-(10+LEAK)`` a block. Weights below ``2**(9+LEAK)`` do not leak, which
   bounds the drift to that size.
+
+Weight-update threshold (revision pcc_eco)
+------------------------------------------
+
+This section holds for revision ``pcc_eco`` only. Revision ``pcc`` has no
+threshold, and ignores ADAPT[15:12].
+
+With ``T = ADAPT[15:12]`` (interface specification), pass C of block ``k``
+writes the weight of a bin back as read when
+
+    ``T > 0`` and ``L < T``,
+
+where ``L`` is the position of the leading one of ``value(P)``, or -1 for a
+zero P, as in pass B. P is the value that pass C reads with the weight,
+which pass A of block ``k+1`` has just written. The condition is the same as
+``value(P) < 2**T``. A skipped bin gets neither gradient nor leak, and pass A
+goes on smoothing its P, so the bin is updated again once its power rises.
+
+- ``T = 0`` keeps the behaviour of ``pcc`` exactly. ``T = 1`` skips only bins
+  whose P is zero, and ``T = 15`` every bin whose true power is below
+  ``2**28`` (P below ``2**15``).
+- ``encode`` keeps ``m`` at 1,024 or more for ``e >= 1``, so ``L`` is
+  ``2e + 10`` or ``2e + 11`` there. A bin with ``e = 1`` is skipped only from
+  ``T = 13``, one with ``e = 2`` only at ``T = 15`` and ``L = 14``, and one
+  with ``e >= 3`` never.
+- The window FFT's first pass always shifts by 4, so ``eR >= 4`` and every
+  bin that the threshold can reach has the gain floor ``n = 9`` in pass B.
+  The field therefore acts only among bins whose gain pass B already caps.
 
 Exponents between units
 -----------------------

@@ -77,11 +77,9 @@ class Netlist:
         with open(path) as handle:
             design = json.load(handle)
         module = design["modules"]["pcc"]
-        self.driver = {}
         self.leaf = {}
         self.gates = {}
         self.roots = {}
-        self.loads = collections.defaultdict(list)
         self.cell_types = collections.Counter()
         self.synthetic = 0
         for name, port in module["ports"].items():
@@ -99,11 +97,8 @@ class Netlist:
             if cell_type in GATES or (not register_like(cell_type) and not cell_type.startswith("$")
                                       and len(outputs) == 1 and "sram" not in cell_type
                                       and "sdlclkp" not in cell_type):
-                port, bits = next(iter(outputs.items()))
+                bits = next(iter(outputs.values()))
                 self.gates[bits[0]] = (name, cell_type, {p: b[0] for p, b in inputs.items()})
-                self.driver[bits[0]] = name
-                for bit in [b[0] for b in inputs.values()]:
-                    self.loads[bit].append(name)
                 continue
             # Registers, clock gates and macros cut the logic: outputs are leaves, inputs roots
             owner = register_name(name) if register_like(cell_type) else name
@@ -111,11 +106,6 @@ class Netlist:
                 for index, bit in enumerate(bits):
                     self.leaf[bit] = owner if register_like(cell_type) else "%s/%s[%d]" % (owner, port, index)
             pins = {port: bits[0] for port, bits in cell["connections"].items()}
-            for port, bits in inputs.items():
-                if port in CLOCK_PINS or (port in LATCH_ENABLE_PINS and latch_like(cell_type)):
-                    continue
-                for bit in bits:
-                    self.loads[bit].append(name)
             if cell_type.startswith("$_") and register_like(cell_type) and not latch_like(cell_type):
                 # Synthesis may split one register's next state between D, an
                 # enable and a synchronous reset in either revision, so the
@@ -196,21 +186,6 @@ class Netlist:
                     if not isinstance(source, str) and source in gates and source not in done:
                         stack.append((source, False))
         return result
-
-    def between(self, sources, gates):
-        """Gates of the set that some source reaches."""
-        reached, stack = set(), list(sources)
-        fanout = collections.defaultdict(list)
-        for bit in gates:
-            for source in self.gates[bit][2].values():
-                fanout[source].append(bit)
-        while stack:
-            bit = stack.pop()
-            for load in fanout.get(bit, []):
-                if load not in reached:
-                    reached.add(load)
-                    stack.append(load)
-        return reached
 
     def leaf_name(self, bit):
         return self.leaf.get(bit, "net%d" % bit)
@@ -446,28 +421,28 @@ def main():
                             "patched": len(patched.real_gates(patched_cone[0]))}
     report["new_leaves"] = new_leaves
 
-    for kind in ("cells",):
-        base_cells = Netlist(os.path.join(args.base, kind + ".json"))
-        patched_cells = Netlist(os.path.join(args.patched, kind + ".json"))
-        cell_roots = [r for r in base_cells.roots if r.split("/")[0] in changed_registers]
-        new_cell_roots = [r for r in patched_cells.roots if r.split("/")[0] in new_registers]
-        base_cell_cone = base_cells.cone([base_cells.roots[r] for r in cell_roots])
-        patched_cell_cone = patched_cells.cone([patched_cells.roots[r] for r in cell_roots + new_cell_roots])
-        new_cone = patched_cells.cone([patched_cells.roots[r] for r in new_cell_roots])
-        base_total = sum(base_cells.cell_types.values())
-        patched_total = sum(patched_cells.cell_types.values())
-        base_flops = sum(c for t, c in base_cells.cell_types.items() if register_like(t) and "sdlclkp" not in t)
-        patched_flops = sum(c for t, c in patched_cells.cell_types.items() if register_like(t) and "sdlclkp" not in t)
-        say("sky130 netlists: %d and %d cells (%+d), %d and %d flops (%+d)"
-            % (base_total, patched_total, patched_total - base_total, base_flops, patched_flops,
-               patched_flops - base_flops))
-        say("sky130 fan-in cones of the changed inputs: %d cells in the base, %d in the patched netlist (%+d)"
-            % (len(base_cell_cone[0]), len(patched_cell_cone[0]), len(patched_cell_cone[0]) - len(base_cell_cone[0])))
-        say("sky130 fan-in of the new registers alone: %d cells, most of them shared with ADAPT[11:0]"
-            % len(new_cone[0]))
-        report["cells"] = {"base": base_total, "patched": patched_total, "base_flops": base_flops,
-                           "patched_flops": patched_flops, "base_cone": len(base_cell_cone[0]),
-                           "patched_cone": len(patched_cell_cone[0]), "new_register_cone": len(new_cone[0])}
+    # SKY130 NETLISTS
+    base_cells = Netlist(os.path.join(args.base, "cells.json"))
+    patched_cells = Netlist(os.path.join(args.patched, "cells.json"))
+    cell_roots = [r for r in base_cells.roots if r.split("/")[0] in changed_registers]
+    new_cell_roots = [r for r in patched_cells.roots if r.split("/")[0] in new_registers]
+    base_cell_cone = base_cells.cone([base_cells.roots[r] for r in cell_roots])
+    patched_cell_cone = patched_cells.cone([patched_cells.roots[r] for r in cell_roots + new_cell_roots])
+    new_cone = patched_cells.cone([patched_cells.roots[r] for r in new_cell_roots])
+    base_total = sum(base_cells.cell_types.values())
+    patched_total = sum(patched_cells.cell_types.values())
+    base_flops = sum(c for t, c in base_cells.cell_types.items() if register_like(t) and "sdlclkp" not in t)
+    patched_flops = sum(c for t, c in patched_cells.cell_types.items() if register_like(t) and "sdlclkp" not in t)
+    say("sky130 netlists: %d and %d cells (%+d), %d and %d flops (%+d)"
+        % (base_total, patched_total, patched_total - base_total, base_flops, patched_flops,
+           patched_flops - base_flops))
+    say("sky130 fan-in cones of the changed inputs: %d cells in the base, %d in the patched netlist (%+d)"
+        % (len(base_cell_cone[0]), len(patched_cell_cone[0]), len(patched_cell_cone[0]) - len(base_cell_cone[0])))
+    say("sky130 fan-in of the new registers alone: %d cells, most of them shared with ADAPT[11:0]"
+        % len(new_cone[0]))
+    report["cells"] = {"base": base_total, "patched": patched_total, "base_flops": base_flops,
+                       "patched_flops": patched_flops, "base_cone": len(base_cell_cone[0]),
+                       "patched_cone": len(patched_cell_cone[0]), "new_register_cone": len(new_cone[0])}
 
     # PATCH POINTS
     # Every net of the base cone may be given up, for the changed inputs'

@@ -115,21 +115,30 @@ flow-final: flow-gds
 flow-early: flow-place
 	signoff run signoff/pcc.toml --early $(FLOW_OUT)/place.odb
 
+FLOORPLAN_CHECK = $(CHECK_OPENROAD) -python scripts/check_floorplan.py --scan-db $(FLOW_OUT)/scan.odb \
+  --report $(FLOW_OUT)/floorplan.rpt --signoff signoff/pcc.toml --sources $(FLOW_OUT)/power_sources.toml
+
 check-floorplan: flow-place
-	FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit -python scripts/check_floorplan.py \
-	  --settings flow/settings.tcl --scan-db $(FLOW_OUT)/scan.odb --db $(FLOW_OUT)/place.odb \
-	  --signoff signoff/pcc.toml --sources $(FLOW_OUT)/power_sources.toml
+	$(FLOORPLAN_CHECK) --settings flow/settings.tcl --db $(FLOW_OUT)/place.odb
+
+# A layout case edits a copy of the placed database, which must then fail with the given line.
+# $(1) case name, $(2) required line (extended regular expression)
+define floorplan_layout_case
+	CASE_DB=$(FLOW_OUT)/place.odb CASE_OUT=$(CHECKS_OUT)/$(1).odb \
+	  $(CHECK_OPENROAD) tests/cases/$(1).tcl > $(CHECKS_OUT)/$(1).edit.log
+	$(call must_fail,$(1),$(FLOORPLAN_CHECK) --settings flow/settings.tcl --db $(CHECKS_OUT)/$(1).odb,$(2))
+endef
 
 check-floorplan-selftest: flow-place
-	@for case in tests/cases/floorplan_*.tcl; do \
-	  if FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit -python scripts/check_floorplan.py \
-	      --settings $$case --scan-db $(FLOW_OUT)/scan.odb --db $(FLOW_OUT)/place.odb \
-	      --signoff signoff/pcc.toml --sources $(FLOW_OUT)/power_sources.toml > $(FLOW_OUT)/selftest.log 2>&1; then \
-	    cat $(FLOW_OUT)/selftest.log; echo "check-floorplan-selftest: $$case passed, but it must fail"; exit 1; \
-	  fi; \
-	  grep -E "^(FAIL|check_floorplan: FAIL)" $(FLOW_OUT)/selftest.log || { cat $(FLOW_OUT)/selftest.log; exit 1; }; \
-	  echo "check-floorplan-selftest: $$case is rejected as it must be"; \
-	done
+	@mkdir -p $(CHECKS_OUT)
+	$(call must_fail,floorplan_pin_wrong_edge,$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_pin_wrong_edge.tcl \
+	  --db $(FLOW_OUT)/place.odb,^FAIL settings: east pins)
+	$(call must_fail,floorplan_wrong_utilization,$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_wrong_utilization.tcl \
+	  --db $(FLOW_OUT)/place.odb,^FAIL settings: core .* utilization at freeze)
+	$(call floorplan_layout_case,floorplan_macro_wrong_row,^FAIL rows: middle row .* holds u_sram_w0 u_sram_v1)
+	$(call floorplan_layout_case,floorplan_gap_narrowed,^FAIL gap: u_sram_m0 east to u_sram_m1 west 50)
+	$(call floorplan_layout_case,floorplan_channel_blocked,^FAIL channel: .* under u_sram_v0. 0 beside the halo)
+	$(call floorplan_layout_case,floorplan_band_blocked,^FAIL band: u_sram_w1 west edge)
 
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 

@@ -7,6 +7,7 @@ SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 PASSTHROUGH_NETLIST ?= $(CHECK_NETLIST)
 UTILIZATION_START_DB ?= $(FLOW_OUT)/scan.odb
 UTILIZATION_DB ?= $(FLOW_OUT)/place.odb
+UTILIZATION_REPORT ?= $(FLOW_OUT)/floorplan.rpt
 INSERTION_DB ?= $(FLOW_OUT)/place.odb
 INSERTION_SPEF ?=
 CHECK_OPENROAD = FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -threads 1 -exit
@@ -46,17 +47,22 @@ check-scan-shift-selftest: $(SCAN_NETLIST)
 	  SCAN_WORK=$(CHECKS_OUT)/scan_enable_tied_low $(CHECK_OPENROAD) scripts/check_scan_shift.tcl,^scan_in_dec .* FAIL)
 
 # UTILIZATION
+UTILIZATION_CHECK = $(CHECK_OPENROAD) -python scripts/check_utilization.py --settings flow/settings.tcl \
+  --report $(UTILIZATION_REPORT)
+
 check-utilization:
-	$(CHECK_OPENROAD) -python scripts/check_utilization.py --settings flow/settings.tcl \
-	  --scan-db $(UTILIZATION_START_DB) --db $(UTILIZATION_DB)
+	$(UTILIZATION_CHECK) --scan-db $(UTILIZATION_START_DB) --db $(UTILIZATION_DB)
 
 check-utilization-selftest:
 	@mkdir -p $(CHECKS_OUT)
 	CASE_DB=$(UTILIZATION_START_DB) CASE_OUT=$(CHECKS_OUT)/utilization_wide_halo.odb \
 	  $(CHECK_OPENROAD) tests/cases/utilization_wide_halo.tcl > $(CHECKS_OUT)/utilization_wide_halo.edit.log
-	$(call must_fail,utilization_wide_halo,$(CHECK_OPENROAD) -python scripts/check_utilization.py \
-	  --settings flow/settings.tcl --scan-db $(CHECKS_OUT)/utilization_wide_halo.odb \
-	  --db $(CHECKS_OUT)/utilization_wide_halo.odb,^FAIL starting utilization)
+	$(call must_fail,utilization_wide_halo,$(UTILIZATION_CHECK) --scan-db $(CHECKS_OUT)/utilization_wide_halo.odb \
+	  --db $(CHECKS_OUT)/utilization_wide_halo.odb,^FAIL placeable area: rows of .* cover [1-9])
+	CASE_DB=$(UTILIZATION_START_DB) CASE_OUT=$(CHECKS_OUT)/utilization_before_scan.odb \
+	  $(CHECK_OPENROAD) tests/cases/utilization_before_scan.tcl > $(CHECKS_OUT)/utilization_before_scan.edit.log
+	$(call must_fail,utilization_before_scan,$(UTILIZATION_CHECK) --scan-db $(CHECKS_OUT)/utilization_before_scan.odb \
+	  --db $(CHECKS_OUT)/utilization_before_scan.odb,^FAIL starting utilization)
 
 # CLOCK INSERTION DELAY
 check-insertion:

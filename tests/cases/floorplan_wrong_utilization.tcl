@@ -1,2 +1,2 @@
 source flow/settings.tcl
-set target_utilization 0.52
+set freeze_utilization 35.81

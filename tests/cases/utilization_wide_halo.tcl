@@ -4,12 +4,15 @@ read_views
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 
-# Every column keep-out is 5 um wider on each side, as if the floorplan took a 15 um halo for the 10 um one
+# Every halo grows by 5 um on each side while the rows stay cut for the 5 um one, so rows run under
+# hard blockages
 set widen [dbu 5.0]
 set boxes {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  lappend boxes [list [expr {[$box xMin] - $widen}] [$box yMin] [expr {[$box xMax] + $widen}] [$box yMax]]
+  lappend boxes [list [expr {[$box xMin] - $widen}] [expr {[$box yMin] - $widen}] \
+    [expr {[$box xMax] + $widen}] [expr {[$box yMax] + $widen}]]
   odb::dbBlockage_destroy $blockage
 }
 foreach box $boxes {

@@ -5,8 +5,14 @@ ECO_PATCHES = eco/pcc_eco.patch
 ECO_CONFIG = signoff/pcc_eco.toml
 ECO_DESIGN = design_eco.json
 ECO_CORES = 4
+ECO_BASE_FLOW ?= build/flow
+ECO_FLOW = $(ECO_OUT)/flow
+ECO_SIGNOFF_OUT = build/signoff/pcc_eco
+# ECO_DETAILED_ROUTE=0 stops the stage after global routing, for work on the patch alone
+ECO_DETAILED_ROUTE ?= 1
+ECO_ROUTE_ITERATIONS ?= 1
 
-.PHONY: eco-sources eco-cases eco-bench eco-function eco-synth eco-points
+.PHONY: eco-sources eco-cases eco-bench eco-function eco-synth eco-points eco-layout eco-gds eco-signoff
 
 # PATCHED SOURCES
 # The frozen rtl/ and tb/ are copied and the copy is patched. A hunk that
@@ -53,3 +59,33 @@ eco-synth: eco-sources
 eco-points: eco-synth
 	$(PYTHON) eco/patch_points.py --base $(ECO_OUT)/synth/base --patched $(ECO_OUT)/synth/patched \
 	  --out $(ECO_OUT)/points
+
+# LAYOUT
+# The stage edits the base's routed database and writes its own FLOW_OUT. It reruns when the content
+# of any input changes, as the base flow's stages do.
+ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
+  $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
+  $(ECO_OUT)/synth/patched/cells.json $(ECO_OUT)/points/report.json
+
+eco-layout: FLOW_OUT = $(ECO_FLOW)
+eco-layout: eco-points
+	$(call flow_stage,layout,$(ECO_LAYOUT_INPUTS),\
+	  FLOW_OUT=$(ECO_FLOW) ECO_BASE_FLOW=$(ECO_BASE_FLOW) ECO_SYNTH=$(ECO_OUT)/synth/patched ECO_POINTS=$(ECO_OUT)/points \
+	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) PYTHON=$(PYTHON) \
+	  $(OPENROAD) -no_splash -no_init -threads $(ECO_CORES) -exit eco/layout.tcl)
+
+# The same stream-out as the base's flow-gds, with the base's SRAM abstract
+eco-gds: FLOW_OUT = $(ECO_FLOW)
+eco-gds: eco-layout
+	$(call flow_stage,gds,$(ECO_FLOW)/final.def $(SC_GDS) $(SRAM_GDS) $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt,\
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    --output $(ECO_FLOW)/klayout.lyt --reference-dir $(ECO_FLOW) \
+	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	      $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(ECO_BASE_FLOW))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef && \
+	  $(KLAYOUT) -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(ECO_FLOW)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
+	    -rd seal_file="" -rd out_file=$(ECO_FLOW)/final.gds -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# SIGN-OFF
+eco-signoff: eco-sources eco-gds
+	$(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) -D flow=$(ECO_BASE_FLOW) --record --out $(ECO_SIGNOFF_OUT)

@@ -301,35 +301,6 @@ foreach inst $added_cells {
   }
 }
 
-# NEW NETS REPAIR
-# Every base net is dont_touch while the electrical repair runs, so that only nets driven by new
-# cells get buffers. The register outputs cross from the parser to the bin processor and need them.
-set ::clock_tree_built 1
-read_checked_sdc constraints/flow.sdc
-set_wire_parasitics
-set new_nets {}
-foreach inst $added_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { lappend new_nets [[$iterm getNet] getName] }
-  }
-}
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set held {}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && [lsearch -exact $new_nets [$net getName]] < 0} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-foreach net $held { $net setDoNotTouch 0 }
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend added_cells $inst }
-}
-puts "eco: [llength $added_cells] new cells after the repair of their nets"
-
 # LEGALIZATION
 # Every other cell is locked, so that only new cells move, and fill within reach of each new cell
 # goes. Where a wide flop finds no gap, the reach grows, and in the last round the plain gates beside
@@ -353,34 +324,77 @@ proc movable_gate {inst} {
   return 1
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-set fill_removed 0
-set legal 0
-foreach {reach free_reach} {20 0 40 0 80 0 80 10 80 25} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" && [near_new_cell $inst [dbu $reach]]} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
+proc legalize {} {
+  set block $::block
+  set fill_removed 0
+  foreach {reach free_reach} {20 0 40 0 80 0 80 10 80 25} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER" && [near_new_cell $inst [dbu $reach]]} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+      }
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $::added_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {$free_reach && [movable_gate $inst] && [near_new_cell $inst [dbu $free_reach]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    foreach inst $::added_cells { $inst setPlacementStatus PLACED }
+    set failed [catch {detailed_placement -max_displacement {500 100}} message]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    puts "eco: legalization with fill taken out to $reach um and gates free to $free_reach um:\
+      [expr {$failed ? "failed" : "done"}]"
+    if {!$failed} { return $fill_removed }
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $added_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {$free_reach && [movable_gate $inst] && [near_new_cell $inst [dbu $free_reach]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  foreach inst $added_cells { $inst setPlacementStatus PLACED }
-  set failed [catch {detailed_placement -max_displacement {500 100}} message]
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  puts "eco: legalization with fill taken out to $reach um and gates free to $free_reach um:\
-    [expr {$failed ? "failed" : "done"}]"
-  if {!$failed} {
-    set legal 1
-    break
+  error "eco: the new cells found no legal place: $message"
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+set fill_removed [legalize]
+
+# NEW NETS REPAIR
+# Every base net is dont_touch while the electrical repair runs, so that only nets driven by new
+# cells get buffers. The register outputs cross from the parser to the bin processor and need them.
+# Timing repair is left out: with the base held it stopped on ODB-0372, a pin of a dont_touch net.
+set ::clock_tree_built 1
+read_checked_sdc constraints/flow.sdc
+set_wire_parasitics
+set new_nets {}
+foreach inst $added_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend new_nets [[$iterm getNet] getName] }
   }
 }
-if {!$legal} { error "eco: the new cells found no legal place: $message" }
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { lappend held [$net getName] }
+}
+set wanted {}
+foreach name $new_nets { dict set wanted [string map {\\ ""} $name] 1 }
+set repaired [lmap net [get_nets *] {expr {[dict exists $wanted [get_full_name $net]] ? $net : [continue]}}]
+if {[llength $repaired] != [llength [lsort -unique $new_nets]]} {
+  error "eco: [llength $repaired] of [llength [lsort -unique $new_nets]] new nets found by the timer"
+}
+set_dont_touch [get_nets *]
+unset_dont_touch $repaired
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch [get_nets *]
+foreach name $held { [$block findNet $name] setDoNotTouch 1 }
+set buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added_cells $inst
+    incr buffers
+  }
+}
+puts "eco: $buffers buffers on the new nets"
+if {$buffers} { incr fill_removed [legalize] }
+
 check_placement -verbose
 
 # ROUTING

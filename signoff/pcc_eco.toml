@@ -1,15 +1,31 @@
 include = ["signoff/pcc_eco.limits.toml", "signoff/coverage.toml"]
 design = "design_eco.json"
 
-# The ECO keeps the base flow's SRAM views
+# The base's routed database and SRAM views, and the ECO's own layout (-D flow=FOLDER for another base)
 [vars]
 flow = "build/flow"
+eco = "build/eco/flow"
 
 # ECO DATABASE
-# The ECO layout script adds its own tables here: [files] (the patched RTL's
-# synthesis, the ECO's odb and gds), [frozen] (start = the base routed
-# database), [power] (the base's supply sources) and the goals on the figures
-# cells_added (at most 150) and cells_moved (at most 300).
+# The patched RTL's synthesis is the reference for equivalence; scan, tree and repair cells are the base's
+[files]
+synth = "build/eco/synth/patched/cells.v"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
+
+[frozen]
+start = "$flow/final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["adapt*12*", "adapt*13*", "adapt*14*", "adapt*15*"]
+reason = "the four threshold flops of ADAPT[15:12] join the leaf of the ADAPT register's clock gate as new sinks"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 300
 
 # MODES
 [[mode]]
@@ -111,5 +127,45 @@ reason = "test_mode bypasses both reset synchronizers, and the tester holds the 
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test controls that the tester sets before each mode and holds throughout it"
+
+# POWER
+# Supply enters at both ends of every met5 strap, on the west and east die edges. The source list is
+# flow/pdn.tcl's table ($flow/power_sources.toml), and must equal the one in signoff/pcc.toml, because
+# the ECO keeps the base's grid; both are copied again when the floorplan changes.
+[power]
+mode = "func"
+sources.VDD = [
+  ["met5", 1.60, 20.64], ["met5", 2475.96, 20.64], ["met5", 1.60, 75.04], ["met5", 2475.96, 75.04],
+  ["met5", 1.60, 129.44], ["met5", 2475.96, 129.44], ["met5", 1.60, 183.84], ["met5", 2475.96, 183.84],
+  ["met5", 1.60, 238.24], ["met5", 2475.96, 238.24], ["met5", 1.60, 292.64], ["met5", 2475.96, 292.64],
+  ["met5", 1.60, 347.04], ["met5", 2475.96, 347.04], ["met5", 1.60, 401.44], ["met5", 2475.96, 401.44],
+  ["met5", 1.60, 455.84], ["met5", 2475.96, 455.84], ["met5", 1.60, 510.24], ["met5", 2475.96, 510.24],
+  ["met5", 1.60, 564.64], ["met5", 2475.96, 564.64], ["met5", 1.60, 619.04], ["met5", 2475.96, 619.04],
+  ["met5", 1.60, 673.44], ["met5", 2475.96, 673.44], ["met5", 1.60, 727.84], ["met5", 2475.96, 727.84],
+  ["met5", 1.60, 782.24], ["met5", 2475.96, 782.24], ["met5", 1.60, 836.64], ["met5", 2475.96, 836.64],
+  ["met5", 1.60, 891.04], ["met5", 2475.96, 891.04], ["met5", 1.60, 945.44], ["met5", 2475.96, 945.44],
+  ["met5", 1.60, 999.84], ["met5", 2475.96, 999.84], ["met5", 1.60, 1054.24], ["met5", 2475.96, 1054.24],
+  ["met5", 1.60, 1108.64], ["met5", 2475.96, 1108.64], ["met5", 1.60, 1163.04], ["met5", 2475.96, 1163.04],
+  ["met5", 1.60, 1217.44], ["met5", 2475.96, 1217.44], ["met5", 1.60, 1271.84], ["met5", 2475.96, 1271.84],
+  ["met5", 1.60, 1326.24], ["met5", 2475.96, 1326.24], ["met5", 1.60, 1380.64], ["met5", 2475.96, 1380.64],
+  ["met5", 1.60, 1435.04], ["met5", 2475.96, 1435.04], ["met5", 1.60, 1489.44], ["met5", 2475.96, 1489.44],
+  ["met5", 1.60, 1543.84], ["met5", 2475.96, 1543.84],
+]
+sources.VSS = [
+  ["met5", 1.60, 47.84], ["met5", 2475.96, 47.84], ["met5", 1.60, 102.24], ["met5", 2475.96, 102.24],
+  ["met5", 1.60, 156.64], ["met5", 2475.96, 156.64], ["met5", 1.60, 211.04], ["met5", 2475.96, 211.04],
+  ["met5", 1.60, 265.44], ["met5", 2475.96, 265.44], ["met5", 1.60, 319.84], ["met5", 2475.96, 319.84],
+  ["met5", 1.60, 374.24], ["met5", 2475.96, 374.24], ["met5", 1.60, 428.64], ["met5", 2475.96, 428.64],
+  ["met5", 1.60, 483.04], ["met5", 2475.96, 483.04], ["met5", 1.60, 537.44], ["met5", 2475.96, 537.44],
+  ["met5", 1.60, 591.84], ["met5", 2475.96, 591.84], ["met5", 1.60, 646.24], ["met5", 2475.96, 646.24],
+  ["met5", 1.60, 700.64], ["met5", 2475.96, 700.64], ["met5", 1.60, 755.04], ["met5", 2475.96, 755.04],
+  ["met5", 1.60, 809.44], ["met5", 2475.96, 809.44], ["met5", 1.60, 863.84], ["met5", 2475.96, 863.84],
+  ["met5", 1.60, 918.24], ["met5", 2475.96, 918.24], ["met5", 1.60, 972.64], ["met5", 2475.96, 972.64],
+  ["met5", 1.60, 1027.04], ["met5", 2475.96, 1027.04], ["met5", 1.60, 1081.44], ["met5", 2475.96, 1081.44],
+  ["met5", 1.60, 1135.84], ["met5", 2475.96, 1135.84], ["met5", 1.60, 1190.24], ["met5", 2475.96, 1190.24],
+  ["met5", 1.60, 1244.64], ["met5", 2475.96, 1244.64], ["met5", 1.60, 1299.04], ["met5", 2475.96, 1299.04],
+  ["met5", 1.60, 1353.44], ["met5", 2475.96, 1353.44], ["met5", 1.60, 1407.84], ["met5", 2475.96, 1407.84],
+  ["met5", 1.60, 1462.24], ["met5", 2475.96, 1462.24], ["met5", 1.60, 1516.64], ["met5", 2475.96, 1516.64],
+]
 
 # BENCH, COVERAGE AND MUTANTS

@@ -89,8 +89,17 @@ def register(name):
     return re.sub(r"\$_[A-Z0-9_]+$", "", plain(name))
 
 
+# A quarter of the vectors draws each input with a probability of one half, the others of 1/8, 7/8 and
+# 1/32, so that a wide AND or OR is seen at both values and is not mistaken for a constant
 def leaf_value(key):
-    return int.from_bytes(hashlib.blake2b(key.encode(), digest_size=WIDTH // 8).digest(), "little")
+    words = [int.from_bytes(hashlib.blake2b(("%d:%s" % (i, key)).encode(), digest_size=WIDTH // 32).digest(), "little")
+             for i in range(5)]
+    quarter = WIDTH // 4
+    half = words[0]
+    rare = words[0] & words[1] & words[2]
+    common = words[0] | words[1] | words[2]
+    rarest = rare & words[3] & words[4]
+    return half | (rare << quarter) | (common << 2 * quarter) | (rarest << 3 * quarter)
 
 
 class Netlist:
@@ -116,6 +125,7 @@ class Netlist:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
         self.values = {"const0": 0, "const1": MASK}
+        self.supports = {}
 
     def combinational(self, master):
         cell = self.library.get(master)
@@ -155,6 +165,35 @@ class Netlist:
                 values[current] = self.library[master]["evaluate"][pin](arguments)
             stack.pop()
         return values[net]
+
+    def support(self, net):
+        """Names of the registers, ports and macro pins that a net depends on."""
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.supports[current] = frozenset() if current in ("const0", "const1") \
+                    else frozenset(["undriven:" + str(current)])
+            elif driver[0] == "port":
+                self.supports[current] = frozenset(["port:" + plain(driver[1])])
+            elif not self.combinational(self.cells[driver[1]][0]):
+                self.supports[current] = frozenset(["cell:%s/%s" % (register(driver[1]), driver[2])])
+            else:
+                master, pins, directions = self.cells[driver[1]]
+                inputs = [n for p, n in pins.items() if directions[p] == "input" and n is not None]
+                missing = [n for n in inputs if n not in self.supports]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                self.supports[current] = frozenset().union(*[self.supports[n] for n in inputs])
+            stack.pop()
+        return self.supports[net]
 
     def fan_in(self, nets):
         """Combinational cells in the fan-in of the nets."""
@@ -297,8 +336,10 @@ class Patch:
                 self.resolved[current] = self.new_net(current)
                 stack.pop()
                 continue
-            if value in self.by_value:
-                self.resolved[current] = self.pick(current, self.by_value[value])
+            matches = [net for net in self.by_value.get(value, [])
+                       if self.base.support(net) == self.patched.support(current)]
+            if matches:
+                self.resolved[current] = self.pick(current, matches)
                 stack.pop()
                 continue
             if driver is None or driver[0] != "cell" or not self.patched.combinational(self.patched.cells[driver[1]][0]):
@@ -323,8 +364,10 @@ class Patch:
         if not inverted:
             return net
         value = ~self.patched.value(patched_net) & MASK
-        if value in self.by_value:
-            return self.pick(None, self.by_value[value])
+        matches = [net for net in self.by_value.get(value, [])
+                   if self.base.support(net) == self.patched.support(patched_net)]
+        if matches:
+            return self.pick(None, matches)
         if (net, "inverted") not in self.resolved:
             output = self.new_net(None)
             self.gates.append(("eco_cell_%d" % (len(self.gates) + 1), INVERTER, [("A", net), ("Y", output)]))
@@ -456,7 +499,7 @@ def main():
     lines += ["  " + cell for cell in sorted(new_registers)]
 
     # Every base net is indexed by its function, and a patched net whose function the base already
-    # computes is taken from there
+    # computes, over the same registers and ports, is taken from there
     by_value = {}
     for net in list(base.drivers):
         by_value.setdefault(base.value(net), []).append(net)

@@ -53,6 +53,9 @@ eco-bench        ``signoff run signoff/pcc_eco.toml --only lock,design,bench``
 eco-function     the same with coverage and mutants
 eco-synth        synthesizes both revisions with ``eco/synth.tcl``
 eco-points       finds the patch points, in ``build/eco/points/report.txt``
+eco-layout       the layout ECO on ``$(ECO_BASE_FLOW)/final.odb``, into ``build/eco/flow``
+eco-gds          streams the ECO's DEF to GDS as ``flow-gds`` does for the base
+eco-signoff      ``signoff run signoff/pcc_eco.toml --record`` into ``build/signoff/pcc_eco``
 ================ ==================================================================
 
 The sign-off command takes at most twelve bench runs. The ECO bench runs the
@@ -168,14 +171,104 @@ does not touch. We take the cone figures, 75 cells and 4 flops, as the size of
 the patch, against the estimate of about 90 gates. The flops' fan-in alone is
 45 cells, most of them shared with ADAPT[11:0].
 
+Layout ECO
+----------
+
+``eco/layout.tcl`` edits the base's routed database (``build/flow/final.odb``,
+or ``$(ECO_BASE_FLOW)/final.odb``) and writes the ECO's own database, DEF,
+netlists and report into ``build/eco/flow``. ``make eco-layout`` runs it, stamped
+on the content of its inputs like the base flow's stages. A round goes as
+follows:
+
+- The base netlist is dumped and ``eco/netlist_patch.py`` compares it with the
+  patched synthesis by bit-parallel simulation of every register, macro and
+  port input. Registers are paired by name, without the cell type that Yosys
+  appends. Gate and net names are not used.
+- At the two patch points of ``make eco-points`` (``freeze_held`` and
+  ``leak_off``), one simulation for each choice of constants gives the vectors
+  on which that choice is allowed. A net of the patched synthesis, or its
+  complement, that fits them all replaces the point at its loads in the
+  changed cone. Its fan-in is copied from the patched synthesis, and a patched
+  net whose function the base already computes over the same registers and
+  ports is taken from the base. The new registers' inputs are copied alike.
+- The edited netlist is simulated again on other vectors and every input must
+  match the patched synthesis. Dead gates are then swept.
+- The new flops become ``sdfrtp`` twins, as in ``flow/scan.tcl``. Each takes the
+  clock leaf, scan enable and place of the nearest ADAPT flop, so no clock
+  buffer is added. The chain is opened after an ADAPT flop whose successor is
+  an ADAPT flop too, and every chain is traced again into
+  ``build/eco/flow/scan_chains.txt`` and compared with the base's listing.
+- The new gates start at the centre of their neighbours. Every other cell is
+  LOCKED while ``detailed_placement`` runs, and fill within 20 um is taken out.
+  The reach grows where a flop finds no gap. A last round may free plain gates
+  nearby, which never ran.
+- ``repair_design`` buffers the new nets while every base net is dont_touch.
+  The ADAPT flops sit in the parser and the skip decision in the bin
+  processor, about 1.2 mm apart.
+- ``global_route -start_incremental`` is started before the edits, wires of
+  every net whose pins changed are destroyed, and ``-end_incremental`` routes
+  them. Antennas are checked net by net on the changed nets.
+  ``repair_antennas`` runs only when one of them breaks a rule, because on the
+  run-12 base it would also repair 1,604 base nets.
+- ``detailed_route`` (bounded by ``ECO_ROUTE_ITERATIONS``, default 1), a new
+  antenna check and up to three repair rounds follow, then fill,
+  ``global_connect`` and the outputs.
+
+``ECO_DETAILED_ROUTE=0`` stops after global routing. We need it on the run-12
+base, whose detailed routing holds 777,669 violations. One pass of the router
+over it took 31 minutes on 14 threads, and the ECO is held to four.
+
+Results on the run-12 base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run with ``ECO_DETAILED_ROUTE=0`` on four threads. It took 1 min
+55 s, and the GDS stream-out took 16 s.
+
+======================================== ============================================
+figure                                   result
+======================================== ============================================
+cells added                              74 (54 gates, 4 ``sdfrtp_1``, 16 buffers),
+                                         goal at most 150
+base cells moved                         0 of 152,840, goal at most 300
+dead gates removed                       3 buffers of the old ``freeze_held`` and
+                                         ``leak_off`` fan-out
+fill                                     3,614 removed, 3,526 placed
+nets routed again                        119
+antenna violations on the changed nets   0 on the global routes
+inputs checked against the synthesis     9,525 on 512 further vectors, 0 differ
+scan chains                              17 traced, the new flops in
+                                         ``scan_in_core[8]`` after ``adapt[7]``
+setup, ss, global-route parasitics       clk_core -2.857 ns (54 endpoints), base's
+                                         own at the same stage not comparable
+worst path through the patch             ``previous[8]`` to ``stage1_sum[1]``,
+                                         -2.857 ns
+hold, ff                                 -0.131 ns, the base's own path; through the
+                                         patch +0.322 ns
+======================================== ============================================
+
+The clock leaf of the new flops is
+``clknet_1_1__leaf_u_config_parser.u_adapt_gate.u_icg_copy191_gclk``, the leaf of
+``adapt[7]``.
+
+What did not run:
+
+- ``detailed_route`` and the antenna check on its wires. The new nets have
+  global routes only, so the DEF and GDS leave them open.
+- ``repair_timing``. With the base held dont_touch it stopped on ODB-0372 (a pin
+  of a dont_touch net), so the path from P through the skip decision stays at
+  -2.857 ns.
+- ``make eco-signoff``. ``signoff validate`` accepts ``signoff/pcc_eco.toml``.
+  Whether the command counts fill among ``cells_added`` is not known yet.
+- ``make eco-layout`` as a whole. It was stopped while ``eco-synth`` ran. The
+  stage and the stream-out were run alone, with the make targets' commands.
+
 Open items
 ----------
 
-- The layout ECO is not written. ``signoff/pcc_eco.toml`` has a marked place
-  for its ``[files]``, ``[frozen]`` and ``[power]`` and for the goals on added
-  (at most 150) and moved (at most 300) cells.
+- The layout ECO has no detailed routing yet. It waits for a base whose own
+  routing is clean.
 - Gate-level simulation, equivalence and every layout and timing check of
-  ``pcc_eco`` wait for that database.
+  ``pcc_eco`` wait for a routed ECO database.
 - The skip decision puts a leading-one encoder, an adder and a compare
   between the P capture flops and the stage-1 selects, a path that the base
-  does not have. Its slack is known only after the layout ECO.
+  does not have. At global route it misses by 2.857 ns.

@@ -238,12 +238,11 @@ antenna violations on the changed nets   0 on the global routes
 inputs checked against the synthesis     9,525 on 512 further vectors, 0 differ
 scan chains                              17 traced, the new flops in
                                          ``scan_in_core[8]`` after ``adapt[7]``
-setup, ss, global-route parasitics       clk_core -2.857 ns (54 endpoints), base's
-                                         own at the same stage not comparable
+setup, ss, global-route parasitics       clk_core -2.857 ns at 54 endpoints
 worst path through the patch             ``previous[8]`` to ``stage1_sum[1]``,
                                          -2.857 ns
-hold, ff                                 -0.131 ns, the base's own path; through the
-                                         patch +0.322 ns
+hold, ff                                 -0.131 ns, as in the base's final report;
+                                         through the patch +0.322 ns
 ======================================== ============================================
 
 The clock leaf of the new flops is

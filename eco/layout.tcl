@@ -287,7 +287,8 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# The new cells' drive follows their fanout; the patched synthesis sized them for a single load
+# A driver at a patch point takes over the fanout of a buffered register output, so new gates are
+# sized up by their fanout
 foreach inst $added_cells {
   if {[lsearch -exact $new_registers $inst] >= 0} continue
   foreach iterm [$inst getITerms] {

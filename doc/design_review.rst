@@ -167,3 +167,111 @@ cases R2-1 to R2-4.
      - The reference is paced against ``rx_count - D``, with D signed, so
        the window moves and no sample is skipped or repeated.
      - bench ``config`` (DELAY up and down)
+
+Floorplan revision
+------------------
+
+The first full pass (run 12) could not route the column floorplan, so the
+macros were rearranged in three unrotated rows inside the fixed outline.
+The new arrangement was reviewed in the same way before its first layout
+run (DR-19 to DR-21). The outline, the region areas, the street heights, the
+pin counts, the pass-through corridor, the grid and the half-cycle SRAM
+read held. After the trials of run 13 the floorplan note was reviewed once
+more, by a reviewer given only the requirements and the note (FR-1 to
+FR-5). The corridor's track count, the SRAM read capture, the west pins,
+the channel, the static drop per strap and the macro supply vias held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Only ``addr0[1:0]`` and ``addr1[1:0]`` lie on the data edges.
+       ``addr0[8:2]`` sit on the west short edge at 141 to 185 um and
+       ``addr1[6:2]`` on the east one at 68 to 97 um. Driven from a street,
+       ``addr0[8]`` needs at least 185 um of wire (25 to 40 fF), and even a
+       ``clkinv_16`` then gives 0.047 to 0.061 ns against the pin's 0.04 ns.
+       81 pins fail so if the gaps are blocked.
+     - serious
+     - Every gap between facing short edges is 60 um and holds two placement
+       bands at the driven pins' heights, one beside each edge, with a hard
+       halo of 5 um and met4 straps. An outer short edge with driven pins
+       keeps 60 um to the core edge. The last inverter sits within about
+       35 um of its pin.
+     - signoff's electrical check on every SRAM address, mask and ``dout``
+       pin; the floorplan check on the band positions
+   * - DR-20
+     - With the south channel blocked, a pin on the channel side of the
+       south row reaches a site only through a gap 560 to 760 um away:
+       76 to 163 fF on ``dout1`` against 27.6 fF, and far over 0.04 ns on
+       the address and mask pins.
+     - serious
+     - The south row stands in R0, so its read ports face the south street
+       and its write ports the channel. The channel holds placement rows
+       with met4 straps, open to global placement in the three rows next
+       to the macros.
+     - signoff's electrical and grid checks; the floorplan check on the
+       channel rows
+   * - DR-21
+     - The memory table left out pass A's and passes B and C's reads of W0
+       and W1 port 1 and engine 0's use of W1. It pointed to facing port 1
+       south, which sends about 280 nets across the middle row against about
+       180 the other way, through a gap of 195 raw vertical tracks.
+     - minor
+     - The table follows the frozen RTL. W0 and W1 stand in R0 with port 1
+       north, and the crossing count includes the far-side users.
+     - the crossing count in the floorplan note, made by the floorplan
+       script at every run
+   * - FR-1
+     - The SRAM states 0.04 ns from 10 to 90%, which is 0.030 ns on the
+       cells' 20 to 80% scale. At 35 um of met3 an ``inv_16`` gives 53 to
+       56 ps at the pin and a ``clkinv_16`` 42 to 46 ps. A band that spans
+       20 to 205 um does not bound the distance to ``addr0[8]``.
+     - serious
+     - Every driven address and mask pin gets its own ``buf_4``,
+       ``inv_16`` and ``clkinv_16``, the last within 20 um of the pin, placed
+       by the repair stage (``flow/sram_drivers.tcl``). On the tree-stage
+       database of run 13 all 149 pins give 0.036 to 0.038 ns (estimate,
+       placement parasitics).
+     - signoff's electrical check on the routed database; the driver report
+       of the repair stage
+   * - FR-2
+     - A vertical cut through all three rows crosses 266 um of streets and
+       channel. Without met1 it offers 737 tracks, against 1,101 nets at
+       x = 1,732 um (149%), 980 at 498.5 um and 964 at 745.3 um.
+     - serious
+     - Open. Global routing after the tree overflows by 33,257 (run 13),
+       over W0, W1, V0 and M1 and the streets beside them. The proposed
+       move of W1 so that its port-1 pins lie under the bin processor was
+       not tried in this revision.
+     - global routing after the tree, in every run record
+   * - FR-3
+     - The forward chain puts two transforms after t(k), 6,080 cycles or
+       more, against 3,500 cycles of latency.
+     - none
+     - No fault: the output of block k is y(k), made from the previous
+       block's window in the previous period, so it starts within about 20
+       cycles of t(k) (specification, Schedule).
+     - bench ``workload`` (``FIGURE latency_cycles``, 12 cycles)
+   * - FR-4
+     - The note's utilization is not the density that global placement
+       sees once the soft blockages are taken off, about 1.02 mm^2 of
+       floor for 0.51 mm^2 of cells.
+     - minor
+     - The note gives both utilization figures with their definitions and
+       the placer's own target density (0.59 after its adjustment).
+     - ``scripts/check_utilization.py`` in CI
+   * - FR-5
+     - The ``clk_dec`` pin has no stated position. A pin on the west edge
+       adds over 2 mm of trunk and breaks 3.5 ns of insertion.
+     - minor
+     - ``clk_dec`` enters on the north edge over the corridor with the
+       pass-through pins, stated in the note. Port budgets count from the
+       mean arrival at the port registers, as the sign-off command measures
+       them.
+     - ``scripts/check_insertion.tcl`` on the final database

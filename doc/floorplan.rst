@@ -2,11 +2,11 @@ Floorplan, clocking and budgets
 ===============================
 
 This note derives the main sizes and margins of ``pcc``: the cycle budget
-of a block, the outline from the cell area, the macro columns and their
-gaps, the timing budgets at the ports and the SRAMs, and the IR-drop budget.
-The floorplan script (``flow/floorplan.tcl``) computes the outline from the
-same formulas at every run, so the figures here are the plan's estimates and
-the measured ones are in the run records under ``runs/``.
+of a block, the outline, the macro rows and their gaps, the timing budgets
+at the ports and the SRAMs, and the IR-drop budget. The floorplan script
+(``flow/floorplan.tcl``) places the macros, bands and pins from the same
+figures at every run, and reports the crossing count below. Measured
+figures are in the run records under ``runs/``.
 
 Cycle budget
 ------------
@@ -29,85 +29,187 @@ cycles (87 samples) delays only the forward chain. With one engine the five
 transforms run in turn, about 14,000 cycles a block, which is below the
 required rate, so ``ENGINES`` is 2.
 
-Macro columns
--------------
-
-The macro is 683.1 by 416.54 um. Its port-0 data pins (``din0``, ``dout0``,
-``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``) lie on one long edge and its
-port-1 data pins (``dout1``, ``addr1[1:0]``, ``clk1``) on the other. The short
-edges hold the rest of the address and control pins on met3: ten of port 0 on
-one end and six of port 1 on the other. Turned by 90 degrees, the long edges
-face east and west, and the short edges become the ends of a column.
-
-A column holds two macros end to end with three gaps (north end, between
-them, south end). Each gap carries the end pins of one or two macros out to
-the strips; 16 pins on met3 at 0.68 um pitch need under 11 um, so we take
-20 um, which also leaves room for the met5 supply pairs. A column is then
-``2 * 683.1 + 3 * 20 = 1,426.2`` um high and ``416.54 + 2 * 10 = 436.54`` um
-wide with its 10 um halos on the pin edges.
-
 Outline
 -------
 
-Utilization is the standard-cell area after scan replacement, before taps
-and repair, over the placeable area, which is the core less the four column
-strips (macros, halos and gaps). With a core of height ``H`` and width
-``1.6 H``, and ``A`` the cell area:
+The outline was fixed at RTL freeze and does not move: core 2,467.44 by
+1,542.24 um, die 2,477.56 by 1,553.12 um (3,847,948 um^2). It came from 46%
+starting utilization, defined as the standard-cell area after scan
+replacement and before taps and repair (512,788 um^2 at the frozen RTL) over
+the placeable area of the first floorplan, which was the core less four
+full-height macro columns with their halos and gaps. That figure was 46.10%.
 
-``A / 0.46 = H * (1.6 H - 4 * 436.54)``
+The three-row arrangement below blocks less of the core. Its placeable
+area is the row area left after the macro halos, 1,431,778 um^2, and the
+same cell area gives 35.81% of it. Both figures are reported by the
+floorplan script and held by ``scripts/check_utilization.py``. Global
+placement sees less than that, because soft blockages take the parts of
+the gaps and of the channel outside their bands (below).
 
-For the plan's estimate of 0.45 mm^2 this gives ``H = 1,499`` um and a core
-of about 2,399 by 1,499 um. The columns fit while ``H >= 1,426.2`` um, that is
-for a cell area of at least ``0.46 * 1,426.2 * (1.6 * 1,426.2 - 1,746.2)``,
-about 0.35 mm^2. A smaller design would need a taller rectangle than 1.6:1
-or a lower utilization.
+Macro rows
+----------
 
-Strips
-------
+The macro is 683.1 by 416.54 um and stands unrotated (R0) everywhere, so
+its long edges face north and south. Port 0's data pins (``din0``,
+``dout0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]``) lie on the south
+edge, port 1's (``dout1``, ``addr1[1:0]``, ``clk1``) on the north edge. The
+short edges hold the rest on met3: ``addr0[8:2]``, ``csb0``, ``web0`` and
+``clk0`` on the west edge at 40 to 185 um, ``addr1[6:2]`` at 68 to 97 um and
+``csb1`` at 396 um on the east edge.
 
-The core width left beside the columns (about 650 um at 0.45 mm^2) is
-shared by five strips, west to east: A (front end and parser), B (engine 0
-and the NCO), C (bin processor, subtractor, scheduler and the far-port
-captures), D (engine 1 and the weight read-modify-write) and E (framer and
-pass-through). Strip E's width is set by its 137 north and 133 south pins,
-about 130 um. The pass-through stages sit at the north and south edges of
-strip E, so the long wire between them is a full ``clk_dec`` cycle and no
-pass-through wire crosses a macro.
+sky130 has three horizontal layers (met1, met3, met5) and two vertical
+ones (met2, met4). With the long edges east-west, the heavy east-west
+traffic runs along two streets on the full stack and never has to cross a
+macro, and north-south traffic passes through the gaps, the row ends and
+the opening in the middle row.
 
-Strips A to D share the rest equally, about 148 um each. The floorplan
-script still finds each cell's strip from the netlist, and reports the cell
-area and the column crossings that this gives:
+============= ======================= =========================================
+row           macros, west to east    placement
+============= ======================= =========================================
+north         R, M0, M1               flush with the core's north edge
+middle        W0, W1                  W0 at the west end, W1 60 um from the
+                                      corridor, the opening between them
+south         V0, V1, W2              over the south channel
+============= ======================= =========================================
 
-- registers of the units listed in ``flow/settings.tcl`` take their unit's
-  strip, each SRAM wrapper's port logic the strip on that port's face;
-- SRAM pins count for the strip on their face, west ports for strip A and
-  all other ports for strip E;
-- every other cell takes the strip of most of its neighbours, and is then
-  moved, one cell at a time, to the strip that lets its nets cross the
-  fewest columns (nets of more than 64 cells are left out).
+- The north row uses port 0 alone (port 1 is tied off), so its port-1
+  edge faces the die edge. Its top edge sits at 1,546.40 um, 0.8 um above a
+  multiple of 6.9 um, 1.28 um below the core edge.
+- W0 and W1 are read and written from both streets: port 0 faces the south
+  street (engines, subtractor writes), port 1 the north street (bin
+  processor reads, far-side reads of the engines).
+- The south row's read ports face the south street and its write ports the
+  channel.
+- Every macro's top edge lies 0.8 um above a multiple of 6.9 um. This gives
+  a channel of 48.02 um and two streets of 121.66 um.
+- Macros in a row stand 60 um apart, and the west ends of the outer rows
+  keep 60 um to the core edge for the address pins there. The east ends of
+  the outer rows leave about 238 um, of which the east 132 um are the
+  pass-through corridor.
+- W0 stands at the west end of the middle row and W1 at its east end, so
+  the opening (about 780 um) lies in the middle of the die, between the
+  engines' macros and under the bin processor. The plan had W0 and W1 side
+  by side with the opening in the west. Global routing of that arrangement
+  (run 13) overflowed most where the middle row walled off the two streets
+  east of the opening: the bin processor's writes to W0 and W1 port 0 and
+  the engines' far-side reads had to cross there, through a single gap of
+  50 um.
 
-Global placement is free, however, and does not keep to the strips. It
-fills every strip to one density, whatever the area of its units, so
-strips sized by cell area (60, 209, 175, 148 and 130 um at the frozen RTL)
-split their larger units across the columns. With equal strips global
-routing overflowed less (runs 10 and 11). Run 10 tried to hold every cell
-in its strip after a first placement, and it cost 2.3 ns of setup and made
-global routing far worse. The placer's own fences cannot serve here,
-because it counts the macros and the held cells a second time inside them
-and diverges.
+Gaps, bands and the channel
+---------------------------
 
-Strip E carries a hard placement blockage everywhere but in a 60 um band
-at each end, for the pass-through stages, and a 200 um window centred on
-the ``out_`` pins, for the framer. Without it the placer filled strip E
-with logic of strip D, whose nets then crossed the M column. The blockage
-steers placement only, so the utilization figure still takes just the
-column keep-outs off the core.
+Every macro has a hard halo of 5 um, and no rows lie under it. A gap
+between two facing short edges (50 um between halos) is split into two
+bands, one beside each edge. A band spans the heights of the pins on that
+edge that a register drives, 20 um beyond the outermost of them, so that
+the final inverter of each address and mask pin sits within about 35 um of
+it. Tied-off pins need no band. The rest of each gap carries a soft
+blockage: global placement leaves it to routing, and the repair and tree
+buffers can still use it. A gap that opens onto the opening or the east
+end is not blocked.
 
-Over a macro only met5 can carry a wire, east to west. The global router
-treats a block cell as an obstruction on every layer, met5 included, so it
-saw no capacity at all over the columns. While it runs the macros are
-therefore given to it as plain cells, with their met1 to met4 obstructions
-copied into the block (``open_macro_tops`` in ``flow/common.tcl``).
+The south channel holds placement rows under the south row. The three
+rows next to the macros are open to global placement, for the write-side
+drivers of ``din0``, ``wmask0`` and ``addr0[1:0]``. The rows below them carry
+a soft blockage, so that the front end's write buses and the repair
+buffers have room there.
+
+Pins and corridor
+-----------------
+
+The ``rx_``, ``ref_``, scan and test pins stand on the west edge, centred on
+the south street, where the front end writes V0, V1 and W2 and reads the
+window. The ``out_`` pins stand on the east edge, centred on the middle row.
+The pass-through pins (137 on the north edge, 133 on the south edge, at
+0.92 um) stand over the corridor along the east edge, 132 um wide, and
+``clk_dec``, ``rst_dec_n`` and the decoder scan pins stand with them, so
+that the ``clk_dec`` tree stays inside the corridor. The
+pass-through's first stage is packed into the corridor rows next to its
+entry pins and its second stage next to its exit pins, so the wire between
+them is a whole ``clk_dec`` cycle and crosses no macro. A soft blockage
+keeps global placement out of the corridor but for a window of 40 um beyond
+the ``out_`` pins' span, where the framer drives them. Without it engine 1's
+group buffers filled the corridor's north end, where global routing then
+overflowed by up to 800 a 100 um square (run 13).
+
+Regions and the crossing count
+------------------------------
+
+The floorplan script gives every unit a spot on the floorplan
+(``region_units`` in ``flow/settings.tcl``): a street under or over a named
+macro, the opening, the corridor or the east end. Registers of a unit take
+its spot, every other cell takes the spot of most of its neighbours and is
+then moved, one cell at a time, to the spot that shortens its nets. SRAM
+pins and ports count at their own positions. Nets of more than 64 cells
+(clocks, resets and test controls) are left out.
+
+The script then counts the nets that cross the middle line of each macro
+row and each of nine vertical cuts of the core, and compares them with the
+tracks there. A row is crossed on met2 and met4 where no macro stands. A
+vertical cut is crossed on met1 and met3 where no macro stands, and on
+met5 over the whole height. Supply straps and rails are taken off each
+layer's tracks (met1 28%, met4 11%, met5 24%). The count treats each spot
+as one point, so it ranks arrangements and shows where the traffic runs,
+but it does not predict overflow. It counts met1 as a routing layer,
+although the cells' own pins take much of it.
+
+Counted on the frozen netlist by the floorplan stages of run 13, with the
+column floorplan of run 12 counted by the same procedure on its own strips:
+
+=================== =============== =============== ===============
+cut                 three rows,     three rows,     column
+                    opening between opening in the  floorplan
+                    W0 and W1       west (plan)
+=================== =============== =============== ===============
+south row           286 / 1,301     286 / 1,301     (no row)
+middle row          455 / 3,426     418 / 3,426     (no row)
+north row           138 / 1,301     138 / 1,301     (no row)
+x = 498.5 um        980 / 1,308     703 / 2,687     266 / 923
+x = 745.3 um        964 / 1,308     683 / 2,687     364 / 5,443
+x = 992.0 um        1,009 / 2,687   742 / 1,308     262 / 923
+x = 1,238.8 um      679 / 2,687     672 / 1,308     320 / 5,443
+x = 1,485.5 um      675 / 2,687     676 / 1,308     604 / 923
+x = 1,732.3 um      1,101 / 1,308   1,102 / 1,308   613 / 923
+x = 1,979.0 um      282 / 1,308     282 / 1,308     193 / 923
+=================== =============== =============== ===============
+
+Each entry is nets against tracks. The count alone does not favour the
+rows: the column floorplan's worst cut reads 66% and it still overflowed by
+58,562 after the tree. What failed there was area, not the cut. Engine 0
+needs about 209 um of a strip and the bin processor about 175 um, against
+148 um each, so they spilled over the columns and their nets crossed them
+many times over. The rows give each unit a street of 2,467 um and an
+opening of about 325,000 um^2, and every crossing goes through a street, a
+gap or the opening rather than over a macro.
+
+Before the first run we counted four other arrangements in the same way.
+With the bin processor at M0's centre rather than between M0 and M1, the
+cuts at 1,238.8 and 1,485.5 um rise to 1,116 and 1,104 nets (85%). With the
+north row as M0, M1, R, the cut at 992 um rises to 1,554 nets (119%). So
+the plan's assignment of macros to rows stands, with the bin processor
+between M0 and M1. The heaviest link is between the bin processor and the
+cells at W1's port 1 (610 nets): the read data of passes B and C and the
+far-side reads of both engines. It runs along the north street, which is
+why the cut at 1,732.3 um reads highest in both arrangements.
+
+The count treats the middle row only as a cut. It also reports the nets
+whose span holds no free stretch of a row, which must go round it: 139
+nets and about 90 mm of extra wire across the middle row with the opening
+between W0 and W1, 197 nets and 77 mm with the plan's opening in the west.
+The count could not separate the two, and global routing after the tree
+did (run 13): 36,260 cells of overflow with the opening in the west, mostly
+over W0 and W1 east of it, and 33,257 with the opening between them.
+
+Power grid
+----------
+
+met1 rails follow the rows. met4 straps of 1.6 um, VDD and VSS alternating
+every 20 um, cover every part of the core that no macro halo covers: the
+streets, the opening, the gaps, the channel and the corridor. met5 straps
+of 3.2 um, alternating every 27.2 um, run east-west over the whole die and
+end in supply pins on the west and east die edges. Over a macro they cross
+its met4 supply bars along both short edges, where the macro grid places
+the vias, so every macro ties to every strap that crosses it.
 
 Clocking
 --------

@@ -56,15 +56,9 @@ proc ports_matching {pattern} {
   return $ports
 }
 
-# Column keep-outs span the core's height, the keep-outs inside strip E do not
-proc column_blockages {} {
-  set core [[ord::get_db_block] getCoreArea]
-  set columns {}
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} { lappend columns $blockage }
-  }
-  return $columns
+# West edge of the pass-through corridor, in database units
+proc corridor_x0 {} {
+  return [expr {[[[ord::get_db_block] getCoreArea] xMax] - [dbu $::corridor_width]}]
 }
 
 proc microns {dbu} {
@@ -151,8 +145,8 @@ proc report_failing_groups {file} {
 }
 
 # The global router blocks every layer over a block cell, met5 too, although the SRAM abstract obstructs
-# met1 to met4 only, and the macro columns then leave no way across the die. While it runs, the macros
-# stand as plain cells and their obstructions are copied into the block.
+# met1 to met4 only. While it runs, the macros stand as plain cells and their obstructions are copied
+# into the block, so that met5 over the rows carries east-west routes.
 proc open_macro_tops {} {
   set block [ord::get_db_block]
   set obstructions {}

@@ -104,8 +104,14 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 
-# Each macro clock pin gets a buffer of its own, driven from the same net as the nearest register leaf
-# buffer of its clock, so that the macro sees leaf latency without loading a register leaf
+# MACRO CLOCK PINS
+# Each macro clock pin gets a buffer of its own on an ungated register leaf net of its clock, and delay
+# cells ahead of it until it sees the mean arrival of the registers that drive that port. The nearest
+# leaf alone clocked R 1.3 ns ahead of its address registers, which sit behind clock gates (run 13).
+set ::clock_tree_built 1
+read_checked_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
 proc clock_port {net} {
   while {![llength [$net getBTerms]]} {
     set driver ""
@@ -116,6 +122,39 @@ proc clock_port {net} {
     set net [$input getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Latest arrival at a register's clock pin or a buffer's input, from a table read once, since pin names
+# with brackets do not survive a search by name. Other pins are found by their plain names.
+proc read_arrivals {} {
+  array unset ::pin_arrival
+  foreach pin [concat [get_pins */CLK] [get_pins */A]] {
+    set ::pin_arrival([[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]) \
+      [get_property $pin arrival_max_rise]
+  }
+}
+
+proc arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[info exists ::pin_arrival($name)]} { return $::pin_arrival($name) }
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+read_arrivals
+
+# Registers that drive a net, through buffers and inverters
+proc driving_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      lappend found $clock
+    } elseif {$depth > 0 && [set input [$inst findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend found {*}[driving_registers [$input getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
 }
 
 set leaves {}
@@ -130,28 +169,53 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || !$registers || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
-  lappend leaves [list $driver [clock_port $net] {*}[$driver getLocation]]
+  lappend leaves [list $driver [clock_port $net] {*}[$driver getLocation] [arrival [$driver findITerm A]]]
 }
 
 set macro_buffers 0
+set macro_buffer_delay 0.3                 ;# ns, a leaf buffer on a macro clock pin at ss
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
+set report [open $::env(FLOW_OUT)/cts_macro_clocks.rpt w]
 foreach entry $macro_clocks {
   lassign $entry iterm old_net
+  set macro [$iterm getInst]
+  set port_index [string index [[$iterm getMTerm] getName] end]
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  set port [[lindex [$old_net getBTerms] 0] getName]
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_port leaf_x leaf_y
-    if {$leaf_port ne $port} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+
+  # Target: the mean arrival at the registers that drive this port's address and control pins
+  set clocks {}
+  foreach pin [$macro getITerms] {
+    if {![regexp "^(addr|csb|web|wmask|din)$port_index" [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    lappend clocks {*}[driving_registers [$pin getNet] 3]
+  }
+  # A port that is tied off takes the other port's registers
+  if {![llength $clocks]} {
+    foreach pin [$macro getITerms] {
+      if {![regexp "^(addr|csb|web|wmask|din)[expr {1 - $port_index}]" [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      lappend clocks {*}[driving_registers [$pin getNet] 3]
     }
   }
-  if {$best eq ""} { error "cts: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  if {![llength $clocks]} { error "cts: no register drives [$macro getName]" }
+  set target 0.0
+  foreach clock [lsort -unique $clocks] { set target [expr {$target + [arrival $clock]}] }
+  set target [expr {$target / [llength [lsort -unique $clocks]]}]
+
+  # The leaf whose input arrives one buffer delay ahead of the target, nearby leaves preferred at 1 ns
+  # a millimetre
+  set port [[lindex [$old_net getBTerms] 0] getName]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_port leaf_x leaf_y leaf_arrival
+    if {$leaf_port ne $port || $leaf_arrival > $target} continue
+    set cost [expr {abs($target - $macro_buffer_delay - $leaf_arrival) + (abs($leaf_x - $x) + abs($leaf_y - $y)) / 1e6}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $driver
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { error "cts: no register leaf of $port arrives before [$macro getName] port $port_index needs it" }
   set name clkbuf_macro_$macro_buffers\_$port
   set buffer [odb::dbInst_create $block [$best getMaster] $name]
   $buffer setLocation $x $y
@@ -162,9 +226,32 @@ foreach entry $macro_clocks {
   [$buffer findITerm X] connect $net
   $iterm connect $net
   incr macro_buffers
-  puts [format "cts: %s/%s by %s, beside leaf %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $name [$best getName]]
+
+  # Delay cells ahead of the buffer while the pin is early by more than half a delay cell
+  set delays 0
+  estimate_parasitics -placement
+  while {$delays < 8} {
+    set early [expr {$target - [arrival $iterm]}]
+    if {$early < 0.15} break
+    set delay [odb::dbInst_create $block $delay_master ${name}_delay$delays]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set input [[$buffer findITerm A] getNet]
+    set delayed [odb::dbNet_create $block ${name}_delayed$delays]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $delayed
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $delayed
+    incr delays
+    estimate_parasitics -placement
+  }
+  set line [format "%s/%s target %.3f ns arrival %.3f ns leaf %s delay cells %d" [$macro getName] \
+    [[$iterm getMTerm] getName] $target [arrival $iterm] [$best getName] $delays]
+  puts "cts: $line"
+  puts $report $line
 }
+close $report
 global_connect
 
 # The tree's buffers are legalized before timing, and the port budgets are read again against the tree

@@ -5,16 +5,27 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-# The router stops after its first pass and one repair pass and reports what is left. Each pass over
-# the congested die takes about 25 minutes on 14 threads (run 10).
-set route_iterations 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-detailed_route -output_drc $::env(FLOW_OUT)/droute_drc.rpt \
-  -droute_end_iter $route_iterations -verbose 1
+# The router stops after this many passes and reports what is left, so that a layout that does not
+# converge still reaches the sign-off checks
+set route_iterations 10
+detailed_route -output_drc $::env(FLOW_OUT)/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS
-# Reported only. Repair inserts diodes and routes their nets again, which at the route stage took over
-# 25 minutes for its first round (run 10); it waits for a layout with less congestion.
+# A fresh check on the detailed routes. Where nets still break the rule, diodes go in and the router
+# takes the changed nets again.
+utl::teeStringBegin
 check_antennas -report_file $::env(FLOW_OUT)/droute_antennas.rpt
+set text [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $text -> violations]} {
+  error "droute: no antenna count in the checker's report"
+}
+puts "droute: $violations nets break an antenna rule after detailed routing"
+if {$violations > 0} {
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -output_drc $::env(FLOW_OUT)/droute_drc_antenna.rpt -verbose 1
+  check_antennas -report_file $::env(FLOW_OUT)/droute_antennas_after_repair.rpt
+}
 
 write_stage droute

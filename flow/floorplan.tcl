@@ -28,14 +28,6 @@ puts [format "floorplan: synthesized cell area %.0f um2, scan replacement adds %
   $cell_area $scan_area $placed_area]
 
 # OUTLINE
-set macro_master_db [$db findMaster $macro_master]
-set macro_long [microns [$macro_master_db getWidth]]
-set macro_short [microns [$macro_master_db getHeight]]
-set column_width [expr {$macro_short + 2 * $macro_halo}]
-set column_count [llength $macro_columns]
-set grid_step [lindex $macro_edge_grid 0]
-set column_height [expr {2 * $macro_long + 3 * $column_end_gap + $grid_step}]
-
 foreach lib [$db getLibs] {
   set site_db [$lib findSite $site]
   if {$site_db ne "NULL"} break
@@ -44,18 +36,7 @@ set site_width [microns [$site_db getWidth]]
 set row_height [microns [$site_db getHeight]]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-
-# Placeable area is the core less the macro columns, which are blocked over the full core height
-set placeable [expr {$placed_area / $target_utilization}]
-set blocked_width [expr {$column_count * $column_width}]
-set core_height [expr {($blocked_width + sqrt($blocked_width ** 2 + 4 * $aspect_ratio * $placeable)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set binding "utilization"
-if {$core_height < $column_height} {
-  set core_height [expr {ceil($column_height / $row_height) * $row_height}]
-  set binding "macro columns"
-}
-set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -63,119 +44,70 @@ lassign $core core_x0 core_y0 core_x1 core_y1
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site
 source $platform_dir/make_tracks.tcl
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f)" \
+  $die_width $die_height $core_width $core_height $core_x0 $core_y0]
 
-set free_area [expr {($core_width - $column_count * $column_width) * $core_height}]
-puts [format "floorplan: outline set by %s; die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f)" \
-  $binding $die_width $die_height $core_width $core_height $core_x0 $core_y0]
-puts [format "floorplan: placeable area %.0f um2, starting utilization %.1f%% (target %.1f%%)" \
-  $free_area [expr {100 * $placed_area / $free_area}] [expr {100 * $target_utilization}]]
+# MACRO ROWS
+set macro_master_db [$db findMaster $macro_master]
+set macro_width [microns [$macro_master_db getWidth]]
+set macro_height [microns [$macro_master_db getHeight]]
+lassign $macro_edge_grid grid_step grid_offset
 
-# STRIPS
-proc track_grid {layer_name} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  return [[ord::get_db_block] findTrackGrid $layer]
+proc top_on_grid {y direction} {
+  lassign $::macro_edge_grid step offset
+  set steps [expr {($y - $offset) / $step}]
+  set steps [expr {$direction < 0 ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [expr {$steps * $step + $offset}]
 }
-proc track_pitch {layer_name vertical} {
-  set grid [track_grid $layer_name]
-  if {$vertical} {
-    return [microns [lindex [$grid getGridPatternX 0] 2]]
+
+proc on_site {x} {
+  return [expr {ceil($x / $::site_width - 1e-6) * $::site_width}]
+}
+
+# The north row stands flush with the core's north edge, since its port-1 pins are tied off. The south
+# row stands over the channel, and the middle row halves the space between them into two streets.
+set north_y [expr {[top_on_grid $core_y1 -1] - $macro_height}]
+set south_y [expr {[top_on_grid [expr {$core_y0 + $south_channel + $macro_height}] 1] - $macro_height}]
+set middle_top [expr {($south_y + $macro_height + $north_y + $macro_height) / 2}]
+set middle_y [expr {[top_on_grid $middle_top 1] - $macro_height}]
+set row_y [dict create north $north_y middle $middle_y south $south_y]
+set corridor_x0 [expr {$core_x1 - $corridor_width}]
+
+set macro_row {}
+dict for {row names} $macro_rows {
+  set count [llength $names]
+  set span [expr {$count * $macro_width + ($count - 1) * $macro_gap}]
+  if {$row eq "middle" && $middle_row_align eq "east"} {
+    set x [expr {$corridor_x0 - $macro_gap - $span - $site_width}]
+  } else {
+    set x [expr {$core_x0 + $macro_gap}]
   }
-  return [microns [lindex [$grid getGridPatternY 0] 2]]
-}
-
-set north_ports {}
-foreach pattern [dict get $pin_sides north] { lappend north_ports {*}[ports_matching $pattern] }
-set south_ports {}
-foreach pattern [dict get $pin_sides south] { lappend south_ports {*}[ports_matching $pattern] }
-set vertical_pitch [expr {$edge_pin_tracks * [track_pitch [dict get $edge_pin_layer north] 1]}]
-set edge_pins [expr {max([llength $north_ports], [llength $south_ports])}]
-set strip_e [expr {$edge_pins * $vertical_pitch + 2 * $strip_e_margin}]
-
-# MACRO ORIENTATION
-# Port 0 faces west on every macro but those listed in port0_east
-set orient_pin {dout0[0]}
-proc port0_faces_west {inst} {
-  set box [[$inst findITerm $::orient_pin] getBBox]
-  set inst_box [$inst getBBox]
-  return [expr {[$box xMin] + [$box xMax] < [$inst_box xMin] + [$inst_box xMax]}]
-}
-
-set columns {}
-set orients {}
-set index 0
-foreach column $macro_columns {
-  foreach name $column {
+  set x [on_site $x]
+  foreach name $names {
+    # Split, the middle row's last macro stands at the east end and the opening lies between
+    if {$row eq "middle" && $middle_row_align eq "split" && $name eq [lindex $names end]} {
+      set x [on_site [expr {$corridor_x0 - $macro_gap - $macro_width - $site_width}]]
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: macro $name not found" }
-    set want_west [expr {$name ni $port0_east}]
-    foreach orient {R90 R270} {
-      $inst setOrient $orient
-      if {[port0_faces_west $inst] == $want_west} break
-    }
-    dict set columns $name $index
-    dict set orients $name $orient
-  }
-  incr index
-}
-
-# STRIP WIDTHS
-# Strips A to D take equal shares of the free width. Sized by the cell area of their units, they
-# still filled to one density in global placement, and the larger units spilled over the columns.
-source [file join [file dirname [info script]] strips.tcl]
-set crossings [assign_strips $block $columns]
-set areas [strip_areas $block]
-puts "floorplan: nets across the four columns, counted from the strips: $crossings"
-puts "floorplan: cell area by strip (um2) [dict map {name area} $areas {format %.0f $area}]"
-
-set shared_width [expr {$core_width - $column_count * $column_width - $strip_e}]
-set strips {}
-foreach name {A B C D} {
-  dict set strips $name [expr {$shared_width / 4}]
-}
-dict set strips E $strip_e
-puts "floorplan: strip widths (um) [dict map {name width} $strips {format %.1f $width}]"
-
-# MACROS
-# The middle gap takes 60 um where the core is tall enough, and never less than the end gap
-set spare [expr {$core_height - 2 * $macro_long - 2 * $column_end_gap - $grid_step}]
-set middle_gap [expr {floor(min($column_middle_gap, $spare) / $grid_step) * $grid_step}]
-if {$middle_gap < $column_end_gap} {
-  set middle_gap [expr {ceil($column_end_gap / $grid_step) * $grid_step}]
-}
-set column_span [expr {2 * $macro_long + $middle_gap}]
-set bottom_y [expr {$core_y0 + ($core_height - $column_span) / 2}]
-set bottom_y [expr {round(($bottom_y - [lindex $macro_edge_grid 1]) / $grid_step) * $grid_step + [lindex $macro_edge_grid 1]}]
-set top_y [expr {$bottom_y + $macro_long + $middle_gap}]
-if {$bottom_y - $core_y0 < $column_end_gap || $core_y1 - ($top_y + $macro_long) < $column_end_gap} {
-  error "floorplan: column end gap below $column_end_gap um"
-}
-puts [format "floorplan: column gaps %.2f (south) %.2f (middle) %.2f (north) um" [expr {$bottom_y - $core_y0}] \
-  $middle_gap [expr {$core_y1 - $top_y - $macro_long}]]
-
-set x $core_x0
-set strip_names [dict keys $strips]
-set column_boxes {}
-foreach column $macro_columns strip [lrange $strip_names 0 end-1] {
-  set x [expr {$x + [dict get $strips $strip]}]
-  set macro_x [expr {ceil(($x + $macro_halo) / $site_width) * $site_width}]
-  foreach name $column y [list $top_y $bottom_y] {
-    set inst [$block findInst $name]
-    set orient [dict get $orients $name]
-    place_macro -macro_name $name -location [list $macro_x $y] -orientation $orient
+    # Set directly: place_macro moves a macro by up to 0.5 um to put some of its pins on tracks, which
+    # takes the top edge off the 6.9 um grid and a gap under 60 um
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu [dict get $row_y $row]]
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %-20s %s at (%.2f %.2f)" $name $orient $macro_x $y]
+    dict set macro_row $name $row
+    puts [format "floorplan: %-18s %-6s R0 at (%.2f %.2f)" $name $row $x [dict get $row_y $row]]
+    set x [on_site [expr {$x + $macro_width + $macro_gap}]]
   }
-  lappend column_boxes [list [expr {$macro_x - $macro_halo}] $core_y0 \
-    [expr {$macro_x + $macro_short + $macro_halo}] $core_y1]
-  set x [expr {$macro_x + $macro_short + $macro_halo}]
+  if {$x - $macro_gap > $corridor_x0 - $macro_gap + $site_width} {
+    error "floorplan: the $row row runs into the corridor"
+  }
 }
-set strip_e_x0 $x
-
-# Keep-outs over the halos and column gaps
-foreach box $column_boxes {
-  create_blockage -region $box
-}
-cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$core_height / 2}]
+set south_top [expr {$south_y + $macro_height}]
+set middle_top [expr {$middle_y + $macro_height}]
+puts [format "floorplan: channel %.2f um, south street %.2f um, north street %.2f um, north edge %.2f um" \
+  [expr {$south_y - $core_y0}] [expr {$middle_y - $south_top}] [expr {$north_y - $middle_top}] \
+  [expr {$core_y1 - $north_y - $macro_height}]]
 
 # MACRO LEGALITY
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -195,17 +127,130 @@ foreach inst $macros {
   foreach other $macros {
     if {$other eq $inst} continue
     set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+    if {[$box xMin] < [$other_box xMax] + [dbu $macro_gap] - $grid && [$other_box xMin] < [$box xMax] + [dbu $macro_gap] - $grid &&
         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "floorplan: [$inst getName] overlaps [$other getName]"
+      error "floorplan: [$inst getName] stands closer than $macro_gap um to [$other getName]"
     }
   }
 }
-if {[llength $macros] != $column_count * 2} {
-  error "floorplan: [llength $macros] macros in the netlist, the floorplan has [expr {$column_count * 2}]"
+if {[llength $macros] != [llength [concat {*}[dict values $macro_rows]]]} {
+  error "floorplan: [llength $macros] macros in the netlist, the rows hold [llength [concat {*}[dict values $macro_rows]]]"
 }
 
+# HALOS
+foreach inst $macros {
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# GAP BANDS
+# Address and control pins on a short edge are driven from a band beside it at their own heights. The
+# rest of each gap takes a soft blockage, so that global placement leaves it to the drivers and routes.
+proc pin_driven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+# Height spans (um) of the driven pins on one short edge, each widened by band_reach
+proc edge_bands {inst side} {
+  set box [$inst getBBox]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || ![pin_driven $iterm]} continue
+    set pin [$iterm getBBox]
+    set on_west [expr {[$pin xMin] == [$box xMin]}]
+    set on_east [expr {[$pin xMax] == [$box xMax]}]
+    if {($side eq "west" && !$on_west) || ($side eq "east" && !$on_east)} continue
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    lappend spans [list [expr {[microns $y] - $::band_reach}] [expr {[microns $y] + $::band_reach}]]
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span y0 y1
+    if {[llength $merged] && $y0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $y1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# Soft blockages over a gap column from x0 to x1, outside the band spans
+proc block_outside {x0 x1 y0 y1 spans} {
+  set y $y0
+  foreach span [concat $spans [list [list $y1 $y1]]] {
+    lassign $span band_y0 band_y1
+    set band_y0 [expr {max($y0, $band_y0)}]
+    if {$band_y0 > $y} {
+      set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y] [dbu $x1] [dbu $band_y0]]
+      $blockage setSoft
+    }
+    set y [expr {max($y, min($y1, $band_y1))}]
+  }
+}
+
+set gap_bands {}
+dict for {row names} $macro_rows {
+  set y0 [dict get $row_y $row]
+  set y1 [expr {$y0 + $macro_height}]
+  set previous ""
+  foreach name [concat $names [list ""]] {
+    set inst [expr {$name eq "" ? "" : [$block findInst $name]}]
+    set west_x [expr {$previous eq "" ? $core_x0 : [microns [[$previous getBBox] xMax]] + $macro_halo}]
+    set east_x [expr {$inst eq "" ? $corridor_x0 : [microns [[$inst getBBox] xMin]] - $macro_halo}]
+    # A gap toward the opening or the corridor is open to placement
+    set closed [expr {$east_x - $west_x < $macro_gap + 1.0}]
+    foreach side {west east} neighbour [list $previous $inst] {
+      if {$neighbour eq ""} continue
+      set spans [edge_bands $neighbour [expr {$side eq "west" ? "east" : "west"}]]
+      # A gap between two macros is split between their bands, an outer gap is one band
+      set middle [expr {$closed && $previous ne "" && $inst ne "" ? ($west_x + $east_x) / 2 : ""}]
+      if {$side eq "west"} {
+        set band_x0 $west_x
+        set band_x1 [expr {$middle ne "" ? $middle : $closed ? $east_x : $west_x + $macro_gap / 2}]
+      } else {
+        set band_x0 [expr {$middle ne "" ? $middle : $closed ? $west_x : $east_x - $macro_gap / 2}]
+        set band_x1 $east_x
+      }
+      foreach span $spans {
+        lappend gap_bands [list [$neighbour getName] [expr {$side eq "west" ? "east" : "west"}] [format %.2f $band_x0] [format %.2f [lindex $span 0]] \
+          [format %.2f $band_x1] [format %.2f [lindex $span 1]]]
+      }
+      if {$closed} { block_outside $band_x0 $band_x1 $y0 $y1 $spans }
+    }
+    set previous $inst
+  }
+}
+foreach band $gap_bands { puts "floorplan: band at the [lindex $band 1] edge of [lindex $band 0]: [lrange $band 2 end]" }
+
+# CHANNEL
+# Global placement keeps to the channel rows next to the south row, where the write-side drivers go;
+# the rows below stay free for the front end's write buses and the repair buffers
+set channel_x1 $corridor_x0
+set channel_y1 [expr {$south_y - $macro_halo - $channel_rows * $row_height}]
+set blockage [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $channel_x1] [dbu $channel_y1]]
+$blockage setSoft
+
 # PINS
+proc track_grid {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  return [[ord::get_db_block] findTrackGrid $layer]
+}
+proc track_pitch {layer_name vertical} {
+  set grid [track_grid $layer_name]
+  if {$vertical} {
+    return [microns [lindex [$grid getGridPatternX 0] 2]]
+  }
+  return [microns [lindex [$grid getGridPatternY 0] 2]]
+}
+
 proc place_edge {side ports start} {
   set layer [dict get $::edge_pin_layer $side]
   set vertical [expr {$side in {north south}}]
@@ -233,35 +278,26 @@ proc place_edge {side ports start} {
   }
 }
 
+# West and east pins are centred on a street or the middle row, the north and south pins stand over
+# the corridor
+set pin_centres [dict create middle [expr {$middle_y + $macro_height / 2}] \
+  south_street [expr {($south_y + $macro_height + $middle_y) / 2}] north_street [expr {($middle_y + $macro_height + $north_y) / 2}]]
 foreach side {west east} {
   set ports {}
   foreach pattern [dict get $pin_sides $side] { lappend ports {*}[ports_matching $pattern] }
   set pitch [expr {$edge_pin_tracks * [track_pitch [dict get $edge_pin_layer $side] 0]}]
-  place_edge $side $ports [expr {($core_y0 + $core_y1 - [llength $ports] * $pitch) / 2}]
+  set centre [dict get $pin_centres [dict get $side_pin_centre $side]]
+  place_edge $side $ports [expr {$centre - [llength $ports] * $pitch / 2}]
 }
-place_edge north $north_ports [expr {$strip_e_x0 + $strip_e_margin}]
-place_edge south $south_ports [expr {$strip_e_x0 + $strip_e_margin}]
-
-# STRIP E KEEP-OUT
-# Strip E keeps its north and south bands for the pass-through stages and a window beside the out_ pins
-# for the framer. The rest is blocked, so that strip D cannot spill into it and add wires over column M.
-set out_ys {}
-foreach bterm [$block getBTerms] {
-  if {![string match out_* [$bterm getName]]} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  lappend out_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach side {north south} {
+  set ports {}
+  foreach pattern [dict get $pin_sides $side] { lappend ports {*}[ports_matching $pattern] }
+  set pitch [expr {$edge_pin_tracks * [track_pitch [dict get $edge_pin_layer $side] 1]}]
+  if {[llength $ports] * $pitch > $corridor_width - 2 * $corridor_margin} {
+    error "floorplan: [llength $ports] $side pins need [expr {[llength $ports] * $pitch}] um, the corridor has $corridor_width"
+  }
+  place_edge $side $ports [expr {$corridor_x0 + $corridor_margin}]
 }
-set window_middle [expr {([tcl::mathfunc::min {*}$out_ys] + [tcl::mathfunc::max {*}$out_ys]) / 2}]
-set keep_x0 [dbu $strip_e_x0]
-set keep_x1 [dbu $core_x1]
-set band_y0 [dbu [expr {$core_y0 + $strip_e_band}]]
-set band_y1 [dbu [expr {$core_y1 - $strip_e_band}]]
-set window_y0 [expr {$window_middle - [dbu $strip_e_window]}]
-set window_y1 [expr {$window_middle + [dbu $strip_e_window]}]
-odb::dbBlockage_create $block $keep_x0 $band_y0 $keep_x1 $window_y0
-odb::dbBlockage_create $block $keep_x0 $window_y1 $keep_x1 $band_y1
-puts [format "floorplan: strip E blocked from %.2f to %.2f um and from %.2f to %.2f um" \
-  [microns $band_y0] [microns $window_y0] [microns $window_y1] [microns $band_y1]]
 
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -271,6 +307,22 @@ if {$placed != [llength [$block getBTerms]]} {
   error "floorplan: $placed of [llength [$block getBTerms]] pins placed; every port needs a side"
 }
 
+# PLACEABLE AREA
+# Row area left after the halos, which is what placement can use
+set placeable 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set placeable [expr {$placeable + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+}
+puts [format "floorplan: placeable area %.0f um2, utilization %.2f%% (%.2f%% of the first floorplan's placeable area at freeze)" \
+  $placeable [expr {100 * $placed_area / $placeable}] $freeze_utilization]
+
+# REGIONS AND CROSSINGS
+source [file join [file dirname [info script]] regions.tcl]
+set spots [floorplan_spots]
+assign_regions $block $spots $region_units
+set crossings [concat [count_crossings $block] [spot_links 24]]
+
 # REPORT
 set report [open $::env(FLOW_OUT)/floorplan.rpt w]
 puts $report [format "synthesized_cell_area_um2 %.1f" $cell_area]
@@ -278,12 +330,13 @@ puts $report [format "scan_area_um2 %.1f" $scan_area]
 puts $report [format "placed_cell_area_um2 %.1f" $placed_area]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "core_um %.2f %.2f %.2f %.2f" {*}$core]
-puts $report [format "placeable_area_um2 %.1f" $free_area]
-puts $report [format "utilization_pct %.2f" [expr {100 * $placed_area / $free_area}]]
-puts $report "outline_set_by $binding"
-puts $report "strip_widths_um [dict map {name width} $strips {format %.2f $width}]"
-puts $report "strip_cell_area_um2 [dict map {name area} $areas {format %.0f $area}]"
-puts $report "column_crossings $crossings"
+puts $report [format "placeable_area_um2 %.1f" $placeable]
+puts $report [format "utilization_pct %.2f" [expr {100 * $placed_area / $placeable}]]
+puts $report "freeze_utilization_pct $freeze_utilization"
+puts $report [format "rows_um channel %.2f south %.2f middle %.2f north %.2f" [expr {$south_y - $core_y0}] $south_y $middle_y $north_y]
+puts $report [format "corridor_um %.2f %.2f" $corridor_x0 $core_x1]
+foreach band $gap_bands { puts $report "band $band" }
+foreach line $crossings { puts $report "crossing $line" }
 close $report
 
 write_stage floorplan

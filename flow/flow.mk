@@ -61,7 +61,7 @@ flow-synth: flow-views
 	  $(YOSYS) -q -l $(FLOW_OUT)/synth.yosys.log -c flow/synth.tcl)
 
 flow-floorplan: flow-synth
-	$(call flow_stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_OUT)/synth.v,\
+	$(call flow_stage,floorplan,flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_OUT)/synth.v,\
 	  $(OPENROAD_RUN) flow/floorplan.tcl)
 
 flow-scan: flow-floorplan
@@ -77,7 +77,7 @@ flow-place: flow-pdn
 	$(call flow_stage,place,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/pdn.odb,$(OPENROAD_RUN) flow/place.tcl)
 
 flow-repair: flow-place
-	$(call flow_stage,repair,flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/place.odb,$(OPENROAD_RUN) flow/repair.tcl)
+	$(call flow_stage,repair,flow/repair.tcl flow/sram_drivers.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/place.odb,$(OPENROAD_RUN) flow/repair.tcl)
 
 flow-detail: flow-repair
 	$(call flow_stage,detail,flow/detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/repair.odb,$(OPENROAD_RUN) flow/detail.tcl)

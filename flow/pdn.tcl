@@ -9,26 +9,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# STRIPS AND COLUMNS
+# CORE GRID
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set columns {}
-foreach blockage [column_blockages] {
-  set box [$blockage getBBox]
-  lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
-}
-set columns [lsort -real -index 0 $columns]
-set strips {}
-set x $core_x0
-foreach column $columns {
-  lappend strips [list $x [lindex $column 0]]
-  set x [lindex $column 1]
-}
-lappend strips [list $x $core_x1]
-
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -38,59 +24,21 @@ proc on_grid {value} {
   return [format %.3f [expr {round($value / 0.01) * 0.01}]]
 }
 
-# CORE GRID
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 
-# Straps alternate VDD and VSS at half the pitch
-foreach strip $strips {
-  lassign $strip x0 x1
-  set count [expr {max(2, int(floor(($x1 - $x0) / ($strap4_pitch / 2))))}]
-  set step [expr {($x1 - $x0) / $count}]
-  for {set i 0} {$i < $count} {incr i} {
-    set center [expr {$x0 + ($i + 0.5) * $step}]
-    add_pdn_stripe -grid core -layer met4 -width $strap4_width \
-      -offset [on_grid [expr {$center - $core_x0}]] -pitch [expr {2 * $core_x1}] \
-      -nets [expr {$i % 2 ? "VSS" : "VDD"}]
-  }
-}
+# met4 straps, VDD and VSS alternating at half the pitch, stop at the macro halos. They serve the
+# streets, the opening, the gap bands, the channel and the corridor alike.
+add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch \
+  -offset [on_grid [expr {$strap4_pitch / 4}]] -spacing [on_grid [expr {$strap4_pitch / 2 - $strap4_width}]]
 
-# Each macro end gets a met5 pair laid over its met4 supply bars, which run parallel to the straps
-set bands {}
-set ends {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  lappend ends [microns [$box yMin]] 1 [microns [$box yMax]] -1
-}
-foreach {end direction} [lsort -unique -stride 2 -real -index 0 $ends] {
-  set pair {}
-  foreach {pin from to} $macro_power_bars {
-    set net [expr {$pin eq "vccd1" ? "VDD" : "VSS"}]
-    set y0 [expr {$direction > 0 ? $end + $from : $end - $to}]
-    set y1 [expr {$direction > 0 ? $end + $to : $end - $from}]
-    lappend pair [list $y0 $y1 $net]
-  }
-  # pdngen drops one of two single straps this close together, so the pair goes in as one stripe
-  lassign [lsort -real -index 0 $pair] lower upper
-  add_pdn_stripe -grid core -layer met5 -width [on_grid [expr {[lindex $lower 1] - [lindex $lower 0]}]] \
-    -spacing [on_grid [expr {[lindex $upper 0] - [lindex $lower 1]}]] \
-    -offset [on_grid [expr {([lindex $lower 0] + [lindex $lower 1]) / 2 - $core_y0}]] \
-    -pitch [expr {2 * $core_y1}] -nets [list [lindex $lower 2] [lindex $upper 2]] -extend_to_boundary
-  lappend bands $lower $upper
-}
-
-set clearance [expr {$strap5_width + 2.0}]
+# met5 straps run east-west over the whole die. Over a macro they cross its met4 supply bars along
+# both short edges, where the macro grid below drops its vias.
 set straps {}
 set index 0
 for {set y [expr {$core_y0 + $strap5_pitch / 4}]} {$y + $strap5_width < $core_y1} {set y [expr {$y + $strap5_pitch / 2}]} {
   set net [expr {$index % 2 ? "VSS" : "VDD"}]
   incr index
-  set clear 1
-  foreach band $bands {
-    lassign $band y0 y1
-    if {$y + $strap5_width + $clearance > $y0 && $y - $clearance < $y1} { set clear 0 }
-  }
-  if {!$clear} continue
   add_pdn_stripe -grid core -layer met5 -width $strap5_width \
     -offset [on_grid [expr {$y + $strap5_width / 2 - $core_y0}]] -pitch [expr {2 * $core_y1}] -nets $net -extend_to_boundary
   lappend straps [list $y [expr {$y + $strap5_width}] $net]
@@ -117,7 +65,7 @@ foreach net_name {VDD VSS} {
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
-  foreach strap [lsort -real -index 0 [concat $straps $bands]] {
+  foreach strap [lsort -real -index 0 $straps] {
     lassign $strap y0 y1 strap_net
     if {$strap_net ne $net_name} continue
     foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + [dbu $strap5_width]}] \

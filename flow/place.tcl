@@ -92,15 +92,11 @@ foreach inst [$block getInsts] {
   lappend stage_cells $inst
 }
 
-set strip_x0 [$die xMin]
-foreach blockage [column_blockages] {
-  set strip_x0 [expr {max($strip_x0, [[$blockage getBBox] xMax])}]
-}
-set strip_x1 [[$block getCoreArea] xMax]
+set corridor_start [corridor_x0]
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $strip_x0} { lappend rows [list [$box yMin] $row] }
+  if {[$box xMax] > $corridor_start} { lappend rows [list [$box yMin] $row] }
 }
 set rows [lsort -integer -index 0 $rows]
 
@@ -124,7 +120,7 @@ proc pack_band {cells rows} {
     set row [lindex $entry 1]
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
-    set x [$box xMin]
+    set x [expr {[$box xMin] + (max(0, $::corridor_start - [$box xMin]) + $site - 1) / $site * $site}]
     foreach span [concat [occupied $box] [list [list [$box xMax] [$box xMax]]]] {
       lassign $span busy_x0 busy_x1
       while {$index < [llength $cells]} {
@@ -151,26 +147,8 @@ puts "place: [llength [dict get $bands north]] pass-through cells by the north e
 
 # GLOBAL PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -routability_driven
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
-# The keep-out in strip E only steers global placement. The repeaters of the pass-through wires and the
-# legalizer need the rest of the strip.
-set columns [column_blockages]
-foreach blockage [$block getBlockages] {
-  if {$blockage ni $columns} { odb::dbBlockage_destroy $blockage }
-}
-
-# STRIP EDGES
-set core [$block getCoreArea]
-set edges [list [$core xMin]]
-foreach box [lsort -integer -index 0 [lmap blockage [column_blockages] {
-    list [[$blockage getBBox] xMin] [[$blockage getBBox] xMax]}]] {
-  lappend edges {*}$box
-}
-lappend edges [$core xMax]
-if {[llength $edges] != 10} { error "place: [expr {[llength $edges] / 2 - 1}] column blockages, the floorplan has four" }
-set strip_edges {}
-foreach {x0 x1} $edges name {A B C D E} { dict set strip_edges $name [list $x0 $x1] }
 foreach inst $stage_cells { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
@@ -194,18 +172,14 @@ proc next_stage {inst} {
   return ""
 }
 
-# Chains run strip by strip, and up and down the bands of each strip, so that few of their wires cross a column
+# Chains run east and west along bands of the die, alternately, so that each chain stays in a street
 set band_height [expr {([$die yMax] - [$die yMin]) / $scan_core_chains}]
 proc serpentine {entries band_height} {
   set keyed {}
   foreach entry $entries {
     lassign $entry inst domain x y
-    set strip 0
-    dict for {name span} $::strip_edges {
-      if {$x >= [lindex $span 1]} { incr strip }
-    }
     set band [expr {$y / $band_height}]
-    lappend keyed [list [expr {$strip * 1000 + ($strip % 2 ? 999 - $band : $band)}] [expr {$band % 2 ? -$x : $x}] $entry]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $entry]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }

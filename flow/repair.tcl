@@ -8,14 +8,22 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 
+# SRAM PIN DRIVERS
+# Every driven address and mask pin gets its own buf_4, inv_16 and clkinv_16 within 20 um, the only
+# chain that meets the macro's 0.04 ns at ss (runs/13-sram-pin-drivers.rst)
+source [file join [file dirname [info script]] sram_drivers.tcl]
+drive_sram_pins $::env(FLOW_OUT)/sram_drivers.rpt
+global_connect
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_design -slew_margin 10 -cap_margin 10
 
-# Buffers on nets that cross a column land over the macro; once legalized into the strips, the longer
-# wires are repaired again
+# Buffers on nets that cross a macro row land over the macro; once legalized into the streets, the
+# longer wires are repaired again
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

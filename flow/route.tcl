@@ -18,27 +18,53 @@ open_macro_tops
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A layout that still overflows goes on to detailed routing, so that every later check runs on it; the
-# overflow is in the log and the congestion report
+utl::teeStringBegin
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
+set text [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)\s*$} $text -> overflow]} {
+  error "route: no total overflow in the global router's report"
+}
+puts "route: global routing overflow $overflow"
 
-# No timing repair here. Against the global routes of the congested die, repair_design alone ran for
-# over 50 minutes without an end (run 10), so timing is last repaired after the tree.
+# TIMING REPAIR
+# Against the global routes, then the changed nets are routed again. A layout that still overflows goes
+# on without it, since its wires are not yet the final ones.
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  # The legalizer must see the macros as blocks again
+  close_macro_tops
+  detailed_placement
+  open_macro_tops
+  global_route -end_incremental
+  global_connect
+} else {
+  puts "route: timing repair left out, $overflow cells of overflow"
+}
 
 # ANTENNAS
-# Diodes wait for a layout that routes. On the global routes of the placed design a single check took
-# 40 minutes on four threads and found 2,357 violations (run 12).
+# Diodes go in against the global routes. On a congested die a single check took 40 minutes (run 12).
+if {$overflow == 0} {
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  global_connect
+}
 close_macro_tops
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -global_routing
 set report [open $::env(FLOW_OUT)/route_timing.rpt w]
+puts $report "overflow $overflow"
 report_clock_slack slow max $report
 report_clock_slack fast min $report
 close $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/route_setup_path.rpt
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $::env(FLOW_OUT)/route_hold_path.rpt
+report_failing_groups $::env(FLOW_OUT)/route_failing_groups.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/route_electrical.rpt
 
 write_stage route

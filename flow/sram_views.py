@@ -16,6 +16,15 @@ for header, body in zip(pins[1::2], pins[2::2]):
     if re.search(r'DIRECTION INPUT ;', body):
         body = body.replace('DIRECTION INPUT ;\n', 'DIRECTION INPUT ;\n      ANTENNAGATEAREA 0.06 ;\n', 1)
     text += header + body
+# The kit's obstruction leaves a 0.62 um ring of met1 and met2 free inside the outline, which the router
+# used for wires that then shorted the macro's own met1 (run 12). Both layers are obstructed to the edge.
+size = re.search(r'SIZE ([\d.]+) BY ([\d.]+) ;', text)
+if not size:
+    sys.exit('sram_views: no SIZE in the LEF view')
+outline = '      RECT 0 0 %s %s ;\n' % size.groups()
+text, count = re.subn(r'(?m)^(\s*OBS\s*\n)', lambda m: m.group(1) + '      LAYER met1 ;\n' + outline + '      LAYER met2 ;\n' + outline, text)
+if count != 1:
+    sys.exit(f'sram_views: expected one OBS section in the LEF view, found {count}')
 open(os.path.join(out_dir, name + '.lef'), 'w').write(text)
 
 # Liberty: no cell meets the 0.04 ns limit on addr and wmask, and repair_design stops on it, so the flow

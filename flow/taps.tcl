@@ -3,9 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan
 set block [ord::get_db_block]
 
-# Rows were cut over the whole column in the floorplan, so this cut changes nothing there
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
-  -halo_width_x $macro_halo -halo_width_y $column_end_gap
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set taps 0
 foreach inst [$block getInsts] {

@@ -18,7 +18,7 @@ MACRO_ROWS = {
     'middle': ['u_sram_w0', 'u_sram_w1'],
     'south': ['u_sram_v0', 'u_sram_v1', 'u_sram_w2'],
 }
-MIDDLE_ROW_ALIGN = 'east'
+MIDDLE_ROW_ALIGN = 'split'
 MACRO_ORIENT = 'R0'
 MACRO_GAP = 60.0                           # between facing short edges, and beside an outer used one
 MIN_STREET = 110.0                         # about 124 um each, halos included
@@ -259,10 +259,14 @@ for row, names in MACRO_ROWS.items():
                         f'gap: {name} {side} edge (used) {microns(width):.2f} um to the core edge')
         if width < dbu(2 * MACRO_GAP):
             gaps.append((west_name, west_x, east_name, east_x))
-opening = boxes[middle[0]][0] - core[0]
-east_end = core[2] - boxes[middle[-1]][2]
-verdict(opening > max(east_end, dbu(2 * MACRO_GAP)),
-        f'rows: middle row opening {microns(opening):.2f} um in the west, {microns(east_end):.2f} um free in the east')
+# The opening lies between the middle row's first and last macros, which stand at the row's ends
+opening = boxes[middle[-1]][0] - boxes[middle[0]][2]
+west_end = boxes[middle[0]][0] - core[0]
+east_end = corridor_x0 - boxes[middle[-1]][2]
+verdict(opening > max(west_end, east_end, dbu(2 * MACRO_GAP)) and west_end < dbu(2 * MACRO_GAP)
+        and east_end < dbu(2 * MACRO_GAP),
+        f'rows: middle row opening {microns(opening):.2f} um between its macros, {microns(west_end):.2f} um free '
+        f'in the west and {microns(east_end):.2f} um before the corridor')
 intruders = [name for name, box in boxes.items() if box[2] > corridor_x0]
 verdict(not intruders, f'corridor: {microns(corridor_x0):.2f} to {microns(core[2]):.2f} um holds '
         f'{" ".join(intruders) if intruders else "no macro"}')

@@ -15,7 +15,6 @@ set macro_fast_lib $base_flow/views/${macro_master}_TT_1p8V_25C_fast.lib
 read_views
 read_db $base_flow/final.odb
 read_corners
-set_thread_count 4
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -143,10 +142,11 @@ foreach net [$block getNets] {
 puts "eco: [llength $added_cells] cells added, [llength $removed_cells] dead gates removed"
 
 # FIRST PLACES
-# Each new cell starts on the neighbour nearest to the centre of the cells that share its nets, new
+# Each new gate starts on the neighbour nearest to the centre of the cells that share its nets, new
 # ones included once they have a place, so that it starts in a row rather than over a macro. Nets
-# wider than a leaf cluster are left out.
-proc neighbour_centre {inst placed} {
+# wider than a leaf cluster are left out. The new registers have no place yet, so the skip logic
+# gathers at its base loads and the registers' input logic at theirs.
+proc neighbour_centre {inst placed {pins all}} {
   set x 0
   set y 0
   set count 0
@@ -154,6 +154,7 @@ proc neighbour_centre {inst placed} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+    if {$pins eq "outputs" && ![$iterm isOutputSignal]} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || ([dict exists $placed $neighbour] && ![dict get $placed $neighbour])} continue
@@ -179,23 +180,52 @@ proc neighbour_centre {inst placed} {
   return $best
 }
 
+set new_gates [lmap inst $added_cells {expr {[lsearch -exact $new_registers $inst] >= 0 ? [continue] : $inst}}]
 set placed {}
 foreach inst $added_cells { dict set placed $inst 0 }
 for {set round 0} {$round < 4} {incr round} {
-  foreach inst $added_cells {
+  foreach inst $new_gates {
     set centre [neighbour_centre $inst $placed]
     if {$centre eq ""} continue
     $inst setLocation {*}$centre
     dict set placed $inst 1
   }
 }
-foreach inst $added_cells {
+foreach inst $new_gates {
   if {![dict get $placed $inst]} { error "eco: [$inst getName] has no placed neighbour" }
 }
 
-# CLOCK AND SCAN OF THE NEW REGISTERS
-# A new register takes the clock leaf, scan enable and reset of the nearest register of its own bus,
-# which shares its clock gate, and the chain passes through the new registers right after one of them
+# CLOCK LEAVES
+# The clock gate above a clock net, if any, and the port at its root. Only buffers may stand between
+# them, so that every leaf found here has the edge of its port.
+proc clock_root {net} {
+  set gate ""
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list $gate [[lindex [$net getBTerms] 0] getName]] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      if {$gate ne ""} { return "" }
+      set gate $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+set clock_roots {}
+proc leaf_root {net} {
+  set name [$net getName]
+  if {![dict exists $::clock_roots $name]} { dict set ::clock_roots $name [clock_root $net] }
+  return [dict get $::clock_roots $name]
+}
+
 proc bus_name {inst} {
   return [regsub {\\\[\d+\\\].*$} [$inst getName] {}]
 }
@@ -213,18 +243,9 @@ proc siblings {inst} {
   return $found
 }
 
-proc nearest {inst others} {
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach other $others {
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  return $best
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
 # Scan loads of a register output: the next register's scan input, a lockup latch or the chain's end
@@ -241,51 +262,127 @@ proc scan_loads {net} {
   return $loads
 }
 
-set scan_splices {}
-foreach inst $new_registers {
-  set sibling [nearest $inst [siblings $inst]]
-  $inst setLocation {*}[$sibling getLocation]
-  foreach pin {CLK SCE} { [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet] }
-  puts "eco: [$inst getName] clocked by [[[$inst findITerm CLK] getNet] getName] like [$sibling getName]"
-  dict lappend scan_splices [bus_name $inst] $inst
+# A chain may be opened after a register whose scan successor is a register on the same leaf, so
+# that the new registers add no passage from one clock leaf to another
+proc chain_anchor {inst} {
+  set loads [scan_loads [[$inst findITerm Q] getNet]]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "SCD"} { return 0 }
+  return [expr {[[[[lindex $loads 0] getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
 }
 
-dict for {bus registers} $scan_splices {
-  set registers [lmap entry [lsort -dictionary -index 0 [lmap inst $registers {list [$inst getName] $inst}]] {lindex $entry 1}]
-  # The chain is opened after a register of the bus whose successor is of the bus too, where there is one
-  set candidates {}
-  foreach sibling [siblings [lindex $registers 0]] {
-    foreach load [scan_loads [[$sibling findITerm Q] getNet]] {
-      if {[bus_name [$load getInst]] eq $bus} { lappend candidates $sibling }
+# Each new register takes the clock leaf and the place of an existing register, one after which the
+# chain can be opened. ECO_REGISTER_LEAF chooses it:
+#   bus            a register of its own bus, on the bus's clock gate, nearest to the outputs' loads
+#   ungated_bus    a register on an ungated leaf from the same clock port, nearest to the bus
+#   ungated_loads  the same, nearest to the centre of the outputs' loads
+# On an ungated leaf a hold multiplexer on the D input stands in for the bus's clock gate.
+set register_leaf $::env(ECO_REGISTER_LEAF)
+if {$register_leaf ni {bus ungated_bus ungated_loads}} { error "eco: ECO_REGISTER_LEAF=$register_leaf is not known" }
+set bus_registers [siblings [lindex $new_registers 0]]
+set bus_root [leaf_root [[[lindex $bus_registers 0] findITerm CLK] getNet]]
+if {$bus_root eq ""} { error "eco: no clock port found above [[lindex $bus_registers 0] getName]" }
+lassign $bus_root bus_gate clock_port
+
+set target_x 0
+set target_y 0
+set sources [expr {$register_leaf eq "ungated_bus" ? $bus_registers : $new_registers}]
+foreach inst $sources {
+  set centre [expr {$register_leaf eq "ungated_bus" ? [$inst getLocation] : [neighbour_centre $inst $placed outputs]}]
+  if {$centre eq ""} { error "eco: the outputs of [$inst getName] reach no placed cell" }
+  incr target_x [lindex $centre 0]
+  incr target_y [lindex $centre 1]
+}
+set target_x [expr {$target_x / [llength $sources]}]
+set target_y [expr {$target_y / [llength $sources]}]
+
+set anchor ""
+foreach inst [expr {$register_leaf eq "bus" ? $bus_registers : [$block getInsts]}] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_registers $inst] >= 0} continue
+  set reach [distance $inst $target_x $target_y]
+  if {$anchor ne "" && $reach >= $anchor_distance} continue
+  if {$register_leaf ne "bus" && [leaf_root [[$inst findITerm CLK] getNet]] ne [list "" $clock_port]} continue
+  if {![chain_anchor $inst]} continue
+  set anchor $inst
+  set anchor_distance $reach
+}
+if {$anchor eq ""} { error "eco: no register to join for ECO_REGISTER_LEAF=$register_leaf" }
+set leaf [[$anchor findITerm CLK] getNet]
+set leaf_gate [lindex [leaf_root $leaf] 0]
+foreach inst $new_registers { $inst setLocation {*}[$anchor getLocation] }
+puts [format "eco: new registers join %s after %s, %.1f um from the spot chosen by %s" \
+  [$leaf getName] [$anchor getName] [microns $anchor_distance] $register_leaf]
+
+# HOLD MULTIPLEXERS
+# They stand beside the bus's clock gate, so that its enable, which the reset reaches under a 5 ns
+# max_delay, stays short. One buffer takes the enable from its base driver, which is a small gate and
+# must not see the multiplexers.
+if {$leaf_gate ne $bus_gate} {
+  set enable [[$bus_gate findITerm GATE] getNet]
+  eco_add_net eco_hold_enable
+  eco_add_cell eco_hold_enable_buffer sky130_fd_sc_hd__buf_2 [list A [$enable getName] X eco_hold_enable]
+  [lindex $added_cells end] setLocation {*}[$bus_gate getLocation]
+  foreach inst $new_registers {
+    regexp {\[(\d+)\\?\]} [$inst getName] -> bit
+    set data [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    [$inst findITerm D] disconnect
+    eco_add_net eco_hold_$bit
+    eco_add_cell eco_hold_mux_$bit sky130_fd_sc_hd__mux2_1 \
+      [list A0 [$output getName] A1 [$data getName] S eco_hold_enable X eco_hold_$bit]
+    [$inst findITerm D] connect [eco_net eco_hold_$bit]
+    [lindex $added_cells end] setLocation {*}[$bus_gate getLocation]
+  }
+  puts "eco: hold multiplexers on [llength $new_registers] registers, enabled by [$enable getName]"
+}
+
+# CLOCK, RESET AND SCAN OF THE NEW REGISTERS
+# The reset comes from the copy of its buffer tree that is nearest to each register
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
     }
   }
-  if {![llength $candidates]} { set candidates [siblings [lindex $registers 0]] }
-  set after [nearest [lindex $registers 0] $candidates]
-  set net [[$after findITerm Q] getNet]
-  set successors [scan_loads $net]
-  set bterms [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]
-  foreach inst $registers {
-    [$inst findITerm SCD] connect $net
-    set net [[$inst findITerm Q] getNet]
-  }
-  foreach iterm $successors {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach name $bterms {
-    set bterm [$block findBTerm $name]
-    $bterm disconnect
-    $bterm connect $net
-  }
-  puts "eco: scan chain opened after [$after getName] for [llength $registers] registers"
+  return $nets
 }
 
-# The gates follow the registers to their leaf
-for {set round 0} {$round < 3} {incr round} {
-  foreach inst $added_cells {
-    if {[lsearch -exact $new_registers $inst] < 0} { $inst setLocation {*}[neighbour_centre $inst $placed] }
+foreach inst $new_registers {
+  foreach pin {CLK SCE} { [$inst findITerm $pin] connect [[$anchor findITerm $pin] getNet] }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach net [buffer_tree [$reset getNet]] {
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "RESET_B" || [lsearch -exact $new_registers $other] >= 0} continue
+      if {$nearest eq "" || [distance $other $x $y] < $nearest_distance} {
+        set nearest $net
+        set nearest_distance [distance $other $x $y]
+      }
+    }
+  }
+  if {$nearest ne ""} {
+    $reset disconnect
+    $reset connect $nearest
   }
 }
+set registers [lmap entry [lsort -dictionary -index 0 [lmap inst $new_registers {list [$inst getName] $inst}]] {lindex $entry 1}]
+set net [[$anchor findITerm Q] getNet]
+set successors [scan_loads $net]
+foreach inst $registers {
+  [$inst findITerm SCD] connect $net
+  set net [[$inst findITerm Q] getNet]
+}
+foreach iterm $successors {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco: scan chain opened after [$anchor getName] for [llength $registers] registers"
 
 # A driver at a patch point takes over the fanout of a buffered register output, so new gates are
 # sized up by their fanout
@@ -305,8 +402,9 @@ foreach inst $added_cells {
 # LEGALIZATION
 # Every other cell is locked, so that only new cells move, and fill within reach of each new cell
 # goes. Where a wide flop finds no gap, the reach grows, and in the last round the plain gates beside
-# the new cells may move too. Clock cells and registers stay where they are in every round. The gaps
-# are filled again after routing.
+# the new cells may move too. Clock cells and registers stay where they are in every round. Fill that
+# no new cell covers is put back under its own name and place, and the other gaps are filled after
+# routing.
 proc near_new_cell {inst reach} {
   lassign [$inst getLocation] x y
   foreach new $::added_cells {
@@ -325,40 +423,66 @@ proc movable_gate {inst} {
   return 1
 }
 
-proc legalize {} {
+proc restore_fill {} {
+  set boxes [lmap inst $::added_cells {$inst getBBox}]
+  dict for {name record} $::removed_fill {
+    lassign $record master_name x y orient
+    set master [$::db findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set covered 0
+    foreach box $boxes {
+      if {$x < [$box xMax] && $x_end > [$box xMin] && $y < [$box yMax] && $y_end > [$box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict unset ::removed_fill $name
+  }
+}
+
+set removed_fill {}
+proc legalize {{free {}}} {
   set block $::block
-  set fill_removed 0
+  if {![llength $free]} { set free $::added_cells }
   foreach {reach free_reach} {20 0 40 0 80 0 80 10 80 25} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] eq "CORE_SPACER" && [near_new_cell $inst [dbu $reach]]} {
+        dict set ::removed_fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         odb::dbInst_destroy $inst
-        incr fill_removed
       }
     }
     set locked {}
     foreach inst [$block getInsts] {
-      if {[lsearch -exact $::added_cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[lsearch -exact $free $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
       if {$free_reach && [movable_gate $inst] && [near_new_cell $inst [dbu $free_reach]]} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-    foreach inst $::added_cells { $inst setPlacementStatus PLACED }
+    foreach inst $free { $inst setPlacementStatus PLACED }
     set failed [catch {detailed_placement -max_displacement {500 100}} message]
     foreach inst $locked { $inst setPlacementStatus PLACED }
     puts "eco: legalization with fill taken out to $reach um and gates free to $free_reach um:\
       [expr {$failed ? "failed" : "done"}]"
-    if {!$failed} { return $fill_removed }
+    if {!$failed} {
+      restore_fill
+      return
+    }
   }
   error "eco: the new cells found no legal place: $message"
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-set fill_removed [legalize]
+legalize
 
 # NEW NETS REPAIR
 # Every base net is dont_touch while the electrical repair runs, so that only nets driven by new
-# cells get buffers. The register outputs cross from the parser to the bin processor and need them.
-# Timing repair is left out: with the base held it stopped on ODB-0372, a pin of a dont_touch net.
+# cells get buffers. The inputs of the new registers cross from the parser to the bin processor.
 set ::clock_tree_built 1
 read_checked_sdc constraints/flow.sdc
 set_wire_parasitics
@@ -380,10 +504,15 @@ set repaired [lmap net [get_nets *] {expr {[dict exists $wanted [get_full_name $
 if {[llength $repaired] != [llength [lsort -unique $new_nets]]} {
   error "eco: [llength $repaired] of [llength [lsort -unique $new_nets]] new nets found by the timer"
 }
+# The skip decision crosses from the P registers to the weight update in one net, and the new
+# registers' inputs cross from the parser. A tighter slew and a wire length limit on the new nets
+# put repeaters along them.
+set new_net_slew_margin 40
+set new_net_wire_length 250
 set_dont_touch [get_nets *]
 unset_dont_touch $repaired
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $new_net_slew_margin -cap_margin 10 -max_wire_length $new_net_wire_length
 unset_dont_touch [get_nets *]
 foreach name $held { [$block findNet $name] setDoNotTouch 1 }
 set buffers 0
@@ -394,7 +523,51 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $buffers buffers on the new nets"
-if {$buffers} { incr fill_removed [legalize] }
+if {$buffers} legalize
+
+# TIMING REPAIR
+# Only new cells may change size, so every base cell is dont_touch while it runs. The base nets stay
+# free, because sizing a new cell on a dont_touch net stops on ODB-0372, and buffering is left out
+# so that no base net gets a buffer.
+proc patch_pins {} {
+  set pins {}
+  foreach inst $::added_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+    }
+  }
+  return $pins
+}
+
+proc patch_path {delay corner} {
+  return [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -through [patch_pins]] 0]
+}
+
+# The placement estimate reads about 0.3 ns better than the global routes on the patch path
+set patch_setup_margin 0.3
+estimate_parasitics -placement
+set setup_placed [get_property [patch_path max slow] slack]
+puts [format "eco: worst setup slack through the patch after placement %.3f ns" $setup_placed]
+set masters {}
+foreach inst $added_cells { dict set masters $inst [[$inst getMaster] getName] }
+if {$setup_placed < $patch_setup_margin} {
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set held_cells $inst 1
+    } elseif {![dict exists $masters $inst]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_timing -setup -setup_margin $patch_setup_margin -sequence sizeup,swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -skip_vt_swap -max_passes 20
+  foreach inst [$block getInsts] {
+    if {![dict exists $held_cells $inst]} { $inst setDoNotTouch 0 }
+  }
+}
+set resized [llength [lmap inst $added_cells {expr {[[$inst getMaster] getName] eq [dict get $masters $inst] ? [continue] : $inst}}]]
+puts "eco: $resized new cells resized"
+if {$resized} legalize
 
 check_placement -verbose
 
@@ -418,43 +591,69 @@ global_route -end_incremental -allow_congestion -congestion_report_file $eco_out
 puts "eco: [llength $changed_nets] nets routed again"
 
 # ANTENNAS
+# repair_antennas works on every net of the block, and on the run-12 base it would add diodes to 1,604
+# base nets. A changed net that breaks a rule gets a diode beside each of its loads instead, and is
+# routed again.
 proc antenna_violations {nets report} {
-  set count 0
+  set violating {}
   foreach net $nets {
     utl::teeStringBegin
     check_antennas -net [$net getName]
     set text [utl::teeStringEnd]
-    if {[regexp {Found (\d+) net violations} $text -> found]} {
-      incr count $found
-      if {$found} { puts $report [$net getName] }
+    if {[regexp {Found (\d+) net violations} $text -> found] && $found} {
+      lappend violating $net
+      puts $report [$net getName]
     }
   }
-  return $count
+  return $violating
+}
+
+set diodes {}
+proc add_diodes {nets} {
+  global_route -start_incremental -allow_congestion
+  set first [llength $::diodes]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name eco_diode_[llength $::diodes]
+      eco_add_cell $name $::antenna_diode [list DIODE [$net getName]]
+      set diode [$::block findInst $name]
+      $diode setLocation {*}[[$iterm getInst] getLocation]
+      lappend ::diodes $diode
+    }
+  }
+  # The routed new cells stay where they are
+  legalize [lrange $::diodes $first end]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
 }
 
 set antenna_report [open $eco_out/eco_antennas.rpt w]
-set antenna_global [antenna_violations $changed_nets $antenna_report]
+set violating [antenna_violations $changed_nets $antenna_report]
+set antenna_global [llength $violating]
 puts "eco: $antenna_global antenna violations on the global routes of the changed nets"
-set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
-if {$antenna_global} {
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
-}
+if {$antenna_global} { add_diodes $violating }
 
 # DETAILED ROUTE
 # The router works over the whole die whatever the change, and on a base whose own routing is not
 # clean it spends each iteration on the base's markers; ECO_ROUTE_ITERATIONS bounds it
 set antenna_detailed -1
+set route_seconds {}
 if {$detailed_route_enabled} {
   for {set round 0} {$round < $antenna_rounds} {incr round} {
+    set start [clock seconds]
     detailed_route -output_drc $eco_out/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set antenna_detailed [antenna_violations $changed_nets $antenna_report]
+    lappend route_seconds [expr {[clock seconds] - $start}]
+    set violating [antenna_violations $changed_nets $antenna_report]
+    set antenna_detailed [llength $violating]
     puts "eco: round $round, $antenna_detailed antenna violations on the changed nets"
     if {!$antenna_detailed} break
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+    add_diodes $violating
   }
 }
 close $antenna_report
-set diodes_added [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]] - $diodes_before}]
 
 # FILL
 filler_placement -prefix ECO_FILLER_ $fill_cells
@@ -573,27 +772,23 @@ puts $report "cells removed as dead: [llength $removed_cells]"
 foreach name $removed_cells { puts $report "  $name" }
 puts $report "base cells moved: [llength $moved] of $base_count compared"
 foreach name $moved { puts $report "  $name" }
-puts $report "fill: $fill_removed removed, $fill_added placed"
-puts $report "antenna diodes added: $diodes_added"
+puts $report "fill: [dict size $removed_fill] removed under new cells, $fill_added placed after routing"
+puts $report "antenna diodes added: [llength $diodes]"
 puts $report "nets routed again: [llength $changed_nets]"
 puts $report "scan chains: [dict size $eco_chains] traced, the new registers in [join $chains_changed {, }], the rest as in the base's listing"
 puts $report "antenna violations on changed nets: $antenna_global on the global routes, [expr {$antenna_detailed < 0 ? "not checked on detailed routes" : "$antenna_detailed on the detailed routes"}]"
-puts $report "detailed route: [expr {$detailed_route_enabled ? "$route_iterations as last iteration" : "not run"}]"
+puts $report "detailed route: [expr {$detailed_route_enabled ? "[llength $route_seconds] runs to iteration $route_iterations, [join $route_seconds { s, }] s" : "not run"}]"
 puts $report "timing: parasitics $parasitics"
 report_clock_slack slow max $report
 report_clock_slack fast min $report
-set through {}
-foreach inst $added_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { lappend through [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
-  }
-}
-set path [lindex [find_timing_paths -path_delay max -corner slow -through $through] 0]
+set path [patch_path max slow]
 puts $report [format "worst setup path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-set path [lindex [find_timing_paths -path_delay min -corner fast -through $through] 0]
+set path [patch_path min fast]
 puts $report [format "worst hold path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 close $report
-report_checks -path_delay max -corner slow -through $through -fields {fanout cap slew} -digits 3 > $eco_out/eco_setup_path.rpt
-report_checks -path_delay min -corner fast -through $through -fields {fanout cap slew} -digits 3 > $eco_out/eco_hold_path.rpt
+report_checks -path_delay max -corner slow -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_setup_path.rpt
+report_checks -path_delay min -corner fast -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_hold_path.rpt
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end > $eco_out/eco_setup_ends.rpt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $eco_out/eco_worst_setup_path.rpt

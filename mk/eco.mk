@@ -11,6 +11,8 @@ ECO_SIGNOFF_OUT = build/signoff/pcc_eco
 # ECO_DETAILED_ROUTE=0 stops the stage after global routing, for work on the patch alone
 ECO_DETAILED_ROUTE ?= 1
 ECO_ROUTE_ITERATIONS ?= 1
+# Clock leaf and place of the new registers: bus, ungated_bus or ungated_loads (eco/layout.tcl)
+ECO_REGISTER_LEAF ?= ungated_loads
 
 .PHONY: eco-sources eco-cases eco-bench eco-function eco-synth eco-points eco-layout eco-gds eco-signoff
 
@@ -71,7 +73,8 @@ eco-layout: FLOW_OUT = $(ECO_FLOW)
 eco-layout: eco-points
 	$(call flow_stage,layout,$(ECO_LAYOUT_INPUTS),\
 	  FLOW_OUT=$(ECO_FLOW) ECO_BASE_FLOW=$(ECO_BASE_FLOW) ECO_SYNTH=$(ECO_OUT)/synth/patched ECO_POINTS=$(ECO_OUT)/points \
-	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) PYTHON=$(PYTHON) \
+	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REGISTER_LEAF=$(ECO_REGISTER_LEAF) \
+	  PYTHON=$(PYTHON) \
 	  $(OPENROAD) -no_splash -no_init -threads $(ECO_CORES) -exit eco/layout.tcl)
 
 # The same stream-out as the base's flow-gds, with the base's SRAM abstract
@@ -87,5 +90,7 @@ eco-gds: eco-layout
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # SIGN-OFF
+ECO_SIGNOFF_RUN = $(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) -D flow=$(ECO_BASE_FLOW) --record --out $(ECO_SIGNOFF_OUT)
+
 eco-signoff: eco-sources eco-gds
-	$(SIGNOFF) run -j $(ECO_CORES) $(ECO_CONFIG) -D flow=$(ECO_BASE_FLOW) --record --out $(ECO_SIGNOFF_OUT)
+	$(ECO_SIGNOFF_RUN)

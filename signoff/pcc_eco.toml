@@ -17,7 +17,7 @@ gds = "$eco/final.gds"
 start = "$flow/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["adapt*12*", "adapt*13*", "adapt*14*", "adapt*15*"]
-reason = "the four threshold flops of ADAPT[15:12] join the leaf of the ADAPT register's clock gate as new sinks"
+reason = "the four threshold flops of ADAPT[15:12] join an existing clk_core leaf beside the skip logic as new sinks, with hold multiplexers in place of the ADAPT clock gate"
 
 [[goal]]
 figure = "cells_added"

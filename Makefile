@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/pcc.toml
 
 .PHONY: all test model-test cases function early place signoff signoff-run signoff-own clean-flow
+.PHONY: signoff-run-eco signoff-own-eco
 
 all: place
 
@@ -45,23 +46,38 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 # SIGN-OFF
-# The flow to GDS, the hand-off views, every check of the command in both modes and at every corner,
-# then the project's own scripts on the final database and netlist. Each part runs even after a
-# failure, and the target fails if any part did.
+# Both revisions: the base flow to GDS, the ECO layout on the base's final database and its GDS, the
+# hand-off views, every check of the command in both modes and at every corner, then the project's own
+# scripts on each final database and netlist. Each part runs even after a failure, and the target fails
+# if any part did.
 SIGNOFF_OUT = build/signoff/pcc
 FINAL_CHECKS = CHECK_DB=$(FLOW_OUT)/final.odb UTILIZATION_DB=$(FLOW_OUT)/final.odb INSERTION_DB=$(FLOW_OUT)/final.odb \
   INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef FOURSTATE_NETLIST=build/checks/final.v
 
+# The ECO keeps the base's floorplan, so utilization is checked on the base alone
+ECO_FINAL_CHECKS = FLOW_OUT=$(ECO_BASE_FLOW) CHECKS_OUT=$(ECO_OUT)/checks CHECK_DB=$(ECO_FLOW)/final.odb \
+  SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt PASSTHROUGH_NETLIST=$(ECO_FLOW)/final.v \
+  INSERTION_DB=$(ECO_FLOW)/final.odb INSERTION_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+  FOURSTATE_NETLIST=$(ECO_FLOW)/final.v FOURSTATE_OUT=$(ECO_OUT)/verify/fourstate
+ECO_OWN_CHECKS = check-scan-shift check-insertion check-passthrough fourstate
+
 signoff: flow-final
 	@failed=""; \
+	$(MAKE) eco-gds || failed="$$failed eco-layout"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) handoff-eco || failed="$$failed handoff-eco"; \
 	$(MAKE) signoff-run || failed="$$failed signoff"; \
+	$(MAKE) signoff-run-eco || failed="$$failed signoff-eco"; \
 	$(MAKE) signoff-own || failed="$$failed own-checks"; \
+	$(MAKE) signoff-own-eco || failed="$$failed own-checks-eco"; \
 	echo "make signoff: failed parts:$${failed:- none}"; \
 	test -z "$$failed"
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)
+
+signoff-run-eco:
+	$(ECO_SIGNOFF_RUN)
 
 signoff-own:
 	@failed=""; \
@@ -70,4 +86,12 @@ signoff-own:
 	$(MAKE) $(FINAL_CHECKS) build/checks/final.v fourstate || failed="$$failed fourstate"; \
 	$(MAKE) $(FINAL_CHECKS) fourstate-selftest || failed="$$failed fourstate-selftest"; \
 	echo "own checks: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-own-eco:
+	@failed=""; \
+	for target in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) $(ECO_FINAL_CHECKS) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "own checks of pcc_eco: failed:$${failed:- none}"; \
 	test -z "$$failed"

@@ -32,7 +32,7 @@ define handoff_step
 	echo "handoff: $(1) done in $$(cat $(HANDOFF_DIR)/logs/$(1).seconds) s"
 endef
 
-.PHONY: handoff handoff-settings
+.PHONY: handoff handoff-eco handoff-settings
 
 handoff: $(HANDOFF_VIEWS)
 	@for view in $(HANDOFF_VIEWS); do \
@@ -69,3 +69,9 @@ $(HANDOFF_BASE)_shift.sdc: $(HANDOFF_BASE)_$(HANDOFF_SLOW).lib flow/handoff_timi
 # LAYOUT
 $(HANDOFF_BASE).gds: $(HANDOFF_GDS) $(HANDOFF_DIR)/settings.txt
 	$(call handoff_step,gds,cp $(HANDOFF_GDS) $@)
+
+# ECO REVISION
+# The same views from the ECO's own final database and GDS, into build/handoff/pcc_eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_REVISION=pcc_eco FLOW_OUT=$(ECO_BASE_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb \
+	  HANDOFF_GDS=$(ECO_FLOW)/final.gds

@@ -402,9 +402,8 @@ foreach inst $added_cells {
 # LEGALIZATION
 # Every other cell is locked, so that only new cells move, and fill within reach of each new cell
 # goes. Where a wide flop finds no gap, the reach grows, and in the last round the plain gates beside
-# the new cells may move too. Clock cells and registers stay where they are in every round. Fill that
-# no new cell covers is put back under its own name and place, and the other gaps are filled after
-# routing.
+# the new cells may move too. Clock cells and registers stay where they are in every round. The gaps
+# are filled after routing, and a filler that lands where a removed one stood takes back its name.
 proc near_new_cell {inst reach} {
   lassign [$inst getLocation] x y
   foreach new $::added_cells {
@@ -423,27 +422,24 @@ proc movable_gate {inst} {
   return 1
 }
 
+# After fill placement, a filler that lies exactly where a removed one stood takes back its name
 proc restore_fill {} {
-  set boxes [lmap inst $::added_cells {$inst getBBox}]
-  dict for {name record} $::removed_fill {
-    lassign $record master_name x y orient
-    set master [$::db findMaster $master_name]
-    set x_end [expr {$x + [$master getWidth]}]
-    set y_end [expr {$y + [$master getHeight]}]
-    set covered 0
-    foreach box $boxes {
-      if {$x < [$box xMax] && $x_end > [$box xMin] && $y < [$box yMax] && $y_end > [$box yMin]} {
-        set covered 1
-        break
-      }
-    }
-    if {$covered} continue
-    set inst [odb::dbInst_create $::block $master $name]
+  set restored 0
+  foreach inst [$::block getInsts] {
+    if {![string match ECO_FILLER_* [$inst getName]]} continue
+    set key [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $::fill_places $key]} continue
+    set name [dict get $::fill_places $key]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $::block [$::db findMaster [lindex $key 0]] $name]
     $inst setOrient $orient
-    $inst setLocation $x $y
+    $inst setLocation {*}[lrange $key 1 2]
     $inst setPlacementStatus PLACED
     dict unset ::removed_fill $name
+    incr restored
   }
+  return $restored
 }
 
 set removed_fill {}
@@ -469,10 +465,7 @@ proc legalize {{free {}}} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     puts "eco: legalization with fill taken out to $reach um and gates free to $free_reach um:\
       [expr {$failed ? "failed" : "done"}]"
-    if {!$failed} {
-      restore_fill
-      return
-    }
+    if {!$failed} return
   }
   error "eco: the new cells found no legal place: $message"
 }
@@ -657,6 +650,9 @@ close $antenna_report
 
 # FILL
 filler_placement -prefix ECO_FILLER_ $fill_cells
+set fill_places {}
+dict for {name record} $removed_fill { dict set fill_places [lrange $record 0 2] $name }
+set fill_restored [restore_fill]
 global_connect
 check_placement -verbose
 
@@ -772,7 +768,7 @@ puts $report "cells removed as dead: [llength $removed_cells]"
 foreach name $removed_cells { puts $report "  $name" }
 puts $report "base cells moved: [llength $moved] of $base_count compared"
 foreach name $moved { puts $report "  $name" }
-puts $report "fill: [dict size $removed_fill] removed under new cells, $fill_added placed after routing"
+puts $report "fill: [expr {[dict size $removed_fill] + $fill_restored}] removed, $fill_restored put back under their names, $fill_added placed as new"
 puts $report "antenna diodes added: [llength $diodes]"
 puts $report "nets routed again: [llength $changed_nets]"
 puts $report "scan chains: [dict size $eco_chains] traced, the new registers in [join $chains_changed {, }], the rest as in the base's listing"

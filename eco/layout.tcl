@@ -275,25 +275,34 @@ proc chain_anchor {inst} {
 #   bus            a register of its own bus, on the bus's clock gate, nearest to the outputs' loads
 #   ungated_bus    a register on an ungated leaf from the same clock port, nearest to the bus
 #   ungated_loads  the same, nearest to the centre of the outputs' loads
+#   ungated_middle the same, nearest to the point halfway between those two
 # On an ungated leaf a hold multiplexer on the D input stands in for the bus's clock gate.
 set register_leaf $::env(ECO_REGISTER_LEAF)
-if {$register_leaf ni {bus ungated_bus ungated_loads}} { error "eco: ECO_REGISTER_LEAF=$register_leaf is not known" }
+if {$register_leaf ni {bus ungated_bus ungated_loads ungated_middle}} { error "eco: ECO_REGISTER_LEAF=$register_leaf is not known" }
 set bus_registers [siblings [lindex $new_registers 0]]
 set bus_root [leaf_root [[[lindex $bus_registers 0] findITerm CLK] getNet]]
 if {$bus_root eq ""} { error "eco: no clock port found above [[lindex $bus_registers 0] getName]" }
 lassign $bus_root bus_gate clock_port
 
-set target_x 0
-set target_y 0
-set sources [expr {$register_leaf eq "ungated_bus" ? $bus_registers : $new_registers}]
-foreach inst $sources {
-  set centre [expr {$register_leaf eq "ungated_bus" ? [$inst getLocation] : [neighbour_centre $inst $placed outputs]}]
-  if {$centre eq ""} { error "eco: the outputs of [$inst getName] reach no placed cell" }
-  incr target_x [lindex $centre 0]
-  incr target_y [lindex $centre 1]
+proc centre {insts outputs} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set location [expr {$outputs ? [neighbour_centre $inst $::placed outputs] : [$inst getLocation]}]
+    if {$location eq ""} { error "eco: the outputs of [$inst getName] reach no placed cell" }
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-set target_x [expr {$target_x / [llength $sources]}]
-set target_y [expr {$target_y / [llength $sources]}]
+
+lassign [centre $bus_registers 0] bus_x bus_y
+lassign [centre $new_registers 1] loads_x loads_y
+switch $register_leaf {
+  ungated_bus { lassign [list $bus_x $bus_y] target_x target_y }
+  ungated_middle { lassign [list [expr {($bus_x + $loads_x) / 2}] [expr {($bus_y + $loads_y) / 2}]] target_x target_y }
+  default { lassign [list $loads_x $loads_y] target_x target_y }
+}
 
 set anchor ""
 foreach inst [expr {$register_leaf eq "bus" ? $bus_registers : [$block getInsts]}] {

@@ -11,8 +11,8 @@ ECO_SIGNOFF_OUT = build/signoff/pcc_eco
 # ECO_DETAILED_ROUTE=0 stops the stage after global routing, for work on the patch alone
 ECO_DETAILED_ROUTE ?= 1
 ECO_ROUTE_ITERATIONS ?= 1
-# Clock leaf and place of the new registers: bus, ungated_bus or ungated_loads (eco/layout.tcl)
-ECO_REGISTER_LEAF ?= ungated_loads
+# Clock leaf and place of the new registers: bus, ungated_bus, ungated_loads or ungated_middle (eco/layout.tcl)
+ECO_REGISTER_LEAF ?= ungated_middle
 
 .PHONY: eco-sources eco-cases eco-bench eco-function eco-synth eco-points eco-layout eco-gds eco-signoff
 

@@ -177,7 +177,8 @@ Layout ECO
 ``eco/layout.tcl`` edits the base's routed database (``build/flow/final.odb``,
 or ``$(ECO_BASE_FLOW)/final.odb``) and writes the ECO's own database, DEF,
 netlists and report into ``build/eco/flow``. ``make eco-layout`` runs it, stamped
-on the content of its inputs like the base flow's stages. A round goes as
+on the content of its inputs like the base flow's stages. Every object is found
+by query, so the script does not depend on the floorplan. A round goes as
 follows:
 
 - The base netlist is dumped and ``eco/netlist_patch.py`` compares it with the
@@ -193,81 +194,188 @@ follows:
   ports is taken from the base. The new registers' inputs are copied alike.
 - The edited netlist is simulated again on other vectors and every input must
   match the patched synthesis. Dead gates are then swept.
-- The new flops become ``sdfrtp`` twins, as in ``flow/scan.tcl``. Each takes the
-  clock leaf, scan enable and place of the nearest ADAPT flop, so no clock
-  buffer is added. The chain is opened after an ADAPT flop whose successor is
-  an ADAPT flop too, and every chain is traced again into
-  ``build/eco/flow/scan_chains.txt`` and compared with the base's listing.
-- The new gates start at the centre of their neighbours. Every other cell is
-  LOCKED while ``detailed_placement`` runs, and fill within 20 um is taken out.
-  The reach grows where a flop finds no gap. A last round may free plain gates
-  nearby, which never ran.
-- ``repair_design`` buffers the new nets while every base net is dont_touch.
-  The ADAPT flops sit in the parser and the skip decision in the bin
-  processor, about 1.2 mm apart.
+- The new gates start at the centre of their neighbours, with the new
+  registers left out. The skip logic thus gathers at the P registers and the
+  stage-1 loads, and the registers' input logic at the staged writes in the
+  parser.
+- The new flops become ``sdfrtp`` twins, as in ``flow/scan.tcl``, and each takes
+  the clock leaf, scan enable and place of an existing register chosen by
+  ``ECO_REGISTER_LEAF`` (below). A leaf is traced through buffers to its port,
+  and a clock gate on the way marks it as gated. The chain is opened after the
+  chosen register, whose scan successor is on the same leaf, so no new passage
+  between leaves appears. Every chain is traced again into
+  ``build/eco/flow/scan_chains.txt`` and compared with the base's listing. The
+  reset comes from the nearest copy in the reset's buffer tree.
+- On an ungated leaf, a ``mux2`` on each D input holds the register while the
+  enable of ``u_config_parser.u_adapt_gate`` is low. With ``scan_en`` at 0 this
+  is the clock gate's function, and the equivalence check proves clock gates as
+  enables. One new buffer takes the enable from its base driver.
+- Every other cell is LOCKED while ``detailed_placement`` runs, and fill near
+  the new cells is taken out for it. After routing, ``filler_placement`` fills
+  the gaps, and a filler that lands exactly on a removed one's place takes back
+  its name.
+- ``repair_design`` buffers the new nets while every base net is dont_touch, at
+  a slew margin of 40% and a wire length limit of 250 um. ``repair_timing``
+  then sizes and swaps pins of new cells only, with every base cell dont_touch
+  and a setup margin of 0.3 ns. Buffering is left out of it, and the base nets
+  stay free of dont_touch there, because sizing a cell on a dont_touch net stops
+  on ODB-0372.
 - ``global_route -start_incremental`` is started before the edits, wires of
   every net whose pins changed are destroyed, and ``-end_incremental`` routes
-  them. Antennas are checked net by net on the changed nets.
-  ``repair_antennas`` runs only when one of them breaks a rule, because on the
-  run-12 base it would also repair 1,604 base nets.
+  them. Antennas are checked net by net on the changed nets. A net that breaks
+  a rule gets a ``diode_2`` beside each of its loads and is routed again.
+  ``repair_antennas`` is not used, because it works on every net of the block
+  and on the run-12 base would add diodes to 1,604 base nets.
 - ``detailed_route`` (bounded by ``ECO_ROUTE_ITERATIONS``, default 1), a new
-  antenna check and up to three repair rounds follow, then fill,
+  antenna check and up to three rounds of diodes and routing follow, then fill,
   ``global_connect`` and the outputs.
 
-``ECO_DETAILED_ROUTE=0`` stops after global routing. We need it on the run-12
-base, whose detailed routing holds 777,669 violations. One pass of the router
-over it took 31 minutes on 14 threads, and the ECO is held to four.
+``ECO_DETAILED_ROUTE=0`` stops after global routing, for work on the patch
+alone.
+
+Register placement
+~~~~~~~~~~~~~~~~~~
+
+The skip decision puts a leading-one encoder, an adder and a compare between
+the P registers and the stage-1 selects, a path that the base does not have.
+The ADAPT register sits in the parser, about 1.8 mm (Manhattan) from the P
+registers on the run-12 base. We tried the four settings of
+``ECO_REGISTER_LEAF`` on that base, with ``ECO_DETAILED_ROUTE=0``. Slack is
+at ss with global-route parasitics and ``constraints/flow.sdc``, which leaves
+``scan_en`` and ``test_mode`` free.
+
+================== ================================ ============ ======================================== =====
+setting            register leaf and place          clk_core WNS worst path through the patch             cells
+================== ================================ ============ ======================================== =====
+``bus``            ADAPT gate's leaf, in the parser -0.834 ns    ``adapt`` to ``stage1_sum``, -0.834 ns   100
+``ungated_bus``    ungated leaf beside the parser   -1.178 ns    ``adapt`` to ``stage1_sum``, -1.178 ns   106
+``ungated_loads``  ungated leaf at the P registers  +0.331 ns    ``rst_core_n`` to ``adapt`` D, -1.415 ns 134
+``ungated_middle`` ungated leaf halfway (default)   -0.049 ns    ``adapt`` to ``stage1_sum``, -0.049 ns   118
+================== ================================ ============ ======================================== =====
+
+- With ``bus``, the ADAPT leaf's insertion delay is 3.55 ns against 2.24 ns at
+  ``stage1_sum``, and the register outputs cross the die behind it.
+- With ``ungated_bus``, the global routes of the crossing detour, and one
+  segment of the repeater chain takes 1.47 ns.
+- With ``ungated_loads``, every clk_core path passes. What misses is the 5 ns
+  ``set_max_delay`` from ``rst_core_n``, which reaches the ADAPT enable through
+  the reset synchronizer's ``test_mode`` bypass and then crosses the die to the
+  new registers. ``constraints/func.sdc`` sets ``test_mode`` to 0 and cuts that
+  path, but the shift mode keeps it.
+- ``ungated_middle`` splits the crossing between the two paths. The reset's
+  path to the D pins passes by 0.12 ns, and the path from the new registers
+  through the skip decision misses by 0.049 ns at two ``stage1_sum`` bits.
+
+The rows for ``bus`` and ``ungated_bus`` come from runs made before the fill
+step took its present form.
 
 Results on the run-12 base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage was run with ``ECO_DETAILED_ROUTE=0`` on four threads. It took 1 min
-55 s, and the GDS stream-out took 16 s.
+All runs used four threads and a copy of the run-12 base (``ECO_BASE_FLOW``).
+The one run with detailed routing used ``ungated_loads`` and stopped at the
+fill step (below). The default, ``ungated_middle``, was run with
+``ECO_DETAILED_ROUTE=0`` in 157 s, and its database, GDS and report stand in
+``build/eco/flow``. The GDS stream-out took 18 s.
 
-======================================== ============================================
-figure                                   result
-======================================== ============================================
-cells added                              74 (54 gates, 4 ``sdfrtp_1``, 16 buffers),
-                                         goal at most 150
-base cells moved                         0 of 152,840, goal at most 300
-dead gates removed                       3 buffers of the old ``freeze_held`` and
-                                         ``leak_off`` fan-out
-fill                                     3,614 removed, 3,526 placed
-nets routed again                        119
-antenna violations on the changed nets   0 on the global routes
-inputs checked against the synthesis     9,525 on 512 further vectors, 0 differ
-scan chains                              17 traced, the new flops in
-                                         ``scan_in_core[8]`` after ``adapt[7]``
-setup, ss, global-route parasitics       clk_core -2.857 ns at 54 endpoints
-worst path through the patch             ``previous[8]`` to ``stage1_sum[1]``,
-                                         -2.857 ns
-hold, ff                                 -0.131 ns, as in the base's final report;
-                                         through the patch +0.322 ns
-======================================== ============================================
+Before and after, through the patch (global-route parasitics, ss for setup and
+ff for hold, ``constraints/flow.sdc``):
 
-The clock leaf of the new flops is
-``clknet_1_1__leaf_u_config_parser.u_adapt_gate.u_icg_copy191_gclk``, the leaf of
-``adapt[7]``.
+========================================= ================== =================
+figure                                    previous placement now
+========================================= ================== =================
+setup, clk_core paths through the patch   -2.857 ns          -0.049 ns
+worst setup endpoint through the patch    ``stage1_sum[1]``  ``stage1_sum[1]``
+setup, 5 ns max_delay from ``rst_core_n`` met                +0.12 ns
+hold through the patch                    +0.322 ns          +0.347 ns
+clk_core setup WNS, whole block           -2.857 ns          -0.049 ns
+clk_core hold WNS, whole block            -0.131 ns (base)   -0.131 ns (base)
+cells added (goal at most 150)            74                 118
+base cells moved (goal at most 300)       0                  0
+========================================= ================== =================
+
+The 118 cells are 54 gates of the patch, 4 ``sdfrtp_4``, 4 ``mux2_8`` hold
+multiplexers, the enable buffer and 55 repeaters on the new nets. Of 5,267
+fillers taken out for legalization, 5,011 are back under their own names and
+105 new ones fill the rest. The new registers sit on
+``clknet_leaf_85_clk_core_port_regs``, 173 um from the halfway point, after
+``u_sram_r.g_port0_reads.read_issued`` in ``scan_in_core[2]``. The other 16
+chains match the base's listing.
+
+We also timed the database in both sign-off modes, with placement parasitics
+and the modes' own constraints:
+
+===== ================================ ===================================
+mode  setup through the patch, ss      hold through the patch, ff
+===== ================================ ===================================
+func  +0.16 ns (``stage1_sum[12]``)    +0.31 ns
+shift -0.26 ns (``rst_core_n`` to      +0.31 ns
+      ``adapt[15]`` D, 5 ns max_delay)
+===== ================================ ===================================
+
+The shift mode holds ``test_mode`` at 1, so the reset reaches the ADAPT enable
+through the synchronizer's bypass, and the check on the D pin stands although
+``scan_en`` selects the scan input. The placement estimate reads this path
+0.38 ns worse than the global routes, so only extraction will settle it.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The routed run (``ungated_loads``, 134 cells before diodes) took 3,585 s in
+all, on four threads. Each ``detailed_route`` covers the whole die, and on this
+base it mostly works on the base's own markers:
+
+===== ============ ============ ============== =========================== ===============
+round pin access   iteration 0  iteration 1    violations after            antenna breaks
+                                                  iterations 0 and 1       on changed nets
+===== ============ ============ ============== =========================== ===============
+0     7 min 12 s   4 min 35 s   4 min 46 s     784,707, then 786,148       9
+1     7 min 39 s   6 min 52 s   6 min 58 s     1,571,924, then 1,573,590   1
+2     7 min 25 s   4 min 08 s   4 min 17 s     2,359,835, then 2,362,024   0
+===== ============ ============ ============== =========================== ===============
+
+The count grows by about 786,000 with every run, so each run seems to report
+the base's markers again on top of the last. The global routes of the changed
+nets broke no antenna rule. After rounds 0 and 1 the nets that broke one got
+diodes beside their loads and were routed again, and after round 2 none broke
+a rule.
+
+The run then stopped in ``check_placement`` after fill (DPL-0033). Fillers put
+back with ``dbInst_create`` after each legalization were not seen by
+``filler_placement``, which placed its own over them. The stage now puts back
+a filler's name only after ``filler_placement``, where a new filler lands on a
+removed one's place. That version was run without detailed routing only.
+
+``ECO_ROUTE_ITERATIONS`` (default 1, so iterations 0 and 1) bounds each run
+of the router, and ``ECO_DETAILED_ROUTE=0`` leaves it out. On the run-12 base
+three rounds take about an hour on four threads. On a base whose routing is
+clean, each round should be shorter, since the router then finds little to
+repair.
 
 What did not run:
 
-- ``detailed_route`` and the antenna check on its wires. The new nets have
-  global routes only, so the DEF and GDS leave them open.
-- ``repair_timing``. With the base held dont_touch it stopped on ODB-0372 (a pin
-  of a dont_touch net), so the path from P through the skip decision stays at
-  -2.857 ns.
-- ``make eco-signoff``. ``signoff validate`` accepts ``signoff/pcc_eco.toml``.
-  Whether the command counts fill among ``cells_added`` is not known yet.
-- ``make eco-layout`` as a whole. It was stopped while ``eco-synth`` ran. The
-  stage and the stream-out were run alone, with the make targets' commands.
+- A routed ECO database. The one in ``build/eco/flow`` has global routes for
+  the changed nets only, so its DEF and GDS leave them open.
+- Detailed routing of the default setting. The routed run used
+  ``ungated_loads``.
+- Extraction on detailed routes. Every figure above uses global-route or
+  placement parasitics.
+- ``make signoff``, ``make handoff-eco``, ``make eco-signoff`` and the own
+  checks on the ECO netlist. ``make -n signoff`` gives the order: the base to
+  GDS, ``eco-gds``, ``handoff``, ``handoff-eco``, ``signoff-run``,
+  ``signoff-run-eco``, ``signoff-own`` and ``signoff-own-eco``.
+- ``make eco-layout`` as a whole. The stage was run alone, with the make
+  target's command, on the synthesis and patch points already in
+  ``build/eco``.
 
 Open items
 ----------
 
-- The layout ECO has no detailed routing yet. It waits for a base whose own
-  routing is clean.
-- Gate-level simulation, equivalence and every layout and timing check of
-  ``pcc_eco`` wait for a routed ECO database.
-- The skip decision puts a leading-one encoder, an adder and a compare
-  between the P capture flops and the stage-1 selects, a path that the base
-  does not have. At global route it misses by 2.857 ns.
+- Through the patch, ``stage1_sum[1]`` and ``stage1_sum[12]`` miss setup by
+  0.049 ns at global route. The reset's 5 ns max_delay to the new registers
+  passes by 0.12 ns there and misses by 0.26 ns in shift mode on the placement
+  estimate. Both wait for extraction on a routed database.
+- The layout ECO needs one routed run with the present fill step, and its
+  extracted timing.
+- Whether the sign-off command counts fill among ``cells_added`` is not known.
+  The stage keeps 95% of the removed fillers' names for that reason.

@@ -352,6 +352,21 @@ three rounds take about an hour on four threads. On a base whose routing is
 clean, each round should be shorter, since the router then finds little to
 repair.
 
+The own checks of ``signoff-own-eco`` were run one by one on the default's
+netlist and database, with the make variables of that target:
+
+=============================== ===================================================
+check                           result
+=============================== ===================================================
+``check-scan-shift``            pass, 17 chains, 7,487 flops, every chain in the
+                                order of ``build/eco/flow/scan_chains.txt``
+``check-passthrough``           pass, 133 bits
+``fourstate``                   pass, no control output unknown after reset
+``check-insertion``             pass, largest clk_dec insertion 2.794 ns, on the
+                                placement estimate because the ECO has no SPEF
+                                from the sign-off command yet
+=============================== ===================================================
+
 What did not run:
 
 - A routed ECO database. The one in ``build/eco/flow`` has global routes for
@@ -360,8 +375,9 @@ What did not run:
   ``ungated_loads``.
 - Extraction on detailed routes. Every figure above uses global-route or
   placement parasitics.
-- ``make signoff``, ``make handoff-eco``, ``make eco-signoff`` and the own
-  checks on the ECO netlist. ``make -n signoff`` gives the order: the base to
+- ``make signoff``, ``make handoff-eco`` and ``make eco-signoff``, and
+  ``check-insertion`` on extracted parasitics. ``make -n signoff`` gives the
+  order: the base to
   GDS, ``eco-gds``, ``handoff``, ``handoff-eco``, ``signoff-run``,
   ``signoff-run-eco``, ``signoff-own`` and ``signoff-own-eco``.
 - ``make eco-layout`` as a whole. The stage was run alone, with the make

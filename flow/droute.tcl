@@ -8,7 +8,7 @@ set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 # The router stops after this many passes and reports what is left, so that a layout that does not
 # converge still reaches the sign-off checks
-set route_iterations 10
+set route_iterations 4
 detailed_route -output_drc $::env(FLOW_OUT)/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ANTENNAS

@@ -126,11 +126,9 @@ The pass-through pins (137 on the north edge, 133 on the south edge, at
 that the ``clk_dec`` tree stays inside the corridor. The
 pass-through's first stage is packed into the corridor rows next to its
 entry pins and its second stage next to its exit pins, so the wire between
-them is a whole ``clk_dec`` cycle and crosses no macro. A soft blockage
-keeps global placement out of the corridor but for a window of 40 um beyond
-the ``out_`` pins' span, where the framer drives them. Without it engine 1's
-group buffers filled the corridor's north end, where global routing then
-overflowed by up to 800 a 100 um square (run 13).
+them is a whole ``clk_dec`` cycle and crosses no macro. The corridor stays
+open to global placement. Kept free of other logic, it pressed engine 1
+into the streets around W1, which overflowed far more (run 13).
 
 Regions and the crossing count
 ------------------------------
@@ -215,11 +213,48 @@ Clocking
 --------
 
 ``clk_core`` (12.2 ns) and ``clk_dec`` (10.4 ns) are asynchronous and never
-meet in the logic. The ``clk_dec`` tree only feeds strip E (about 270
-flops) and its insertion delay must stay under 3.5 ns, the figure the
-decoder's budgets assume. Both trees hang the SRAM clock pins on the
-register tree, so that the macros and their wrapper registers see the same
-arrival. In the ``shift`` mode both clocks run at 50 ns (20 MHz).
+meet in the logic. In the ``shift`` mode both run at 50 ns (20 MHz).
+
+``clk_core`` enters on the west edge at the south street, where a
+``clkbuf_16`` beside the pin drives the root, so the port no longer drives
+the long wire to the tree's centre. The tree builder clusters the sinks
+(20 to a cluster, 60 um across) and builds its trunk from the root across
+the die. Most of the sinks sit in the streets and the opening, so the
+trunk's branches run along the two streets and into the opening, and the
+gaps carry only the band registers' leaves. A clock gate whose registers
+lie far apart is copied once for each 200 um square that holds some of
+them, and each copy is placed at the centre of its registers. A gated
+branch is then short, and the tree builder balances it against the free
+branches without long detours. The SRAM clock pins are taken off the net
+before the tree is built. Afterwards each one gets a buffer of its own on
+the ungated leaf whose input arrives one buffer delay ahead of the mean
+arrival of the registers that drive that port, with delay cells where that
+is not enough.
+
+``clk_dec`` enters on the north edge over the corridor and serves only the
+pass-through (about 270 flops in the corridor). Its insertion delay must
+stay under 3.5 ns, the figure that the decoder's budgets assume.
+
+Measured after the tree of run 13 at ss with placement parasitics (an
+estimate until extraction):
+
+==================================== ==========================
+figure                               run 13, after the tree
+==================================== ==========================
+``clk_core`` sinks                   7,783
+``clk_core`` latency                 2.45 to 5.55 ns, mean 4.84,
+                                     standard deviation 0.42 ns
+``rx_`` and ``ref_`` port registers  4.50 to 5.12 ns
+``out_`` port registers              4.64 to 5.12 ns
+SRAM clock pins against their        -0.04 to +0.52 ns
+registers' mean
+``clk_dec`` latency                  1.61 to 2.64 ns
+==================================== ==========================
+
+About 270 ``clk_core`` sinks arrive more than a nanosecond before the mean.
+They sit on short branches near the root and on lightly loaded gated
+branches. The port registers lie within 0.35 ns of their mean, inside the
+sign-off command's 0.5 ns for a design with macros.
 
 Timing budgets
 --------------

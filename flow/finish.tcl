@@ -7,6 +7,23 @@ set block [ord::get_db_block]
 # FILL
 filler_placement $fill_cells
 global_connect
+
+# global_connect skips dont_touch cells, so any supply pin left open is tied to its rail's net here
+set tied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [$block findNet $supply]
+      $inst setDoNotTouch $held
+      incr tied
+    }
+  }
+}
+puts "finish: $tied supply pins tied after global_connect"
 check_placement -verbose
 
 # OUTPUTS

@@ -40,7 +40,7 @@ endef
 
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
 .PHONY: flow-cts flow-route flow-droute flow-finish flow-gds flow-final
-.PHONY: flow-ci flow-early flow-picture flow-times check-floorplan check-floorplan-selftest
+.PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
 
 # TOOLS
 flow-tools:
@@ -154,3 +154,7 @@ flow-picture: flow-detail
 	$(KLAYOUT) -b -r flow/layout_picture.py -rd layout=$(FLOW_OUT)/detail.def \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(FLOW_OUT))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	  -rd congestion=$(PICTURE_CONGESTION) -rd out=$(FLOW_OUT)/pcc_placed.png
+
+# The routed layout from the GDS: met1 blue, met2 red, met3 green, met4 ochre, met5 violet
+flow-routed-picture: flow-gds
+	$(KLAYOUT) -zz -rd gds=$(FLOW_OUT)/final.gds -rd out=$(FLOW_OUT)/pcc_routed.png -r flow/routed_picture.py

@@ -225,7 +225,11 @@ proc drive_sram_pins {{report_file ""}} {
     }
 
     # Repair must neither resize the inverters nor buffer the chain's nets. The buffer stays free: with a
-    # dont_touch load on its input net, repair_design stopped with RSZ-3006.
+    # dont_touch load on its input net, repair_design stopped with RSZ-3006. global_connect skips a
+    # dont_touch cell, so the supply pins are tied here first.
+    foreach cell $cells {
+      foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} { [$cell findITerm $pin] connect [$block findNet $supply] }
+    }
     foreach object [concat [lrange $cells 1 end] $links] { $object setDoNotTouch 1 }
   }
 

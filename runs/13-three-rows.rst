@@ -86,9 +86,85 @@ ahead of the mean arrival of its port's registers, with delay cells where
 needed. On the same database all 16 macro clock pins then came within
 -0.12 to +0.45 ns of their registers (``cts_macro_clocks.rpt``).
 
+Full pass
+---------
+
+The chosen floorplan (W0 and W1 at the ends of the middle row, the
+corridor open) then ran from a clean build folder to GDS with the committed
+flow, and ``make signoff-run`` and ``make signoff-own`` ran on it. The
+repair stage put in the SRAM pin driver chains (runs/13-sram-pin-drivers.rst),
+and the tree stage the matched macro clock pins.
+
+::
+
+    route: global routing overflow 32958
+    route: timing repair left out, 32958 cells of overflow
+    droute: 211945 violations left by the router
+    droute: 1453 nets break an antenna rule after detailed routing
+    SIGNOFF FAIL pcc (not signed off): 21 passed; failed: parasitics; open: routing,
+    antenna, drc, lvs, slack, clocks, electrical
+
+The parasitics check failed only on its stale pending row: every net now
+has parasitics, and the row is gone. The first attempt at detailed routing
+was stopped after two of four passes (349,638 violations after the first,
+244,203 after the second), because its antenna repair would have routed the
+whole die again. The stage now stops after two passes and repairs antennas
+only on a clean route, and the rerun left 211,945. The grid check of a
+first sign-off run found 1,192 supply pins open on the dont_touch driver
+cells, which ``global_connect`` skips. Those pins were tied on the final
+database by the step that ``flow/finish.tcl`` now carries, the DEF and GDS
+written again from it, and the sign-off run repeated.
+
+=============================== ================== ==================
+figure                          run 12             run 13
+=============================== ================== ==================
+global routing overflow         58,562             32,958 (more
+                                                   capacity held back)
+detailed router violations      777,669            211,945
+command's routing listing       47,842 and 177,334 43,541, of them
+                                shorts             16,461 shorts
+DRC markers                     71,080             28,793
+LVS                             1,176 shorts       2,005 shorts, 9,379
+                                                   wires at the SRAMs'
+                                                   inner met2
+antenna nets                    1,604              1,453
+setup, func, ss                 -64.101 ns         -4.710 ns (949
+                                                   endpoints)
+hold, func, ss / tt / ff        -4.323 / -2.783 /  -1.147 / -0.905 /
+                                -1.660 ns          -0.546 ns
+static drop VDD / VSS           0.779% / 0.835%    0.42% / 0.37%
+power                           161.5 mW           156.7 mW
+wire length                     6.93 m             5.47 m
+=============================== ================== ==================
+
+The worst setup path runs from engine 1's far-side read registers
+(``g_engine1.u_far_read1.second_data``) at W1's port 1 to the bin
+processor's adders, along the north street. Every hold, removal and
+pulse-width miss and the ``clk_dec`` port skew of 1.873 ns sit on
+``pt_credit_out[1]``, whose clock leaf the unfinished route left with
+2,858 ps of slew at tt. The same pin gives the own insertion check its
+5.983 ns against 3.5 ns. ``clk_core`` port skew is 0.774 ns at ss on four
+of 134 port registers in engine 1.
+
+Own checks on the final database: scan shift through all 17 chains (7,483
+flops, 122 lockup latches), two pass-through stages on all 133 bits,
+utilization 35.78% of this floorplan's rows (46.10% at freeze) pass;
+``clk_dec`` insertion fails. The four-state simulation of the final
+netlist failed once inside ``make signoff-own`` (``ref_ready``,
+``out_valid`` and ``out_tag`` unknown in every sample) and passed twice
+when run again alone on the same netlist with the same command, as it did
+on the netlists of every earlier stage. We have not found why, and list it
+as an open weakness of that check.
+
+.. image:: pcc_routed_run13.png
+
 Not run
 -------
 
-- Detailed routing of any trial. The full pass with the chosen floorplan
-  follows in the same run number (index row 13).
+- Detailed routing of any trial.
 - A global route of t15 when placed.
+- Timing repair after global routing and antenna diodes, both held back
+  by the overflow.
+- Liberty models and SDC of the hand-off: its own extraction leaves 385
+  drivers unannotated at every corner, and ``make handoff`` stops there.
+  The abstract, netlists, pin list and GDS were written.

@@ -30,6 +30,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 12      full pass: equal strips,    GDS and    -64.101 ns extracted  -5,867 ns     -1.660 ns   58,562   71080 682,450
         strip E kept out, one       sign-off   (-0.844 / +1.364 ns
         make signoff                           after the tree)
+13      three macro rows, W0 and W1 GDS and    -4.710 ns extracted   -846.6 ns     -0.546 ns   32,958   28793 672,495
+        at the row's ends, SRAM     sign-off   (-0.944 / +1.465 ns
+        pin drivers                            after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

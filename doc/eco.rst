@@ -384,6 +384,35 @@ What did not run:
   target's command, on the synthesis and patch points already in
   ``build/eco``.
 
+Results on the run-13 base
+--------------------------
+
+The stage then ran on run 13's routed database (the three-row floorplan),
+with the default ``ungated_middle`` and ``ECO_DETAILED_ROUTE=0``, followed by
+``make eco-gds`` and ``make signoff-run-eco``. The stage took 155 s.
+
+=============================== ===================================================
+figure                          run 13 base
+=============================== ===================================================
+cells added                     79, of them 4 registers (at most 150)
+base cells moved                0 of 209,383 compared (at most 300)
+dead gates removed              3
+nets routed again               125, global routes only
+new registers' chain            ``scan_in_core[2]``, 17 chains traced
+setup, ss, global-route         -0.863 ns through the patch (previous P bits to
+parasitics                      ``stage1_carry[2]``); the base's own worst paths
+                                are worse
+hold, ff                        +0.473 ns through the patch
+=============================== ===================================================
+
+The sign-off run of ``pcc_eco`` passed lock, design, size, structure,
+placement, grid, equivalence with the changed RTL, bench, crossings, the
+frozen base and tree, macros, corners, coverage, exceptions, constrained,
+sdc and power. Parasitics, LVS and routing fail on 126 open nets, the
+changed nets that have no detailed routes. Antenna, electrical, slack,
+clocks and DRC fail with the base's own open items, which stand under
+``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
+
 Open items
 ----------
 

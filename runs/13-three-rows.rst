@@ -105,7 +105,13 @@ and the tree stage the matched macro clock pins.
     antenna, drc, lvs, slack, clocks, electrical
 
 The parasitics check failed only on its stale pending row: every net now
-has parasitics, and the row is gone. The first attempt at detailed routing
+has parasitics, and the row is gone. ``make signoff-run`` on the same
+database with the pending list brought up to date then gave::
+
+    SIGNOFF OPEN pcc (not signed off): 22 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+ The first attempt at detailed routing
 was stopped after two of four passes (349,638 violations after the first,
 244,203 after the second), because its antenna repair would have routed the
 whole die again. The stage now stops after two passes and repairs antennas

@@ -65,6 +65,7 @@ signoff: flow-final
 	@failed=""; \
 	$(MAKE) eco-gds || failed="$$failed eco-layout"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
+	$(MAKE) handoff-selftest || failed="$$failed handoff-selftest"; \
 	$(MAKE) handoff-eco || failed="$$failed handoff-eco"; \
 	$(MAKE) signoff-run || failed="$$failed signoff"; \
 	$(MAKE) signoff-run-eco || failed="$$failed signoff-eco"; \

@@ -38,12 +38,46 @@ if {$::env(HANDOFF_PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file [lindex $rules 0]
     write_spef $spef
   }
-  read_spef $spef
+  # HANDOFF_SPEF_IN reads a given SPEF in place of the one written here, for the check's bad input
+  if {[info exists ::env(HANDOFF_SPEF_IN)] && $::env(HANDOFF_SPEF_IN) ne ""} {
+    read_spef $::env(HANDOFF_SPEF_IN)
+  } else {
+    read_spef $spef
+  }
   utl::teeStringBegin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [utl::teeStringEnd]
-  if {![regexp {Found 0 unannotated drivers\.\s+Found 0 partially unannotated drivers\.} $annotation]} {
-    error "handoff: $spef leaves nets without parasitics"
+  if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
+    error "handoff: report_parasitic_annotation gave no driver counts"
+  }
+  # A driver whose net has no load has no wire to extract (an unused tie output, or a gate output that
+  # synthesis left without fanout); every other listed driver is a net without parasitics
+  set missing {}
+  set unloaded 0
+  set listed 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+/\S+)\s*$} $line -> pin_name]} continue
+    incr listed
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      lappend missing $pin_name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] +
+                       [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
+    }
+    if {$loads > 0} { lappend missing $pin_name } else { incr unloaded }
+  }
+  if {$listed < $unannotated + $partial} {
+    error "handoff: report_parasitic_annotation counted [expr {$unannotated + $partial}] drivers and listed $listed"
+  }
+  puts "handoff: $unannotated unannotated and $partial partially annotated drivers, $unloaded of them without a load"
+  if {[llength $missing]} {
+    error "handoff: [llength $missing] loaded drivers without parasitics, the first [lrange $missing 0 4]"
   }
 } else {
   set_wire_parasitics

@@ -75,3 +75,17 @@ $(HANDOFF_BASE).gds: $(HANDOFF_GDS) $(HANDOFF_DIR)/settings.txt
 handoff-eco:
 	$(MAKE) handoff HANDOFF_REVISION=pcc_eco FLOW_OUT=$(ECO_BASE_FLOW) HANDOFF_DB=$(ECO_FLOW)/final.odb \
 	  HANDOFF_GDS=$(ECO_FLOW)/final.gds
+
+# SELF-TEST
+# The parasitics check must reject a SPEF that leaves a loaded net out (tests/cases/handoff_spef_dropped_net.awk)
+.PHONY: handoff-selftest
+handoff-selftest: $(HANDOFF_BASE)_$(HANDOFF_SLOW).spef
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	@awk -f tests/cases/handoff_spef_dropped_net.awk $< > $(HANDOFF_DIR)/selftest/dropped_net.spef
+	@if HANDOFF_CORNER=$(HANDOFF_SLOW) HANDOFF_MODE=shift HANDOFF_SPEF_IN=$(HANDOFF_DIR)/selftest/dropped_net.spef \
+	    $(HANDOFF_RUN) flow/handoff_timing.tcl > $(HANDOFF_DIR)/selftest/dropped_net.log 2>&1; then \
+	  echo "HANDOFF SELFTEST FAIL: a SPEF without one loaded net passed the parasitics check"; exit 1; \
+	fi
+	@grep -q 'loaded drivers without parasitics' $(HANDOFF_DIR)/selftest/dropped_net.log || \
+	  { tail -n 5 $(HANDOFF_DIR)/selftest/dropped_net.log; echo "HANDOFF SELFTEST FAIL: the check failed for another reason"; exit 1; }
+	@echo "HANDOFF SELFTEST PASS: $$(grep -o '[0-9]* loaded drivers without parasitics' $(HANDOFF_DIR)/selftest/dropped_net.log) in the SPEF without its first net"

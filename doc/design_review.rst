@@ -246,9 +246,13 @@ the channel, the static drop per strap and the macro supply vias held.
        x = 1,732 um (149%), 980 at 498.5 um and 964 at 745.3 um.
      - serious
      - Open. Global routing after the tree overflows by 33,257 (run 13),
-       over W0, W1, V0 and M1 and the streets beside them. The proposed
-       move of W1 so that its port-1 pins lie under the bin processor was
-       not tried in this revision.
+       over W0, W1, V0 and M1 and the streets beside them. Run 14 tried
+       the proposed move of W1 (centred at x = 1,516 um, its port-1 pins
+       under the bin processor): 51,529 after the tree, against 33,368
+       for the run-13 arrangement on the same views, and W0 and W1 side by
+       side in the middle with an opening at each end gave 42,075. Both
+       raised the router's demand (868k and 851k against 802k cells of
+       track), so the run-13 arrangement stands.
      - global routing after the tree, in every run record
    * - FR-3
      - The forward chain puts two transforms after t(k), 6,080 cycles or

@@ -79,6 +79,10 @@ dict for {row names} $macro_rows {
   set span [expr {$count * $macro_width + ($count - 1) * $macro_gap}]
   if {$row eq "middle" && $middle_row_align eq "east"} {
     set x [expr {$corridor_x0 - $macro_gap - $span - $site_width}]
+  } elseif {$row eq "middle" && $middle_row_align eq "centre"} {
+    # Centre, the row stands in the middle between the core's west edge and the corridor, with an
+    # opening at each end
+    set x [expr {$core_x0 + ($corridor_x0 - $core_x0 - $span) / 2}]
   } else {
     set x [expr {$core_x0 + $macro_gap}]
   }
@@ -87,6 +91,10 @@ dict for {row names} $macro_rows {
     # Split, the middle row's last macro stands at the east end and the opening lies between
     if {$row eq "middle" && $middle_row_align eq "split" && $name eq [lindex $names end]} {
       set x [on_site [expr {$corridor_x0 - $macro_gap - $macro_width - $site_width}]]
+    }
+    # At, each macro of the middle row is centred on the x (um) that the setting lists for it
+    if {$row eq "middle" && [lindex $middle_row_align 0] eq "at"} {
+      set x [on_site [expr {[lindex $middle_row_align [expr {[lsearch -exact $names $name] + 1}]] - $macro_width / 2}]]
     }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "floorplan: macro $name not found" }

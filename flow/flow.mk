@@ -1,8 +1,8 @@
 # SETTINGS
 FLOW_DESIGN ?= design.json
 FLOW_OUT ?= build/flow
-# Two flows fit side by side on the 15 cores of the build machine; a run repeats exactly only at the same count
-FLOW_THREADS := 7
+# Three flows fit side by side on the 15 cores of the build machine; a run repeats exactly only at the same count
+FLOW_THREADS := 4
 # ABC maps to a tighter delay than the clock, because it downsizes every path to its target and wires come later
 SYNTH_PERIOD_PS := 8500
 OPENROAD ?= openroad

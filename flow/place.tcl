@@ -172,28 +172,53 @@ proc next_stage {inst} {
   return ""
 }
 
-# Chains run east and west along bands of the die, alternately, so that each chain stays in a street
-set band_height [expr {([$die yMax] - [$die yMin]) / $scan_core_chains}]
-proc serpentine {entries band_height} {
-  set keyed {}
-  foreach entry $entries {
-    lassign $entry inst domain x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $entry]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
-  return $ordered
-}
-
-proc order_chain {entries band_height} {
-  # Domains follow one another in the order of their first flop along a serpentine over the die
+# Chains follow the placement. From the core's south-west corner, the next clock domain is the one with
+# the flop nearest to the chain's end, and inside a domain each next flop is the nearest one left. Domains
+# change only between whole domains, so that each change costs one lockup latch. The serpentine over bands
+# of the die, run 13's order, added 0.28 m of wire at 37 um a hop, mostly within domains spread over
+# the die.
+proc order_chain {entries} {
   set domains {}
-  foreach entry [serpentine $entries $band_height] {
-    dict lappend domains [lindex $entry 1] $entry
-  }
+  foreach entry $entries { dict lappend domains [lindex $entry 1] $entry }
+  set die [[ord::get_db_block] getCoreArea]
+  set px [$die xMin]
+  set py [$die yMin]
   set ordered {}
-  dict for {domain members} $domains { lappend ordered {*}$members }
+  while {[dict size $domains]} {
+    # Domain whose nearest flop is closest to the chain's end
+    set best_domain ""
+    set best_distance ""
+    dict for {domain members} $domains {
+      foreach entry $members {
+        set distance [expr {abs([lindex $entry 2] - $px) + abs([lindex $entry 3] - $py)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best_domain $domain
+        }
+      }
+    }
+    set left [dict get $domains $best_domain]
+    dict unset domains $best_domain
+    # Nearest flop next, inside the domain
+    while {[llength $left]} {
+      set best_index 0
+      set best_distance ""
+      set index 0
+      foreach entry $left {
+        set distance [expr {abs([lindex $entry 2] - $px) + abs([lindex $entry 3] - $py)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best_index $index
+        }
+        incr index
+      }
+      set entry [lindex $left $best_index]
+      set left [lreplace $left $best_index $best_index]
+      lappend ordered $entry
+      set px [lindex $entry 2]
+      set py [lindex $entry 3]
+    }
+  }
   set result {}
   set followers {}
   foreach entry $ordered {
@@ -218,7 +243,7 @@ set lockups 0
 set report [open $::env(FLOW_OUT)/scan_chains.txt w]
 foreach {root chains in_pattern out_pattern} [list clk_core $scan_core_chains scan_in_core scan_out_core \
                                                    clk_dec $scan_dec_chains scan_in_dec scan_out_dec] {
-  set entries [order_chain [dict get $flops $root] $band_height]
+  set entries [order_chain [dict get $flops $root]]
   set total [llength $entries]
   if {$chains == 1} {
     set ins [list [$block findBTerm $in_pattern]]

@@ -81,7 +81,7 @@ set strap5_width 3.2
 set strap5_pitch 54.4                      ;# met5 straps across the die
 
 # PLACEMENT
-set place_density 0.50
+set place_density 0.70
 set place_padding 1                        ;# sites each side in global placement, without which it diverged
 set conb_padding 1
 

@@ -22,7 +22,15 @@ size = re.search(r'SIZE ([\d.]+) BY ([\d.]+) ;', text)
 if not size:
     sys.exit('sram_views: no SIZE in the LEF view')
 outline = '      RECT 0 0 %s %s ;\n' % size.groups()
-text, count = re.subn(r'(?m)^(\s*OBS\s*\n)', lambda m: m.group(1) + '      LAYER met1 ;\n' + outline + '      LAYER met2 ;\n' + outline, text)
+# met3 and met4 carry the signal pins, 1.06 um deep at the edges, so their whole obstruction stops
+# INNER_MARGIN inside the outline, where the kit's own detailed obstruction still holds. Global routing
+# otherwise found tracks between the kit's met3 and met4 shapes and sent about 800 nets across the macros
+# (run 13), which the macros must be whole obstructions to.
+INNER_MARGIN = 2.0
+width, height = (float(value) for value in size.groups())
+inner = '      RECT %.2f %.2f %.2f %.2f ;\n' % (INNER_MARGIN, INNER_MARGIN, width - INNER_MARGIN, height - INNER_MARGIN)
+text, count = re.subn(r'(?m)^(\s*OBS\s*\n)', lambda m: m.group(1) + '      LAYER met1 ;\n' + outline + '      LAYER met2 ;\n' + outline
+                      + '      LAYER met3 ;\n' + inner + '      LAYER met4 ;\n' + inner, text)
 if count != 1:
     sys.exit(f'sram_views: expected one OBS section in the LEF view, found {count}')
 open(os.path.join(out_dir, name + '.lef'), 'w').write(text)

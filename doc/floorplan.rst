@@ -198,6 +198,27 @@ The count could not separate the two, and global routing after the tree
 did (run 13): 36,260 cells of overflow with the opening in the west, mostly
 over W0 and W1 east of it, and 33,257 with the opening between them.
 
+Run 14 tried two more middle rows on the same views (runs/14, trials):
+W0 and W1 side by side in the middle with an opening at each end, whose
+count reads lower (worst cut 74% at x = 992 um), overflowed by 42,075
+after the tree, and W1 centred at x = 1,516 um under the bin processor
+(FR-2) by 51,529, against 33,368 for the arrangement above. Both moved the
+engines away from the units they feed and lengthened the wire by 6 and 8%.
+
+Placement
+---------
+
+The SRAM views obstruct met1 and met2 over the whole macro and met3 and
+met4 over all but a 2 um border, where the signal pins stand, so that no
+route crosses a macro below met5. Global placement runs at a target
+density of 0.70. At the 0.50 of run 13 the placer raised its target to
+0.59, the lowest that the free area allows, and spread every unit evenly
+over the streets and the opening; 0.70 shortened the global route by 9%
+and overflowed least after the tree of the three densities tried (runs/14).
+The scan chains are stitched after global placement by nearest flop, one
+clock domain at a time, each next domain the one whose flop lies nearest
+to the chain's end.
+
 Power grid
 ----------
 

@@ -104,6 +104,81 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -dont_use_dummy_load -repair_clock_nets
 
+# STRAY SINKS
+# The tree builder splits a small register net by count and can leave a sink far from its leaf: on the
+# 13 ungated clk_dec registers one leaf took pt_credit_out[1] at the north edge, 1,085 um from its
+# buffer, with six credit registers at the south edge, and the routed leaf reached 2.9 ns of slew there
+# (runs 13 and 14). A sink farther than stray_reach from its leaf's buffer joins the leaf of the same
+# tree whose buffer is nearest to it, if that one is nearer. Leaves of one tree are balanced to one
+# another, which keeps the sink's latency near its tree's.
+set stray_reach 450.0
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The tree a leaf net belongs to, from the names that the tree builder gives: clknet_1_0_0_ROOT,
+# clknet_4_3__leaf_ROOT, clknet_leaf_12_ROOT
+proc tree_root {name} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+_|(?:[0-9]+_)+_leaf_|(?:[0-9]+_)+)(.+)$} $name -> root]} { return $root }
+  return ""
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return ""
+}
+proc rejoin_stray_sinks {reach} {
+  set block [ord::get_db_block]
+  set reach [dbu $reach]
+  # Leaf nets: clock nets driven by a buffer that clock at least one register
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![regexp {__clkbuf} [[$driver getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N}} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    set root [tree_root [$net getName]]
+    if {$root eq ""} continue
+    dict set leaves $net [list $driver $root [centre $driver] $sinks]
+  }
+  set moved {}
+  dict for {net record} $leaves {
+    lassign $record driver ancestor driver_xy sinks
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] x y
+      set distance [expr {abs($x - [lindex $driver_xy 0]) + abs($y - [lindex $driver_xy 1])}]
+      if {$distance <= $reach} continue
+      set best ""
+      set best_distance $distance
+      dict for {other other_record} $leaves {
+        if {$other eq $net || [lindex $other_record 1] ne $ancestor} continue
+        lassign [lindex $other_record 2] ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $best_distance} { set best $other; set best_distance $d }
+      }
+      if {$best eq "" || $best_distance > $reach} {
+        puts [format "cts: %s lies %.0f um from its leaf driver %s, and no leaf of its branch is nearer than %.0f um" \
+          [[$iterm getInst] getName] [microns $distance] [$driver getName] [microns $best_distance]]
+        continue
+      }
+      lappend moved [list $iterm $best $distance $best_distance]
+    }
+  }
+  foreach move $moved {
+    lassign $move iterm best distance best_distance
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "cts: %s moved from leaf %s (%.0f um) to leaf %s (%.0f um)" [[$iterm getInst] getName] $from \
+      [microns $distance] [$best getName] [microns $best_distance]]
+  }
+  return [llength $moved]
+}
+puts "cts: [rejoin_stray_sinks $stray_reach] stray clock sinks joined a nearer leaf of their tree"
+
 # MACRO CLOCK PINS
 # Each macro clock pin gets a buffer of its own on an ungated register leaf net of its clock, and delay
 # cells ahead of it until it sees the mean arrival of the registers that drive that port. The nearest

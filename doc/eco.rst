@@ -413,14 +413,56 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-14 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 14's routed database with detailed
+routing of the changed nets (its first use: the diode step stopped on a
+script fault, fixed in ``e24fc07``, and the stage ran again), then
+``make signoff-run-eco`` and ``make handoff-eco``.
+
+=============================== ===================================================
+figure                          run 14 base
+=============================== ===================================================
+cells added                     100, of them 4 registers and 8 antenna diodes (at
+                                most 150)
+base cells moved                0 of 205,555 compared (at most 300)
+dead gates removed              3
+nets routed again               138, detail-routed in two router runs bounded at
+                                iteration 1 (674 s and 570 s)
+antenna on the changed nets     0 on the global routes, 0 on the detailed routes
+new registers' chain            ``scan_in_core[2]``, 17 chains traced
+setup, ss, through the patch    -0.171 ns, ``rst_core_n`` to ``adapt[15]``, on the
+                                stage's own extraction
+hold, ff, through the patch     +0.031 ns
+=============================== ===================================================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics on every net, the bench with the threshold cases,
+gate-level simulation, coverage, mutants and the goals on cells added and
+moved. Routing, antenna, DRC, LVS, slack, clocks and electrical stay open
+with the base's own items (``pcc:`` in ``signoff/pending``). The own checks
+of ``pcc_eco`` (``make signoff-own-eco``) pass scan shift (17 chains, 7,487
+flops, 123 lockup latches), the pass-through stages and the four-state
+simulation, and fail the ``clk_dec`` insertion check at 6.257 ns on
+``pt_credit_out[1]``, as the base does. ``make handoff-eco`` wrote all 13
+views of ``pcc_eco`` from the ECO's final database.
+
 Open items
 ----------
 
-- Through the patch, ``stage1_sum[1]`` and ``stage1_sum[12]`` miss setup by
-  0.049 ns at global route. The reset's 5 ns max_delay to the new registers
-  passes by 0.12 ns there and misses by 0.26 ns in shift mode on the placement
-  estimate. Both wait for extraction on a routed database.
-- The layout ECO needs one routed run with the present fill step, and its
-  extracted timing.
+- Through the patch, setup at ss reads -0.171 ns from ``rst_core_n`` to
+  ``adapt[15]`` on the stage's own extraction of run 14 (run 13, at global
+  route: ``stage1_sum[1]`` and ``stage1_sum[12]`` by 0.049 ns). The
+  sign-off slack of ``pcc_eco`` is dominated by the base's own misses, so
+  the patch's paths are not yet judged on a clean base.
+- The ECO's detailed routing runs over the whole die and, on a base whose
+  route is unfinished, spends its iterations on the base's markers (two
+  runs of about ten minutes each on run 14).
+- The incremental global route of the diode step wrote its congestion
+  report under a garbled file name in the working folder on run 14
+  (OpenROAD's, not the script's name), which was deleted after the run.
 - Whether the sign-off command counts fill among ``cells_added`` is not known.
-  The stage keeps 95% of the removed fillers' names for that reason.
+  The stage keeps 95% of the removed fillers' names for that reason. The
+  goals on cells added and moved passed in run 14.

@@ -304,8 +304,17 @@ What has been run
   the abstract, both netlists, the pin list and the GDS copy, and stopped at
   the slow corner, whose SPEF left 385 drivers without parasitics on the
   unfinished routing. No timing model or SDC came from that database.
-- No view has been written from the present layout. ``make handoff-eco``
-  has not run, nor has ``make eco-signoff``, which holds the ECO's ports,
-  pins, pin order, outline and clock tree to those of the base.
+- In run 14, ``make handoff`` and ``make handoff-eco`` wrote all 13 views of
+  each revision from its own final database: GDS, LEF abstract, netlists
+  with and without supply pins, the pin list, SPEF and Liberty at ss, tt
+  and ff (each corner in a session of its own), and the SDC of each mode.
+  The 385 drivers that the extraction leaves without parasitics all drive
+  nets without a load (unused tie outputs and gate outputs without
+  fanout); the parasitics check now counts only loaded drivers, and
+  ``make handoff-selftest`` shows it failing on a SPEF without one loaded
+  net. The views come from an unfinished detailed route, so their
+  parasitics and timing models are not those of a signed-off layout.
+  ``make eco-signoff``, which holds the ECO's ports, pins, pin order,
+  outline and clock tree to those of the base, has not run.
 - No view has been checked against the others or read into a chip-level
   tool, and neither revision is signed off.

@@ -90,3 +90,140 @@ the bin processor's power update sit, and beside W0 and V0 in the west.
 The pass-through's 128 data nets run the corridor's full height, and with
 engine 1's cells in the corridor their global routes detoured to 5 to 6
 mm of guide each, over W1, M1 and W2.
+
+Full pass
+---------
+
+The d70 trial's database, built by the committed flow of commit
+``30d4128`` at four threads, was taken on by ``make signoff`` in the main
+build folder: detailed routing (iterations 0 to 2, as in run 13), fill,
+GDS, the ECO layout, the hand-off views and the sign-off runs. The parts
+after the ECO ran side by side by their own targets (``signoff-run``,
+``signoff-run-eco``, ``signoff-own``, ``handoff``, ``handoff-eco``) once
+the ECO stage had stopped on a script fault in its diode step (fixed in
+``e24fc07`` and run again).
+
+::
+
+    route: global routing overflow 29858
+    route: timing repair left out, 29858 cells of overflow
+        Completing 100% with 416537 violations.     (iteration 0)
+        Completing 100% with 302492 violations.     (iteration 1)
+        Completing 100% with 256933 violations.     (iteration 2)
+    droute: 256967 violations left by the router
+    droute: 1239 nets break an antenna rule after detailed routing
+    SIGNOFF OPEN pcc (not signed off): 22 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+================================ =================== ===================
+figure                           run 13              run 14
+================================ =================== ===================
+global routing overflow          32,958              29,858
+after the tree
+detailed router violations       211,945             256,967
+command's routing listing        43,541, of them     48,912, of them
+                                 16,461 shorts       29,235 shorts
+DRC markers                      28,793 in 25 rules  26,985 in 24 rules
+                                                     (m1.2 8,070, m5.2
+                                                     7,271)
+LVS                              2,005 shorts, 9,379 1,766 shorts, 8,490
+                                 wires at the SRAMs' wires at the SRAMs'
+                                 inner met2          inner met2
+antenna nets                     1,453               1,239
+setup, func, ss                  -4.710 ns (949      -7.940 ns (891
+                                 endpoints)          endpoints)
+hold, func, ss / tt / ff         -1.147 / -0.905 /   -0.887 / -0.597 /
+                                 -0.546 ns           -0.298 ns (216 to
+                                                     466 endpoints)
+port skew clk_core / clk_dec, ss 0.774 / 1.873 ns    1.332 / 1.611 ns
+static drop VDD                  0.42%               0.38%
+power                            156.7 mW            155.1 mW
+wire length                      5.47 m              4.99 m
+cell area                        672,495 um^2        658,408 um^2
+================================ =================== ===================
+
+Less wire and less global overflow did not give a better detailed route:
+the router's first iteration started from 416,537 violations against
+349,638 in run 13, and ended the third at 256,967. At 0.70 the units sit
+closer together (layout picture below), so the streets beside W1, M1 and
+the corridor carry more pins and wire in each cell, and the router's
+shorts there (via2 to via4 cuts, met1, and met5 against the supply
+straps) are what sign-off counts. Setup at ss is worse (-7.940 ns inside
+the bin processor's multiplier) on nets that the unfinished route
+lengthened; after the tree it was -0.308 ns. Hold misses (216 to 466
+endpoints) come with the same unfinished routes; every removal and
+pulse-width miss is again on ``pt_credit_out[1]``.
+
+``pt_credit_out[1]``. Its clk_dec leaf ran 1,086 um from its buffer in
+both runs: the tree builder split the 13 ungated clk_dec registers by
+count, and one leaf took this register at the north edge with six credit
+registers at the south edge. The routed leaf reached 2.97 ns of slew, and
+the own insertion check read 6.255 ns there. The tree stage now rejoins
+any sink more than 450 um from its leaf buffer to the nearest leaf of the
+same tree (``ff6de33``). On this database's tree stage that moved 12
+sinks, ``pt_credit_out[1]`` to a leaf 389 um away, with setup and hold
+after the tree unchanged (WNS -0.308 ns, TNS -0.914 to -0.764 ns). It has
+not been taken through routing in this run.
+
+Own checks on the final database (``make signoff-own``): scan shift
+through 17 chains, 7,483 flops and 123 lockup latches passes; utilization
+passes (35.78% of the rows, 46.10% at freeze); pass-through stages pass
+(133 bits, two stages each way); four-state simulation passes; the
+``clk_dec`` insertion check fails at 6.255 ns on ``pt_credit_out[1]``; every
+self-test fails its bad input as it must.
+
+The hand-off (``make handoff``) wrote all 13 views of ``pcc`` from this
+database, with the parasitics check now counting only loaded drivers (the
+385 unannotated drivers of run 13 and this run drive nets without a load).
+
+.. image:: pcc_congestion_run14.png
+
+Routed layout from the GDS (met1 blue, met2 red, met3 green, met4 ochre,
+met5 violet):
+
+.. image:: pcc_routed_run14.png
+
+Run 15: the stray-sink fix through routing
+------------------------------------------
+
+The flow of ``ff6de33`` (run 14's flow with the tree stage's stray-sink
+step) ran from run 14's detailed placement to GDS in a worktree of its own,
+at four threads, and only sign-off's parasitics, clocks and slack checks
+ran on it (``signoff run --only parasitics,clocks,slack``), with the own
+``clk_dec`` insertion check on its SPEF. Its database is now the build
+folder's ``flow``.
+
+::
+
+    route: global routing overflow 29866
+        Completing 100% with 399377 violations.     (iteration 0)
+        Completing 100% with 284462 violations.     (iteration 1)
+        Completing 100% with 250497 violations.     (iteration 2)
+    droute: 250528 violations left by the router
+    droute: 1194 nets break an antenna rule after detailed routing
+    SIGNOFF PARTIAL pcc (not signed off): 1 passed; open: slack, clocks
+
+========================================= ================== ==================
+figure                                    run 14             run 15
+========================================= ================== ==================
+setup, func, ss                           -7.940 ns          -4.923 ns (870
+                                                             endpoints)
+hold, func, ss / tt / ff                  -0.887 / -0.597 /  -0.428 / -0.302 /
+                                          -0.298 ns          -0.248 ns
+removal and pulse width                   miss on            pass
+                                          pt_credit_out[1]
+port skew clk_dec, ss                     1.611 ns           0.795 ns (5 of 266
+                                                             port registers)
+port skew clk_core, ss                    1.332 ns           1.314 ns
+worst clock slew, tt                      2,968 ps           789 ps (29 pins
+                                                             over 150 ps)
+clk_dec insertion, ss (own check)         6.255 ns           3.898 to 5.460 ns
+========================================= ================== ==================
+
+The stray leaf is gone: ``pt_credit_out[1]`` no longer leads any list. The
+``clk_dec`` insertion still fails everywhere on the extracted route, from
+3.898 ns on ``credit_entry[3]`` to 5.460 ns on ``entry_data[0]``, against
+1.6 to 2.6 ns estimated after the tree: the corridor's unfinished,
+detoured routes lengthen the tree's wires. Run 15 had no full sign-off,
+own checks or ECO.

@@ -33,6 +33,12 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 13      three macro rows, W0 and W1 GDS and    -4.710 ns extracted   -846.6 ns     -0.546 ns   32,958   28793 672,495
         at the row's ends, SRAM     sign-off   (-0.944 / +1.465 ns
         pin drivers                            after the tree)
+14      whole obstruction, scan     GDS and    -7.940 ns extracted   -981.5 ns     -0.298 ns   29,858   26985 658,408
+        order by placement,         sign-off   (-0.308 / +2.428 ns
+        density 0.70                           after the tree)
+15      run 14 with stray clock     GDS,       -4.923 ns extracted   -892.8 ns     -0.248 ns   29,866   not   not measured
+        sinks rejoined (sign-off    slack and  (-0.308 / +2.428 ns                                     run
+        slack and clocks only)      clocks     after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -1,16 +1,31 @@
 name,figure,value
 pcc,bench_block_cycles,8997
 pcc,bench_latency_cycles,12
-pcc,cell_area_um2,672495
+pcc,cell_area_um2,658408
 pcc,core_area_um2,3.80538e+06
 pcc,die_area_um2,3.84795e+06
-pcc,excepted_endpoints,2176
+pcc,excepted_endpoints,2174
 pcc,exceptions,6
-pcc,hold_slack_ns,-1.67464
+pcc,hold_slack_ns,-0.93953
 pcc,max_delays_ns,5
 pcc,period_ns,12.2
-pcc,power_mw,156.666
-pcc,setup_slack_ns,-4.71027
+pcc,power_mw,155.123
+pcc,setup_slack_ns,-7.94003
 pcc,synth_cells,55592
-pcc,timed_endpoints,34816
-pcc,wire_length_um,5.47039e+06
+pcc,timed_endpoints,34788
+pcc,wire_length_um,4.98928e+06
+pcc_eco,bench_block_cycles,8997
+pcc_eco,bench_latency_cycles,12
+pcc_eco,cell_area_um2,659279
+pcc_eco,core_area_um2,3.80538e+06
+pcc_eco,die_area_um2,3.84795e+06
+pcc_eco,excepted_endpoints,2190
+pcc_eco,exceptions,6
+pcc_eco,hold_slack_ns,-0.940973
+pcc_eco,max_delays_ns,5
+pcc_eco,period_ns,12.2
+pcc_eco,power_mw,155.163
+pcc_eco,setup_slack_ns,-7.94004
+pcc_eco,synth_cells,56235
+pcc_eco,timed_endpoints,34812
+pcc_eco,wire_length_um,5.0039e+06

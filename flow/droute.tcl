@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set_thread_count $route_threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 # The router stops after this many passes and reports what is left, so that a layout that does not
-# converge still reaches the sign-off checks. On run 13's overflowing routes each pass took about 10
-# minutes and left 244,203 violations after the second.
-set route_iterations 2
+# converge still reaches the sign-off checks. On run 15's overflowing routes the first three passes
+# left 418,117, 284,470 and 250,528 violations, at 12 to 16 minutes a pass on 14 threads.
+set route_iterations 5
 utl::teeStringBegin
 detailed_route -output_drc $::env(FLOW_OUT)/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set text [utl::teeStringEnd]

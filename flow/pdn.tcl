@@ -33,10 +33,15 @@ add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch 
   -offset [on_grid [expr {$strap4_pitch / 4}]] -spacing [on_grid [expr {$strap4_pitch / 2 - $strap4_width}]]
 
 # met5 straps run east-west over the whole die. Over a macro they cross its met4 supply bars along
-# both short edges, where the macro grid below drops its vias.
+# both short edges, where the macro grid below drops its vias. The south channel's rows reach no other
+# met5, so the channel holds a VDD and VSS pair of its own, closer than the pitch.
+set strap_ys [list [expr {$core_y0 + $strap5_pitch / 8}]]
+for {set y [expr {$core_y0 + 3 * $strap5_pitch / 8}]} {$y + $strap5_width < $core_y1} {set y [expr {$y + $strap5_pitch / 2}]} {
+  lappend strap_ys $y
+}
 set straps {}
 set index 0
-for {set y [expr {$core_y0 + $strap5_pitch / 4}]} {$y + $strap5_width < $core_y1} {set y [expr {$y + $strap5_pitch / 2}]} {
+foreach y $strap_ys {
   set net [expr {$index % 2 ? "VSS" : "VDD"}]
   incr index
   add_pdn_stripe -grid core -layer met5 -width $strap5_width \

@@ -146,8 +146,36 @@ pack_band [dict get $bands south] $rows
 puts "place: [llength [dict get $bands north]] pass-through cells by the north edge, [llength [dict get $bands south]] by the south edge"
 
 # GLOBAL PLACEMENT
+# The street sections beside the middle row's macros carry the port pins of three macros rows and the
+# streets' through traffic, and overflowed at the placer's even density (run 15). Partial blockages
+# hold their cell density lower, so the rest goes to the opening, which had routing to spare.
+set street_blockages {}
+set core [$block getCoreArea]
+set north_y0 ""
+set south_y1 ""
+foreach name [dict get $macro_rows north] {
+  set y [[[$block findInst $name] getBBox] yMin]
+  set north_y0 [expr {$north_y0 eq "" ? $y : min($north_y0, $y)}]
+}
+foreach name [dict get $macro_rows south] {
+  set y [[[$block findInst $name] getBBox] yMax]
+  set south_y1 [expr {$south_y1 eq "" ? $y : max($south_y1, $y)}]
+}
+set halo [dbu $macro_halo]
+foreach name [dict get $macro_rows middle] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - [dbu $macro_gap])}]
+  set x1 [expr {min([corridor_x0], [$box xMax] + [dbu $macro_gap])}]
+  foreach {y0 y1} [list [expr {[$box yMax] + $halo}] [expr {$north_y0 - $halo}] \
+                        [expr {$south_y1 + $halo}] [expr {[$box yMin] - $halo}]] {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $street_density
+    lappend street_blockages $blockage
+  }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+foreach blockage $street_blockages { odb::dbBlockage_destroy $blockage }
 
 foreach inst $stage_cells { $inst setPlacementStatus PLACED }
 

@@ -18,8 +18,10 @@ open_macro_tops
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router's rip-up rounds go on lowering the overflow well past the 30 that this stage ran: on run 15's tree
+# database, 100 rounds left 22,149 instead of 29,866, in 55 minutes instead of 16
 utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
 set text [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)\s*$} $text -> overflow]} {
   error "route: no total overflow in the global router's report"

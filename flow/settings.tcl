@@ -78,10 +78,11 @@ set rail_width 0.48
 set strap4_width 1.6
 set strap4_pitch 40.0                      ;# met4 straps wherever no macro stands
 set strap5_width 3.2
-set strap5_pitch 54.4                      ;# met5 straps across the die
+set strap5_pitch 108.8                     ;# met5 straps across the die, VDD to VDD
 
 # PLACEMENT
 set place_density 0.70
+set street_density 50                      ;# percent of a street section beside a middle-row macro open to placement
 set place_padding 1                        ;# sites each side in global placement, without which it diverged
 set conb_padding 1
 

@@ -135,37 +135,23 @@ reason = "test controls that the tester sets before each mode and holds througho
 [power]
 mode = "func"
 sources.VDD = [
-  ["met5", 1.60, 20.64], ["met5", 2475.96, 20.64], ["met5", 1.60, 75.04], ["met5", 2475.96, 75.04],
-  ["met5", 1.60, 129.44], ["met5", 2475.96, 129.44], ["met5", 1.60, 183.84], ["met5", 2475.96, 183.84],
-  ["met5", 1.60, 238.24], ["met5", 2475.96, 238.24], ["met5", 1.60, 292.64], ["met5", 2475.96, 292.64],
-  ["met5", 1.60, 347.04], ["met5", 2475.96, 347.04], ["met5", 1.60, 401.44], ["met5", 2475.96, 401.44],
-  ["met5", 1.60, 455.84], ["met5", 2475.96, 455.84], ["met5", 1.60, 510.24], ["met5", 2475.96, 510.24],
-  ["met5", 1.60, 564.64], ["met5", 2475.96, 564.64], ["met5", 1.60, 619.04], ["met5", 2475.96, 619.04],
-  ["met5", 1.60, 673.44], ["met5", 2475.96, 673.44], ["met5", 1.60, 727.84], ["met5", 2475.96, 727.84],
-  ["met5", 1.60, 782.24], ["met5", 2475.96, 782.24], ["met5", 1.60, 836.64], ["met5", 2475.96, 836.64],
-  ["met5", 1.60, 891.04], ["met5", 2475.96, 891.04], ["met5", 1.60, 945.44], ["met5", 2475.96, 945.44],
-  ["met5", 1.60, 999.84], ["met5", 2475.96, 999.84], ["met5", 1.60, 1054.24], ["met5", 2475.96, 1054.24],
-  ["met5", 1.60, 1108.64], ["met5", 2475.96, 1108.64], ["met5", 1.60, 1163.04], ["met5", 2475.96, 1163.04],
-  ["met5", 1.60, 1217.44], ["met5", 2475.96, 1217.44], ["met5", 1.60, 1271.84], ["met5", 2475.96, 1271.84],
-  ["met5", 1.60, 1326.24], ["met5", 2475.96, 1326.24], ["met5", 1.60, 1380.64], ["met5", 2475.96, 1380.64],
-  ["met5", 1.60, 1435.04], ["met5", 2475.96, 1435.04], ["met5", 1.60, 1489.44], ["met5", 2475.96, 1489.44],
-  ["met5", 1.60, 1543.84], ["met5", 2475.96, 1543.84],
+  ["met5", 1.60, 20.64], ["met5", 2475.96, 20.64], ["met5", 1.60, 102.24], ["met5", 2475.96, 102.24],
+  ["met5", 1.60, 211.04], ["met5", 2475.96, 211.04], ["met5", 1.60, 319.84], ["met5", 2475.96, 319.84],
+  ["met5", 1.60, 428.64], ["met5", 2475.96, 428.64], ["met5", 1.60, 537.44], ["met5", 2475.96, 537.44],
+  ["met5", 1.60, 646.24], ["met5", 2475.96, 646.24], ["met5", 1.60, 755.04], ["met5", 2475.96, 755.04],
+  ["met5", 1.60, 863.84], ["met5", 2475.96, 863.84], ["met5", 1.60, 972.64], ["met5", 2475.96, 972.64],
+  ["met5", 1.60, 1081.44], ["met5", 2475.96, 1081.44], ["met5", 1.60, 1190.24], ["met5", 2475.96, 1190.24],
+  ["met5", 1.60, 1299.04], ["met5", 2475.96, 1299.04], ["met5", 1.60, 1407.84], ["met5", 2475.96, 1407.84],
+  ["met5", 1.60, 1516.64], ["met5", 2475.96, 1516.64],
 ]
 sources.VSS = [
-  ["met5", 1.60, 47.84], ["met5", 2475.96, 47.84], ["met5", 1.60, 102.24], ["met5", 2475.96, 102.24],
-  ["met5", 1.60, 156.64], ["met5", 2475.96, 156.64], ["met5", 1.60, 211.04], ["met5", 2475.96, 211.04],
-  ["met5", 1.60, 265.44], ["met5", 2475.96, 265.44], ["met5", 1.60, 319.84], ["met5", 2475.96, 319.84],
-  ["met5", 1.60, 374.24], ["met5", 2475.96, 374.24], ["met5", 1.60, 428.64], ["met5", 2475.96, 428.64],
-  ["met5", 1.60, 483.04], ["met5", 2475.96, 483.04], ["met5", 1.60, 537.44], ["met5", 2475.96, 537.44],
-  ["met5", 1.60, 591.84], ["met5", 2475.96, 591.84], ["met5", 1.60, 646.24], ["met5", 2475.96, 646.24],
-  ["met5", 1.60, 700.64], ["met5", 2475.96, 700.64], ["met5", 1.60, 755.04], ["met5", 2475.96, 755.04],
-  ["met5", 1.60, 809.44], ["met5", 2475.96, 809.44], ["met5", 1.60, 863.84], ["met5", 2475.96, 863.84],
-  ["met5", 1.60, 918.24], ["met5", 2475.96, 918.24], ["met5", 1.60, 972.64], ["met5", 2475.96, 972.64],
-  ["met5", 1.60, 1027.04], ["met5", 2475.96, 1027.04], ["met5", 1.60, 1081.44], ["met5", 2475.96, 1081.44],
-  ["met5", 1.60, 1135.84], ["met5", 2475.96, 1135.84], ["met5", 1.60, 1190.24], ["met5", 2475.96, 1190.24],
-  ["met5", 1.60, 1244.64], ["met5", 2475.96, 1244.64], ["met5", 1.60, 1299.04], ["met5", 2475.96, 1299.04],
-  ["met5", 1.60, 1353.44], ["met5", 2475.96, 1353.44], ["met5", 1.60, 1407.84], ["met5", 2475.96, 1407.84],
-  ["met5", 1.60, 1462.24], ["met5", 2475.96, 1462.24], ["met5", 1.60, 1516.64], ["met5", 2475.96, 1516.64],
+  ["met5", 1.60, 47.84], ["met5", 2475.96, 47.84], ["met5", 1.60, 156.64], ["met5", 2475.96, 156.64],
+  ["met5", 1.60, 265.44], ["met5", 2475.96, 265.44], ["met5", 1.60, 374.24], ["met5", 2475.96, 374.24],
+  ["met5", 1.60, 483.04], ["met5", 2475.96, 483.04], ["met5", 1.60, 591.84], ["met5", 2475.96, 591.84],
+  ["met5", 1.60, 700.64], ["met5", 2475.96, 700.64], ["met5", 1.60, 809.44], ["met5", 2475.96, 809.44],
+  ["met5", 1.60, 918.24], ["met5", 2475.96, 918.24], ["met5", 1.60, 1027.04], ["met5", 2475.96, 1027.04],
+  ["met5", 1.60, 1135.84], ["met5", 2475.96, 1135.84], ["met5", 1.60, 1244.64], ["met5", 2475.96, 1244.64],
+  ["met5", 1.60, 1353.44], ["met5", 2475.96, 1353.44], ["met5", 1.60, 1462.24], ["met5", 2475.96, 1462.24],
 ]
 
 # BENCH, COVERAGE AND MUTANTS

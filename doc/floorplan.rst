@@ -67,7 +67,7 @@ the opening in the middle row.
 row           macros, west to east    placement
 ============= ======================= =========================================
 north         R, M0, M1               flush with the core's north edge
-middle        W0, W1                  W0 at the west end, W1 60 um from the
+middle        W0, W1                  W0 at the west end, W1 210 um from the
                                       corridor, the opening between them
 south         V0, V1, W2              over the south channel
 ============= ======================= =========================================
@@ -86,9 +86,13 @@ south         V0, V1, W2              over the south channel
   keep 60 um to the core edge for the address pins there. The east ends of
   the outer rows leave about 238 um, of which the east 132 um are the
   pass-through corridor.
-- W0 stands at the west end of the middle row and W1 at its east end, so
-  the opening (about 780 um) lies in the middle of the die, between the
-  engines' macros and under the bin processor. The plan had W0 and W1 side
+- W0 stands at the west end of the middle row and W1 near its east end, so
+  the opening (about 700 um) lies in the middle of the die, between the
+  engines' macros and under the bin processor. W1 stands 150 um short of
+  the east end. Engine 1 sits where both of W1's ports are nearest, and
+  with W1 at the end it filled the corridor beside the north street, where
+  the pass-through's long wires run. The strip between W1 and the corridor
+  now takes it (runs/16). The plan had W0 and W1 side
   by side with the opening in the west. Global routing of that arrangement
   (run 13) overflowed most where the middle row walled off the two streets
   east of the opening: the bin processor's writes to W0 and W1 port 0 and
@@ -219,14 +223,29 @@ The scan chains are stitched after global placement by nearest flop, one
 clock domain at a time, each next domain the one whose flop lies nearest
 to the chain's end.
 
+The street sections beside W0 and W1, from a gap's width west of each
+macro to a gap's width east of it, hold the port pins of three macro rows
+and the streets' east-west traffic. At an even density they overflowed
+most after the tree, while the opening had routing to spare. During global
+placement a partial blockage over each of these four sections leaves only
+half of it to the placer, so their cells go on to the middle of the
+streets and the opening, and the blockages are taken away again before
+legalization. Of the settings tried, half gave the least overflow, and
+shutting off the east end as well gave more, since the rest of the die
+then had to be packed to 0.75 (runs/16).
+
 Power grid
 ----------
 
 met1 rails follow the rows. met4 straps of 1.6 um, VDD and VSS alternating
 every 20 um, cover every part of the core that no macro halo covers: the
 streets, the opening, the gaps, the channel and the corridor. met5 straps
-of 3.2 um, alternating every 27.2 um, run east-west over the whole die and
-end in supply pins on the west and east die edges. Over a macro they cross
+of 3.2 um, alternating every 54.4 um, run east-west over the whole die and
+end in supply pins on the west and east die edges. The south channel holds
+a VDD and VSS pair of its own, 27.2 um apart, since its rows meet no other
+met5 strap. Over the macros met5 is the only layer that runs east-west, and
+the straps every 27.2 um of the earlier grid took a quarter of its tracks
+there for a static drop of 0.38% (run 14). Over a macro they cross
 its met4 supply bars along both short edges, where the macro grid places
 the vias, so every macro ties to every strap that crosses it.
 

@@ -25,7 +25,7 @@ set macro_rows {
   middle {u_sram_w0.u_macro u_sram_w1.u_macro}
   south  {u_sram_v0.u_macro u_sram_v1.u_macro u_sram_w2.u_macro}
 }
-set middle_row_align split                 ;# W0 at the west end, W1 at the east end, the opening between
+set middle_row_align {at 406.87 1788.67}    ;# macro centres, um: W0 at the west end, W1 150 um short of the east end
 set macro_gap 60.0                         ;# between facing short edges, and beside an outer one
 set south_channel 45.0                     ;# placement rows under the south row's write ports
 set corridor_width 132.0                   ;# pass-through pins and stages, along the east edge

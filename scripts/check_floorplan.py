@@ -18,7 +18,7 @@ MACRO_ROWS = {
     'middle': ['u_sram_w0', 'u_sram_w1'],
     'south': ['u_sram_v0', 'u_sram_v1', 'u_sram_w2'],
 }
-MIDDLE_ROW_ALIGN = 'split'
+MIDDLE_ROW_ALIGN = 'at 406.87 1788.67'        # macro centres, um
 MACRO_ORIENT = 'R0'
 MACRO_GAP = 60.0                           # between facing short edges, and beside an outer used one
 MIN_STREET = 110.0                         # about 124 um each, halos included

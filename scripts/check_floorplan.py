@@ -259,12 +259,13 @@ for row, names in MACRO_ROWS.items():
                         f'gap: {name} {side} edge (used) {microns(width):.2f} um to the core edge')
         if width < dbu(2 * MACRO_GAP):
             gaps.append((west_name, west_x, east_name, east_x))
-# The opening lies between the middle row's first and last macros, which stand at the row's ends
+# The opening lies between the middle row's first and last macros. The first stands at the row's west end,
+# and the last leaves engine 1 a strip of up to four gaps before the corridor.
 opening = boxes[middle[-1]][0] - boxes[middle[0]][2]
 west_end = boxes[middle[0]][0] - core[0]
 east_end = corridor_x0 - boxes[middle[-1]][2]
 verdict(opening > max(west_end, east_end, dbu(2 * MACRO_GAP)) and west_end < dbu(2 * MACRO_GAP)
-        and east_end < dbu(2 * MACRO_GAP),
+        and east_end <= dbu(4 * MACRO_GAP),
         f'rows: middle row opening {microns(opening):.2f} um between its macros, {microns(west_end):.2f} um free '
         f'in the west and {microns(east_end):.2f} um before the corridor')
 intruders = [name for name, box in boxes.items() if box[2] > corridor_x0]

@@ -252,7 +252,11 @@ the channel, the static drop per strap and the macro supply vias held.
        for the run-13 arrangement on the same views, and W0 and W1 side by
        side in the middle with an opening at each end gave 42,075. Both
        raised the router's demand (868k and 851k against 802k cells of
-       track), so the run-13 arrangement stands.
+       track), so the run-13 arrangement stands. Run 16 held the street
+       sections beside W0 and W1 to half density in global placement and
+       thinned the met5 straps: 14,297 after 100 routing rounds. Moving W1
+       150 um west of the row's end gave 7,988 in a trial and is in the
+       flow, not yet routed.
      - global routing after the tree, in every run record
    * - FR-3
      - The forward chain puts two transforms after t(k), 6,080 cycles or

@@ -1,19 +1,19 @@
 name,figure,value
 pcc,bench_block_cycles,8997
 pcc,bench_latency_cycles,12
-pcc,cell_area_um2,658408
+pcc,cell_area_um2,678651
 pcc,core_area_um2,3.80538e+06
 pcc,die_area_um2,3.84795e+06
-pcc,excepted_endpoints,2174
+pcc,excepted_endpoints,2204
 pcc,exceptions,6
-pcc,hold_slack_ns,-0.93953
+pcc,hold_slack_ns,-1.88015
 pcc,max_delays_ns,5
 pcc,period_ns,12.2
-pcc,power_mw,155.123
-pcc,setup_slack_ns,-7.94003
+pcc,power_mw,155.265
+pcc,setup_slack_ns,-16.0256
 pcc,synth_cells,55592
-pcc,timed_endpoints,34788
-pcc,wire_length_um,4.98928e+06
+pcc,timed_endpoints,34842
+pcc,wire_length_um,5.33792e+06
 pcc_eco,bench_block_cycles,8997
 pcc_eco,bench_latency_cycles,12
 pcc_eco,cell_area_um2,659279

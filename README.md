@@ -9,63 +9,64 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 14: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run14.png)
+![routed layout of run 16: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run16.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
-rows inside the fixed outline (run 13). Run 14 made them whole
-obstructions below met5, ordered the scan chains by placement and raised
-the placement density to 0.70, then took the block to GDS and through the
-sign-off command, the own checks and the hand-off. The command's verdict
-for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it: every
-check of the function, the netlist, placement, the power grid, IR drop
-and parasitics passes, and routing, antennas, DRC, LVS, slack, clocks and
-electrical stay open, because global routing after the tree still
-overflows by 29,858 cells over W1, M1 and the east corridor and beside W0
-and V0 (run 14), and the detailed route is unfinished. The ECO revision
-`pcc_eco` is laid out on that database with its changed nets detail-routed,
-so it inherits every open item of the base.
+rows inside the fixed outline (run 13). Run 16 held the street sections
+beside the middle row to half density in global placement, thinned the
+met5 straps and gave the global router 100 rounds, then took the block to
+GDS and through the sign-off command and the own checks. The command's
+verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
+every check of the function, the netlist, placement, the power grid, IR
+drop and parasitics passes, and routing, antennas, DRC, LVS, slack, clocks
+and electrical stay open, because global routing after the tree still
+overflows by 14,297 cells (run 16, half of run 14's 29,858) and six
+detailed-routing iterations leave 53,898 violations. The flow now also
+moves W1 150 um west of the middle row's end, which overflowed by 7,988
+in a trial and has not yet been routed. The ECO revision `pcc_eco` is
+laid out on run 14's database with its changed nets detail-routed, so it
+inherits every open item of that base.
 
 ## Targets and results
 
 Figures before routing use placement parasitics, and sign-off figures
-parasitics extracted from run 14's unfinished routing. Figures on SRAM
+parasitics extracted from the unfinished routing of the run named. Figures on SRAM
 paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 14) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 14) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 14) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 14) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 14) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 14) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 16) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 16) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 16) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 16) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 16) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 16) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 14) |
-| global routing overflow after the tree | none | 29,858 | run 14 (open) |
-| setup WNS, extracted, func | 0 | -7.940 ns at ss (891 of 16,148 endpoints); tt and ff pass | signoff slack (run 14, open) |
-| hold WNS, extracted, func | 0 | -0.887 ns at ss, -0.597 ns at tt, -0.298 ns at ff (216 to 466 endpoints) | signoff slack (run 14, open) |
-| port skew | 0.5 ns | 1.332 ns clk_core, 1.611 ns clk_dec at ss | signoff clocks (run 14, open) |
-| clk_dec insertion delay | at most 3.5 ns | 6.255 ns extracted on `pt_credit_out[1]`, whose leaf ran 1,086 um from its buffer | `check-insertion` (run 14, open) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 16) |
+| global routing overflow after the tree | none | 14,297 (7,988 in trial g, W1 moved, not yet routed) | run 16 (open) |
+| setup WNS, extracted, func | 0 | -16.026 ns at ss (999 of 16,175 endpoints), -2.000 ns at tt (2); ff passes | signoff slack (run 16, open) |
+| hold WNS, extracted, func | 0 | -1.880 ns at ss, -1.167 ns at tt, -0.636 ns at ff (148 to 197 endpoints) | signoff slack (run 16, open) |
+| port skew | 0.5 ns | 1.020 ns clk_core at ss; clk_dec passes | signoff clocks (run 16, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.173 ns extracted on the unfinished route | `check-insertion` (run 16, open) |
 | SRAM address and mask slew | 0.04 ns | 0.036 to 0.038 ns on all 149 driven pins, placement estimate | run 13 driver record |
-| static IR drop | 3% per rail | 0.38% at 155.1 mW | signoff ir (run 14) |
-| router violations | 0 | 256,967 from the router; 48,912 in the command's listing, 29,235 of them shorts | signoff routing (run 14, open) |
-| DRC | 0 | 26,985 markers in 24 rules | signoff drc (run 14, open) |
-| LVS | clean | 1,766 shorts, 8,490 wires at the SRAMs' inner met2 | signoff lvs (run 14, open) |
-| antenna | 0 | 1,239 nets | signoff antenna (run 14, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 14) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 14) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 14) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 14) |
+| static IR drop | 3% per rail | 0.66% VDD, 0.56% VSS | signoff ir (run 16) |
+| router violations | 0 | 53,898 from the router; 26,001 in the command's listing, 15,419 of them shorts | signoff routing (run 16, open) |
+| DRC | 0 | 9,204 markers in 22 rules | signoff drc (run 16, open) |
+| LVS | clean | 291 shorts, 2,078 wires at the SRAMs' inner met2 | signoff lvs (run 16, open) |
+| antenna | 0 | 1,408 nets | signoff antenna (run 16, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 16) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 16) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 16) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 16) |
 | ECO cells added and moved | at most 150 and 300 | 100 added (4 registers, 8 diodes), 0 moved | `eco.rpt` (run 14) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 14) |
 
-The figures of run 14 come from the flow of commit `30d4128` (the ECO
-stage from `e24fc07`); runs/14-density-and-scan-order.rst lists them with
-the tool's own lines. The tree stage of `ff6de33`, which rejoins stray
-clock sinks such as `pt_credit_out[1]`, was taken through routing in run 15
-and checked only by sign-off's parasitics, clocks and slack (see What is
-open).
+The figures of run 16 come from the flow of commit `caed687`;
+runs/16-street-density.rst lists them with the tool's own lines and the
+trials that led to it. The ECO rows are run 14's (flow of `30d4128`, ECO
+stage from `e24fc07`, runs/14-density-and-scan-order.rst): the ECO and the
+hand-off were not run again on run 16's database.
 
 ## RTL freeze
 
@@ -79,38 +80,31 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN, open items in `signoff/pending`; `make handoff` writes all 13 views |
+| `pcc` | the base | SIGNOFF OPEN on run 16, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 14's database |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 14's database: 100 cells added, none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` writes all 13 views |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing
-  after the tree (29,858 in run 14, 32,958 in run 13). Three other
-  middle rows overflowed more: the plan's (36,260, run 13), W0 and W1
-  centred (42,075) and FR-2's move of W1 (51,529, both run 14). Three detailed-routing iterations leave
-  256,967 violations, and DRC, LVS and antennas follow from them.
+  after the tree: 14,297 in run 16, against 29,858 in run 14. The rest sits
+  in the corridor beside the north street, where engine 1 sat, and over
+  M1 and W1. Moving W1 150 um west gave 7,988 in a trial (runs/16). That
+  move is in the flow and has not been routed. Six detailed-routing
+  iterations leave 53,898 violations, and DRC, LVS and antennas follow
+  from them.
 - Timing. No repair runs after global routing while it overflows. The
-  worst setup path lies inside the bin processor on nets that the
-  unfinished route lengthened.
-- `pt_credit_out[1]`. Its clk_dec leaf ran 1,086 um from its buffer, which
-  gave every removal, pulse-width and clk_dec port-skew miss of run 14 and
-  the insertion check's 6.255 ns. The tree stage now rejoins such sinks
-  (`ff6de33`). The same flow taken to GDS afterwards (run 15, sign-off's
-  parasitics, clocks and slack alone) cleared the removal and pulse-width
-  misses and brought the clk_dec port skew to 0.795 ns and the worst clock
-  slew to 789 ps, but clk_dec insertion still reads 3.898 to 5.460 ns on
-  the unfinished route (3.5 ns allowed).
+  worst setup path (-16.026 ns at ss) runs from the front end's phase
+  register into the rotator on nets that the unfinished route lengthened.
+  Hold misses sit at the SRAMs' address pins.
+- Clocks. clk_core port skew is 1.020 ns at ss on 55 of 135 port
+  registers, and clk_dec insertion reads 4.173 ns on the unfinished route
+  (3.5 ns allowed). The tree stage's rejoining of stray sinks (`ff6de33`)
+  cleared run 14's clk_dec port skew, removal and pulse-width misses.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 14), within the limits.
-- Run 13 reported one failing four-state run inside `make signoff-own`.
-  The run-13 log that was kept shows the netlist passing; its only
-  FOURSTATE FAIL line is the self-test's, which must fail, so that report
-  was most likely the self-test's line misread. An earlier log may have
-  been overwritten, so this is not proven. Run 14's `make signoff-own`
-  passed it.
-- One whole `make signoff` in one command was not run: run 14's parts ran
-  by their own targets, on the database of a trial built by the same
-  committed flow.
+  draw (17 of 20) survive (signoff mutants, run 16), within the limits.
+- One whole `make signoff` in one command was not run: run 16's flow and
+  sign-off ran by their own targets (`make flow-gds`, `make signoff-run`,
+  `make signoff-own`), and the ECO and hand-off were last run on run 14.
 
 ## Using it
 

@@ -88,6 +88,15 @@ if {$::env(HANDOFF_PARASITICS) eq "extracted"} {
 # A routed database has its clock tree, so its clocks are propagated and the port budgets refer to
 # the mean clock arrival
 set ::clock_tree_built $routed
+# The model would count the clock ports' driving cell into every arc (60 to 86 ps at ff on run 16), and
+# at the top the chip's tree drives these ports. The views are written without it.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] in {clk_core clk_dec}} return
+  }
+  sdc_set_driving_cell {*}$args
+}
 read_checked_sdc constraints/$mode.sdc
 check_constrained
 

@@ -283,6 +283,11 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
   corner's Liberty loaded. With several corners in one session the fast
   model takes its clock-to-output delays from the slow corner, which would
   hide hold misses at the top level.
+- The views are written without the driving cell that our SDC puts on
+  ``clk_core`` and ``clk_dec``. ``write_timing_model`` counts a clock
+  port's driving cell into every arc, which on run 16's database added 60
+  to 86 ps to the arcs at ff. At the top level the chip's tree drives these
+  ports, so its own delay belongs there. The other inputs keep theirs.
 - The OpenRCX rules installed for sky130hd hold a single nominal model, so
   all three SPEF files are extracted with the same nominal RC. There is no
   max RC at ss or min RC at ff in them.

@@ -77,9 +77,6 @@ Run 16
 ------
 
 Run 16 is trial d with 100 global-routing rounds, the flow of commit
-``caed687``, built at four threads, with six detailed-routing passes.
-
-Run 16 is trial d with 100 global-routing rounds, the flow of commit
 ``caed687``, built at four threads, with six detailed-routing passes on
 14 threads. ``make signoff-run`` and ``make signoff-own`` ran on its final
 database. The ECO and the hand-off were not run again on it.
@@ -139,12 +136,12 @@ W1, M1 and W2, and 3,573 in the west of the south street (400 um squares)::
      y  800    451    559    911    975   3658   3138    283
      y  400   1834   1739    327    244   4338    733     37
      y    0      5     88    820    353    987    332      6
- The worst setup path runs from the
-front end's phase register into the rotator over a net that the router
-left long (18 ns of slew at ss); it was -0.3 ns after the tree. The hold
-misses end at the SRAMs' address pins (R's addr0[6] worst) and were not
-analysed in this run. No repair ran after
-global routing, since the route still overflows. The static drop rose
+
+The worst setup path runs from the front end's phase register into the
+rotator over a net that the router left long (18 ns of slew at ss); it
+was -0.3 ns after the tree. The hold misses end at the SRAMs' address
+pins (R's addr0[6] worst) and were not analysed in this run. No repair
+ran after global routing, since the route still overflows. The static drop rose
 from 0.38% to 0.66% with half the met5 straps, against 3% allowed.
 
 Own checks on the final database: scan shift through 17 chains (7,483

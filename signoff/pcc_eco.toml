@@ -88,10 +88,6 @@ load_ff = 20
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-[[timing.macro_pin]]
-name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
-reason = "the macro's 0.04 ns transition limit on address and mask pins is met by no sky130hd cell; drivers beside the pins are held to the SDC's limit"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -641,12 +641,39 @@ if {$antenna_global} { add_diodes $violating }
 # DETAILED ROUTE
 # The router works over the whole die whatever the change, and on a base whose own routing is not
 # clean it spends each iteration on the base's markers; ECO_ROUTE_ITERATIONS bounds it
+# On run 17's base the router stopped with DRT-1231 on a pin of a net that the ECO did not touch. The
+# wires of such a net are destroyed as well, and the router starts again.
+proc route_detailed {} {
+  set unrouted {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::eco_out/eco_route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: DRT-1231 names $inst_name, which is not in the block" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[lsearch -exact $unrouted $net] >= 0 || [llength $unrouted] >= 10} { error $message }
+    lappend unrouted $net
+    puts "eco: DRT-1231 on $inst_name/$pin_name, wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return $unrouted
+}
+
 set antenna_detailed -1
 set route_seconds {}
+set access_nets {}
 if {$detailed_route_enabled} {
   for {set round 0} {$round < $antenna_rounds} {incr round} {
     set start [clock seconds]
-    detailed_route -output_drc $eco_out/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    lappend access_nets {*}[route_detailed]
     lappend route_seconds [expr {[clock seconds] - $start}]
     set violating [antenna_violations $changed_nets $antenna_report]
     set antenna_detailed [llength $violating]
@@ -779,7 +806,7 @@ puts $report "base cells moved: [llength $moved] of $base_count compared"
 foreach name $moved { puts $report "  $name" }
 puts $report "fill: [expr {[dict size $removed_fill] + $fill_restored}] removed, $fill_restored put back under their names, $fill_added placed as new"
 puts $report "antenna diodes added: [llength $diodes]"
-puts $report "nets routed again: [llength $changed_nets]"
+puts $report "nets routed again: [llength $changed_nets], and [llength $access_nets] untouched nets after DRT-1231[expr {[llength $access_nets] ? " ([join [lmap net $access_nets {$net getName}] {, }])" : ""}]"
 puts $report "scan chains: [dict size $eco_chains] traced, the new registers in [join $chains_changed {, }], the rest as in the base's listing"
 puts $report "antenna violations on changed nets: $antenna_global on the global routes, [expr {$antenna_detailed < 0 ? "not checked on detailed routes" : "$antenna_detailed on the detailed routes"}]"
 puts $report "detailed route: [expr {$detailed_route_enabled ? "[llength $route_seconds] runs to iteration $route_iterations, [join $route_seconds { s, }] s" : "not run"}]"

@@ -204,7 +204,10 @@ the channel, the static drop per strap and the macro supply vias held.
        keeps 60 um to the core edge. The last inverter sits within about
        35 um of its pin.
      - signoff's electrical check on every SRAM address, mask and ``dout``
-       pin; the floorplan check on the band positions
+       pin, against the macro's own 0.04 ns since commit ``1c503fc``; the
+       floorplan check on the band positions. Run 17: 148 of the 149
+       driven pins within 0.04 ns at ss, W0's ``addr1[7]`` at 0.040020 ns
+       on the unfinished route (open)
    * - DR-20
      - With the south channel blocked, a pin on the channel side of the
        south row reaches a site only through a gap 560 to 760 um away:

@@ -413,56 +413,70 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
-Results on the run-14 base
+Results on the run-17 base
 --------------------------
 
-``make eco-gds`` ran the stage on run 14's routed database with detailed
-routing of the changed nets (its first use: the diode step stopped on a
-script fault, fixed in ``e24fc07``, and the stage ran again), then
-``make signoff-run-eco`` and ``make handoff-eco``.
+``make eco-gds`` ran the stage on run 17's routed database with detailed
+routing of the changed nets, then ``make signoff-run-eco``,
+``make signoff-own-eco`` and ``make handoff-eco``. Run 14's figures stand
+beside them.
 
-=============================== ===================================================
-figure                          run 14 base
-=============================== ===================================================
-cells added                     100, of them 4 registers and 8 antenna diodes (at
+=============================== ========================== ==========================
+figure                          run 17 base                run 14 base
+=============================== ========================== ==========================
+cells added                     134, of them 4 registers   100, of them 4 registers
+                                and 49 antenna diodes (at  and 8 antenna diodes
                                 most 150)
-base cells moved                0 of 205,555 compared (at most 300)
-dead gates removed              3
-nets routed again               138, detail-routed in two router runs bounded at
-                                iteration 1 (674 s and 570 s)
-antenna on the changed nets     0 on the global routes, 0 on the detailed routes
-new registers' chain            ``scan_in_core[2]``, 17 chains traced
-setup, ss, through the patch    -0.171 ns, ``rst_core_n`` to ``adapt[15]``, on the
-                                stage's own extraction
-hold, ff, through the patch     +0.031 ns
-=============================== ===================================================
+base cells moved                0 of 207,942 compared (at  0 of 205,555 compared
+                                most 300)
+dead gates removed              3                          3
+nets routed again               131, and one untouched     138
+                                net after DRT-1231
+detailed router runs            3, bounded at iteration 1  2, bounded at iteration 1
+                                (1,142, 661 and 524 s)     (674 and 570 s)
+antenna on the changed nets     0 on the global and on the 0 and 0
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``        ``scan_in_core[2]``
+setup at ss into the new        +0.423 ns (func), -2.379   -0.171 ns on the stage's
+registers, sign-off             ns (shift, from            own extraction
+                                ``rst_core_n``)
+=============================== ========================== ==========================
+
+On run 17's base the detailed router stopped in its first run with
+DRT-1231 on ``u_front_end.step_held[2]``'s reset pin, a net that the ECO
+did not touch. The stage now destroys that net's wires and starts the
+router again, and the router went through. The changed nets picked up antenna
+violations on three rounds of detailed routes (13, then 1, then 0), which
+took the diode count to 49, against 8 on run 14.
 
 ``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
 passed, among them equivalence with the changed RTL, the frozen base and
 tree, parasitics on every net, the bench with the threshold cases,
-gate-level simulation, coverage, mutants and the goals on cells added and
-moved. Routing, antenna, DRC, LVS, slack, clocks and electrical stay open
-with the base's own items (``pcc:`` in ``signoff/pending``). The own checks
-of ``pcc_eco`` (``make signoff-own-eco``) pass scan shift (17 chains, 7,487
-flops, 123 lockup latches), the pass-through stages and the four-state
-simulation, and fail the ``clk_dec`` insertion check at 6.257 ns on
-``pt_credit_out[1]``, as the base does. ``make handoff-eco`` wrote all 13
-views of ``pcc_eco`` from the ECO's final database.
+gate-level simulation, coverage, mutants and the goals on cells added (85 by
+the command's count, which is the 134 less the 49 diodes) and moved (0).
+Routing, antenna, DRC, LVS, slack, clocks and electrical stay open with the
+base's own items. The own checks of ``pcc_eco`` (``make signoff-own-eco``)
+pass scan shift (17 chains, 7,487 flops, 123 lockup latches), the
+pass-through stages and the four-state simulation, and fail the ``clk_dec``
+insertion check at 4.025 ns, as the base does. ``make handoff-eco`` wrote
+all 13 views of ``pcc_eco`` from the ECO's final database.
 
 Open items
 ----------
 
-- Through the patch, setup at ss reads -0.171 ns from ``rst_core_n`` to
-  ``adapt[15]`` on the stage's own extraction of run 14 (run 13, at global
-  route: ``stage1_sum[1]`` and ``stage1_sum[12]`` by 0.049 ns). The
-  sign-off slack of ``pcc_eco`` is dominated by the base's own misses, so
-  the patch's paths are not yet judged on a clean base.
+- In the shift mode at ss, the new ``adapt`` registers miss setup by up to
+  2.379 ns from ``rst_core_n``, as the base's own registers on that port
+  do (-2.980 ns). The sign-off slack of ``pcc_eco`` is dominated by the
+  base's own misses, so the patch's paths are not yet judged on a clean
+  base.
 - The ECO's detailed routing runs over the whole die and, on a base whose
   route is unfinished, spends its iterations on the base's markers (two
-  runs of about ten minutes each on run 14).
-- The incremental global route of the diode step wrote its congestion
-  report under a garbled file name in the working folder on run 14
-  (OpenROAD's, not the script's name), which was deleted after the run.
+  runs of about ten minutes each on run 14, three of 9 to 19 minutes on
+  run 17).
+- The incremental global route wrote its congestion report under a
+  garbled file name in the working folder on runs 14 and 17 (OpenROAD's,
+  not the script's name), and the report named in the script was never
+  written. The files were deleted after the runs.
 - Whether the sign-off command counts fill among ``cells_added`` is not known.
   The stage keeps 95% of the removed fillers' names for that reason. The
   goals on cells added and moved passed in run 14.

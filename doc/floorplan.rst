@@ -296,6 +296,16 @@ They sit on short branches near the root and on lightly loaded gated
 branches. The port registers lie within 0.35 ns of their mean, inside the
 sign-off command's 0.5 ns for a design with macros.
 
+Run 17 spreads wider, on the same tree plan over the three-row floorplan.
+After the tree, with placement parasitics at ss, ``clk_core`` reached its
+sinks from 1.62 to 6.51 ns and ``clk_dec`` from 0.90 to 2.75 ns. Extracted
+from its unfinished route, the mean ``clk_core`` arrival is 5.99 ns at ss,
+the port registers lie up to 0.896 ns from their mean, and the largest
+``clk_dec`` insertion is 4.025 ns. The global router sends the clock nets
+round the congested squares like any other net, which adds the difference:
+``clk_dec_port`` runs 3,703 um for 838 um between its pins
+(record of run 17).
+
 Timing budgets
 --------------
 

@@ -42,6 +42,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 16      street sections at half     GDS and    -16.026 ns extracted  about -1,000  -0.636 ns   14,297   9204  678,651
         density, met5 straps every  sign-off   (-0.723 / +1.881 ns   ns
         54.4 um, 100 routing rounds            after the tree)
+17      W1 150 um west of the       GDS and    -3.820 ns extracted   -739.4 ns     -0.237 ns   7,988    6098  668,040
+        middle row's end            sign-off   (-1.127 / +2.011 ns
+                                               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -1,31 +1,31 @@
 name,figure,value
 pcc,bench_block_cycles,8997
 pcc,bench_latency_cycles,12
-pcc,cell_area_um2,678651
+pcc,cell_area_um2,668039
 pcc,core_area_um2,3.80538e+06
 pcc,die_area_um2,3.84795e+06
-pcc,excepted_endpoints,2204
+pcc,excepted_endpoints,2184
 pcc,exceptions,6
-pcc,hold_slack_ns,-1.88015
+pcc,hold_slack_ns,-0.509043
 pcc,max_delays_ns,5
 pcc,period_ns,12.2
-pcc,power_mw,155.265
-pcc,setup_slack_ns,-16.0256
+pcc,power_mw,153.304
+pcc,setup_slack_ns,-3.81947
 pcc,synth_cells,55592
-pcc,timed_endpoints,34842
-pcc,wire_length_um,5.33792e+06
+pcc,timed_endpoints,34776
+pcc,wire_length_um,5.08252e+06
 pcc_eco,bench_block_cycles,8997
 pcc_eco,bench_latency_cycles,12
-pcc_eco,cell_area_um2,659279
+pcc_eco,cell_area_um2,668969
 pcc_eco,core_area_um2,3.80538e+06
 pcc_eco,die_area_um2,3.84795e+06
-pcc_eco,excepted_endpoints,2190
+pcc_eco,excepted_endpoints,2206
 pcc_eco,exceptions,6
-pcc_eco,hold_slack_ns,-0.940973
+pcc_eco,hold_slack_ns,-0.502392
 pcc_eco,max_delays_ns,5
 pcc_eco,period_ns,12.2
-pcc_eco,power_mw,155.163
-pcc_eco,setup_slack_ns,-7.94004
+pcc_eco,power_mw,153.357
+pcc_eco,setup_slack_ns,-3.82337
 pcc_eco,synth_cells,56235
-pcc_eco,timed_endpoints,34812
-pcc_eco,wire_length_um,5.0039e+06
+pcc_eco,timed_endpoints,34803
+pcc_eco,wire_length_um,5.09725e+06

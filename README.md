@@ -9,24 +9,21 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 16: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run16.png)
+![routed layout of run 17: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run17.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
-rows inside the fixed outline (run 13). Run 16 held the street sections
-beside the middle row to half density in global placement, thinned the
-met5 straps and gave the global router 100 rounds, then took the block to
-GDS and through the sign-off command and the own checks. The command's
+rows inside the fixed outline (run 13), with W1 150 um short of the middle
+row's east end since run 17. Run 17 took the block to GDS and through the
+sign-off command, the own checks, the hand-off and the ECO. The command's
 verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
 every check of the function, the netlist, placement, the power grid, IR
 drop and parasitics passes, and routing, antennas, DRC, LVS, slack, clocks
 and electrical stay open, because global routing after the tree still
-overflows by 14,297 cells (run 16, half of run 14's 29,858) and six
-detailed-routing iterations leave 53,898 violations. The flow now also
-moves W1 150 um west of the middle row's end, which overflowed by 7,988
-in a trial and has not yet been routed. The ECO revision `pcc_eco` is
-laid out on run 14's database with its changed nets detail-routed, so it
-inherits every open item of that base.
+overflows by 7,988 cells (run 17, against 14,297 in run 16) and six
+detailed-routing iterations leave 32,688 violations. The ECO revision
+`pcc_eco` is laid out on run 17's database with its changed nets
+detail-routed, so it inherits every open item of that base.
 
 ## Targets and results
 
@@ -36,37 +33,36 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 16) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 16) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 16) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 16) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 16) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 16) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 17) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 17) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 17) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 17) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 17) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 17) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 16) |
-| global routing overflow after the tree | none | 14,297 (7,988 in trial g, W1 moved, not yet routed) | run 16 (open) |
-| setup WNS, extracted, func | 0 | -16.026 ns at ss (999 of 16,175 endpoints), -2.000 ns at tt (2); ff passes | signoff slack (run 16, open) |
-| hold WNS, extracted, func | 0 | -1.880 ns at ss, -1.167 ns at tt, -0.636 ns at ff (148 to 197 endpoints) | signoff slack (run 16, open) |
-| port skew | 0.5 ns | 1.020 ns clk_core at ss; clk_dec passes | signoff clocks (run 16, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.173 ns extracted on the unfinished route | `check-insertion` (run 16, open) |
-| SRAM address and mask slew | 0.04 ns | 0.036 to 0.038 ns on all 149 driven pins, placement estimate | run 13 driver record |
-| static IR drop | 3% per rail | 0.66% VDD, 0.56% VSS | signoff ir (run 16) |
-| router violations | 0 | 53,898 from the router; 26,001 in the command's listing, 15,419 of them shorts | signoff routing (run 16, open) |
-| DRC | 0 | 9,204 markers in 22 rules | signoff drc (run 16, open) |
-| LVS | clean | 291 shorts, 2,078 wires at the SRAMs' inner met2 | signoff lvs (run 16, open) |
-| antenna | 0 | 1,408 nets | signoff antenna (run 16, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 16) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 16) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 16) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 16) |
-| ECO cells added and moved | at most 150 and 300 | 100 added (4 registers, 8 diodes), 0 moved | `eco.rpt` (run 14) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 14) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 17) |
+| global routing overflow after the tree | none | 7,988 | run 17 (open) |
+| setup WNS, extracted, func | 0 | -3.820 ns at ss (879 of 16,142 endpoints); tt and ff pass | signoff slack (run 17, open) |
+| hold WNS, extracted, func | 0 | -0.509 ns at ss, -0.415 ns at tt, -0.237 ns at ff (68 to 127 endpoints) | signoff slack (run 17, open) |
+| port skew | 0.5 ns | 0.896 ns clk_core at ss, 0.503 ns at tt; clk_dec passes | signoff clocks (run 17, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.025 ns extracted on the unfinished route | `check-insertion` (run 17, open) |
+| SRAM address and mask slew | 0.04 ns | W0's addr1[7] 0.040020 ns at ss; every other driven pin within 0.04 ns at ss, tt and ff | signoff electrical (run 17, open) |
+| static IR drop | 3% per rail | 0.66% VDD, 0.56% VSS | signoff ir (run 17) |
+| router violations | 0 | 32,688 from the router; 24,489 in the command's listing, 17,651 of them shorts | signoff routing (run 17, open) |
+| DRC | 0 | 6,098 markers in 19 rules | signoff drc (run 17, open) |
+| LVS | clean | 221 shorts, 1,141 wires at the SRAMs' inner met2 | signoff lvs (run 17, open) |
+| antenna | 0 | 1,174 nets | signoff antenna (run 17, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 17) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 17) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 17) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 17) |
+| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes), 0 moved | `eco.rpt` (run 17) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 17) |
 
-The figures of run 16 come from the flow of commit `caed687`;
-runs/16-street-density.rst lists them with the tool's own lines and the
-trials that led to it. The ECO rows are run 14's (flow of `30d4128`, ECO
-stage from `e24fc07`, runs/14-density-and-scan-order.rst): the ECO and the
-hand-off were not run again on run 16's database.
+The figures of run 17 come from the flow of commit `eb2c35a`, the
+sign-off configuration of `1c503fc` and the ECO stage of `1352da6`. Run
+17's record in `runs/` lists them with the tool's own lines, the trials
+made beside it and the ECO.
 
 ## RTL freeze
 
@@ -80,31 +76,33 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 16, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 14's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 14's database: 100 cells added, none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` writes all 13 views |
+| `pcc` | the base | SIGNOFF OPEN on run 17, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 17's database |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 17's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing
-  after the tree: 14,297 in run 16, against 29,858 in run 14. The rest sits
-  in the corridor beside the north street, where engine 1 sat, and over
-  M1 and W1. Moving W1 150 um west gave 7,988 in a trial (runs/16). That
-  move is in the flow and has not been routed. Six detailed-routing
-  iterations leave 53,898 violations, and DRC, LVS and antennas follow
-  from them.
-- Timing. No repair runs after global routing while it overflows. The
-  worst setup path (-16.026 ns at ss) runs from the front end's phase
-  register into the rotator on nets that the unfinished route lengthened.
-  Hold misses sit at the SRAMs' address pins.
-- Clocks. clk_core port skew is 1.020 ns at ss on 55 of 135 port
-  registers, and clk_dec insertion reads 4.173 ns on the unfinished route
-  (3.5 ns allowed). The tree stage's rejoining of stray sinks (`ff6de33`)
-  cleared run 14's clk_dec port skew, removal and pulse-width misses.
+  after the tree: 7,988 in run 17, where the router stopped by itself. The
+  rest sits in the north street east of x = 1,600 um, over M1 and W1, and
+  over V0, where nets cross the macros on met5 alone. Six detailed-routing
+  iterations leave 32,688 violations, and DRC, LVS and antennas follow from
+  them. Holding the east ends of the outer rows to 35% density made it
+  worse (24,653 against 14,601 at 30 rounds, record of run 17).
+- Timing. No repair runs after global routing while it overflows; tried
+  under the overflow, `repair_design` made no progress in 45 minutes. The
+  worst setup path (-3.820 ns at ss) runs from a port register of the front
+  end into V0's request gate, launched 1.9 ns after the gate's clock.
+- Clocks. The global router detours clock nets round the congestion like
+  any other net: `clk_dec_port` runs 3,703 um for 838 um between its pins,
+  and clk_dec insertion reads 4.025 ns (3.5 ns allowed). The worst hold
+  misses and the clk_core port skew (0.896 ns at ss) come from such nets.
+- One SRAM address pin, W0's addr1[7], is 0.02 ps over the macro's 0.04
+  ns at ss on the unfinished route. The `[[timing.macro_pin]]` entry is
+  gone, so the command checks every address and mask pin against 0.04 ns.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 16), within the limits.
-- One whole `make signoff` in one command was not run: run 16's flow and
-  sign-off ran by their own targets (`make flow-gds`, `make signoff-run`,
-  `make signoff-own`), and the ECO and hand-off were last run on run 14.
+  draw (17 of 20) survive (signoff mutants, run 17), within the limits.
+- One whole `make signoff` in one command was not run: run 17's flow,
+  sign-off, hand-off and ECO ran by their own targets.
 
 ## Using it
 

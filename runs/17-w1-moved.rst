@@ -130,6 +130,12 @@ the address registers). The worst setup path, from the front end's
 port-register tree 1.9 ns after the gate's clock, through a chain of long
 wire buffers.
 
+The latest clk_core port register, engine 0's ``product_pass_re[16]``
+(6.88 ns at ss against a mean of 5.99 ns), hangs below
+``clknet_3_4_0_clk_core_port``, routed 2,311 um for 936 um between its
+pins, and ``delaybuf_72_clk_core``, a delay buffer of the tree builder
+that drives eight sinks spread over 1,504 um (595 fF, 1.27 ns at ss).
+
 Clock nets from met2 instead of met3 did not change their shape (see the
 trials below): the 2D route is decided before the layers. The clock
 routes improve only where the overflow goes.

@@ -95,8 +95,9 @@ runs in CI from this commit on.
 - Clocks. The global router detours clock nets round the congestion like
   any other net: `clk_dec_port` runs 3,703 um for 838 um between its pins,
   and clk_dec insertion reads 4.025 ns (3.5 ns allowed). The worst hold
-  miss comes from such a net. The clk_core port skew (0.896 ns at ss) was
-  not traced to its nets in this run.
+  miss comes from such a net. The latest port register (0.896 ns after the
+  mean at ss) sits below a tree branch routed 2.5 times its half-perimeter
+  and a delay buffer whose eight sinks spread over 1.5 mm.
 - One SRAM address pin, W0's addr1[7], is 0.02 ps over the macro's 0.04
   ns at ss on the unfinished route. The `[[timing.macro_pin]]` entry is
   gone, so the command checks every address and mask pin against 0.04 ns.

@@ -184,6 +184,15 @@ um^2, engine 1 5,191 um^2, pass-through 3,916 um^2, unnamed logic
 they serve, and the wire grew by 9%, as in run 16's trial e. None of the
 four went into the flow.
 
+More router passes
+------------------
+
+Run 17's global routes were given to the detailed router again, outside
+the flow, with 20 passes on six threads. Its first six passes repeated the
+flow's counts exactly, and the next two gave 30,907 and 29,586, about 4% a
+pass. The run was stopped with the session after its eighth pass. More
+passes alone will not clear a route that overflows by 7,988 cells.
+
 Flow figures and sign-off figures
 ---------------------------------
 

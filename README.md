@@ -85,8 +85,8 @@ runs in CI from this commit on.
   after the tree: 7,988 in run 17, where the router stopped by itself. The
   rest sits in the north street east of x = 1,600 um, over M1 and W1, and
   over V0, where nets cross the macros on met5 alone. Six detailed-routing
-  iterations leave 32,688 violations, and DRC, LVS and antennas follow from
-  them. Holding the east ends of the outer rows to 35% density made it
+  iterations leave 32,688 violations, and two more gave 29,586, so more
+  passes alone will not clear it. DRC, LVS and antennas follow from them. Holding the east ends of the outer rows to 35% density made it
   worse (24,653 against 14,601 at 30 rounds, record of run 17).
 - Timing. No repair runs after global routing while it overflows; tried
   under the overflow, `repair_design` made no progress in 45 minutes. The

@@ -238,8 +238,16 @@ Power grid
 ----------
 
 met1 rails follow the rows. met4 straps of 1.6 um, VDD and VSS alternating
-every 20 um, cover every part of the core that no macro halo covers: the
-streets, the opening, the gaps, the channel and the corridor. met5 straps
+every 40 um, cover the streets, the opening, the channel and the corridor,
+and stop at the macro halos. The rows of a gap band reach no other strap,
+so each gap between two macros, or between a macro and the core's west
+edge, holds straps of its own every 20 um, 10 um clear of the others.
+Every met4 strap takes about three met4 tracks, and its via stacks down to
+the rails take met2 and met3 tracks along it. Against the straps every
+20 um of runs 13 to 17, the global router counts 4.3% more met4 capacity
+and 2.6% more met2, and the overflow after the tree fell by a fifth on the
+same placement (runs/18). The grid's drop, estimated by the flow's own analysis at ss,
+rose from 1.71% to 1.83% on VDD. met5 straps
 of 3.2 um, alternating every 54.4 um, run east-west over the whole die and
 end in supply pins on the west and east die edges. The south channel holds
 a VDD and VSS pair of its own, 27.2 um apart, since its rows meet no other

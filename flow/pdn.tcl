@@ -28,9 +28,34 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 
 # met4 straps, VDD and VSS alternating at half the pitch, stop at the macro halos. They serve the
-# streets, the opening, the gap bands, the channel and the corridor alike.
+# streets, the opening, the channel and the corridor.
 add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch \
   -offset [on_grid [expr {$strap4_pitch / 4}]] -spacing [on_grid [expr {$strap4_pitch / 2 - $strap4_width}]]
+
+# A gap between two macros, or between a macro and the core edge, holds band rows that reach no other
+# strap, so it gets VDD and VSS straps of its own every gap_strap_step, clear of the main straps
+set gap_columns {}
+dict for {row names} $macro_rows {
+  set edges [list $core_x0]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box xMax]] + $macro_halo}]
+  }
+  foreach {x0 x1} [lrange $edges 0 end-1] {
+    if {$x1 - $x0 < 2 * $macro_gap && [lsearch -exact $gap_columns [list $x0 $x1]] < 0} { lappend gap_columns [list $x0 $x1] }
+  }
+}
+foreach column $gap_columns {
+  lassign $column x0 x1
+  set index 0
+  for {set x [expr {$core_x0 + $strap4_pitch / 8}]} {$x < $x1} {set x [expr {$x + $gap_strap_step}]} {
+    set net [expr {$index % 2 ? "VSS" : "VDD"}]
+    incr index
+    if {$x < $x0 + 1.0 || $x + $strap4_width > $x1 - 1.0} continue
+    add_pdn_stripe -grid core -layer met4 -width $strap4_width -offset [on_grid [expr {$x - $core_x0}]] \
+      -pitch [expr {2 * $core_x1}] -nets $net
+  }
+}
 
 # met5 straps run east-west over the whole die. Over a macro they cross its met4 supply bars along
 # both short edges, where the macro grid below drops its vias. The south channel's rows reach no other

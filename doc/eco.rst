@@ -476,7 +476,8 @@ Open items
 - The incremental global route wrote its congestion report under a
   garbled file name in the working folder on runs 14 and 17 (OpenROAD's,
   not the script's name), and the report named in the script was never
-  written. The files were deleted after the runs.
+  written. The files were deleted after the runs, and the stage no longer
+  asks for that report.
 - Whether the sign-off command counts fill among ``cells_added`` is not known.
   The stage keeps 95% of the removed fillers' names for that reason. The
   goals on cells added and moved passed in run 14.

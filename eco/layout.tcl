@@ -589,7 +589,7 @@ set changed_nets [lsort -unique $changed_nets]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_out/eco_congestion.rpt
+global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed_nets] nets routed again"
 
 # ANTENNAS
@@ -629,7 +629,7 @@ proc add_diodes {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $::eco_out/eco_congestion_antenna.rpt
+  global_route -end_incremental -allow_congestion
 }
 
 set antenna_report [open $eco_out/eco_antennas.rpt w]

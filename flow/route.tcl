@@ -42,7 +42,7 @@ if {$overflow == 0} {
   close_macro_tops
   detailed_placement
   open_macro_tops
-  global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/route_congestion_repair.rpt
+  global_route -end_incremental
   global_connect
 } else {
   puts "route: timing repair left out, $overflow cells of overflow"

@@ -312,7 +312,10 @@ the port registers lie up to 0.896 ns from their mean, and the largest
 ``clk_dec`` insertion is 4.025 ns. The global router sends the clock nets
 round the congested squares like any other net, which adds the difference:
 ``clk_dec_port`` runs 3,703 um for 838 um between its pins
-(record of run 17).
+(record of run 17). Run 18 has the same placement and tree on a less
+congested route, and its ``clk_dec`` insertion reads 4.150 ns, with the
+``clk_core`` port registers up to 0.785 ns and the ``clk_dec`` ones up to
+0.511 ns from their means at ss.
 
 Timing budgets
 --------------

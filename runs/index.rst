@@ -45,6 +45,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 17      W1 150 um west of the       GDS and    -3.820 ns extracted   -739.4 ns     -0.237 ns   7,988    6098  668,040
         middle row's end            sign-off   (-1.127 / +2.011 ns
                                                after the tree)
+18      met4 straps every 40 um,    GDS and    -9.406 ns extracted   -688 ns       -0.391 ns   6,603    5133  668,040
+        gap straps every 20 um      sign-off   (-1.127 / +2.011 ns
+                                               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

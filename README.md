@@ -9,21 +9,22 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 17: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run17.png)
+![routed layout of run 18: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run18.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
 rows inside the fixed outline (run 13), with W1 150 um short of the middle
-row's east end since run 17. Run 17 took the block to GDS and through the
-sign-off command, the own checks, the hand-off and the ECO. The command's
-verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
-every check of the function, the netlist, placement, the power grid, IR
-drop and parasitics passes, and routing, antennas, DRC, LVS, slack, clocks
-and electrical stay open, because global routing after the tree still
-overflows by 7,988 cells (run 17, against 14,297 in run 16) and six
-detailed-routing iterations leave 32,688 violations. The ECO revision
-`pcc_eco` is laid out on run 17's database with its changed nets
-detail-routed, so it inherits every open item of that base.
+row's east end since run 17 and met4 straps half as dense since run 18.
+Run 18 took the block to GDS and through the sign-off command, the own
+checks, the hand-off and the ECO. The command's verdict for `pcc` is
+SIGNOFF OPEN with `signoff/pending` brought up to it: every check of the
+function, the netlist, placement, the power grid, IR drop and parasitics
+passes, and routing, antennas, DRC, LVS, slack, clocks and electrical stay
+open, because global routing after the tree still overflows by 6,603 cells
+(run 18, against 7,988 in run 17) and six detailed-routing iterations leave
+25,390 violations. The ECO revision `pcc_eco` is laid out on run 18's
+database with its changed nets detail-routed, so it inherits every open
+item of that base.
 
 ## Targets and results
 
@@ -33,29 +34,29 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 17) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 17) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 17) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 17) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 17) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 17) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 18) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 18) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 18) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 18) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 18) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 18) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 17) |
-| global routing overflow after the tree | none | 7,988 | run 17 (open) |
-| setup WNS, extracted, func | 0 | -3.820 ns at ss (879 of 16,142 endpoints); tt and ff pass | signoff slack (run 17, open) |
-| hold WNS, extracted, func | 0 | -0.509 ns at ss, -0.415 ns at tt, -0.237 ns at ff (68 to 127 endpoints) | signoff slack (run 17, open) |
-| port skew | 0.5 ns | 0.896 ns clk_core at ss, 0.503 ns at tt; clk_dec passes | signoff clocks (run 17, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.025 ns extracted on the unfinished route | `check-insertion` (run 17, open) |
-| SRAM address and mask slew | 0.04 ns | W0's addr1[7] 0.040020 ns at ss; every other driven pin within 0.04 ns at ss, tt and ff | signoff electrical (run 17, open) |
-| static IR drop | 3% per rail | 0.66% VDD, 0.56% VSS | signoff ir (run 17) |
-| router violations | 0 | 32,688 from the router; 24,489 in the command's listing, 17,651 of them shorts | signoff routing (run 17, open) |
-| DRC | 0 | 6,098 markers in 19 rules | signoff drc (run 17, open) |
-| LVS | clean | 221 shorts, 1,141 wires at the SRAMs' inner met2 | signoff lvs (run 17, open) |
-| antenna | 0 | 1,174 nets | signoff antenna (run 17, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 17) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 17) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 17) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 17) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 18) |
+| global routing overflow after the tree | none | 6,603 | run 18 (open) |
+| setup WNS, extracted, func | 0 | -9.406 ns at ss (800 of 16,142 endpoints); tt and ff pass | signoff slack (run 18, open) |
+| hold WNS, extracted, func | 0 | -0.938 ns at ss, -0.678 ns at tt, -0.391 ns at ff (60 to 147 endpoints) | signoff slack (run 18, open) |
+| port skew | 0.5 ns | 0.785 ns clk_core and 0.511 ns clk_dec at ss; both pass at tt and ff | signoff clocks (run 18, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.150 ns extracted on the unfinished route | `check-insertion` (run 18, open) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 18) |
+| static IR drop | 3% per rail | 0.64% VDD, 0.58% VSS | signoff ir (run 18) |
+| router violations | 0 | 25,390 from the router; 23,313 in the command's listing, 17,736 of them shorts | signoff routing (run 18, open) |
+| DRC | 0 | 5,133 markers in 18 rules | signoff drc (run 18, open) |
+| LVS | clean | 240 shorts, 967 wires at the SRAMs' inner met2 | signoff lvs (run 18, open) |
+| antenna | 0 | 1,177 nets | signoff antenna (run 18, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 18) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 18) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 18) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 18) |
 | ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes), 0 moved | `eco.rpt` (run 17) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 17) |
 
@@ -82,28 +83,28 @@ runs in CI from this commit on.
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing
-  after the tree: 7,988 in run 17, where the router stopped by itself. The
-  rest sits in the north street east of x = 1,600 um, over M1 and W1, and
-  over V0, where nets cross the macros on met5 alone. Six detailed-routing
-  iterations leave 32,688 violations, and two more gave 29,586, so more
-  passes alone will not clear it. DRC, LVS and antennas follow from them. Holding the east ends of the outer rows to 35% density made it
-  worse (24,653 against 14,601 at 30 rounds, record of run 17).
+  after the tree: 6,603 in run 18, where the router stopped by itself. The
+  rest sits in the north street beside the corridor, over M1 and W1, and
+  over V0, where nets cross the macros on met5 alone. In the north street
+  beside the corridor engine 1 and the power update sit on both sides of
+  the street, and the pass-through's long wires are sent west over M1 and
+  W1 (64 and 31 of them in run 18's global routes). Six detailed-routing
+  iterations leave 25,390 violations; DRC, LVS and antennas follow from
+  them. Halving the met4 straps again (trial T7 of run 18) lowered the
+  overflow at 30 rounds by another 13% on the same placement and is the
+  next step.
 - Timing. No repair runs after global routing while it overflows; tried
   under the overflow, `repair_design` made no progress in 45 minutes. The
-  worst setup path (-3.820 ns at ss) runs from a port register of the front
-  end into V0's request gate, launched 1.9 ns after the gate's clock.
+  worst setup path (-9.406 ns at ss, run 18) ends inside engine 1 behind a
+  gate that drives 701 fF, a net that the unfinished route lengthened.
 - Clocks. The global router detours clock nets round the congestion like
-  any other net: `clk_dec_port` runs 3,703 um for 838 um between its pins,
-  and clk_dec insertion reads 4.025 ns (3.5 ns allowed). The worst hold
-  miss comes from such a net. The latest port register (0.896 ns after the
-  mean at ss) sits below a tree branch routed 2.5 times its half-perimeter
-  and a delay buffer whose eight sinks spread over 1.5 mm.
-- One SRAM address pin, W0's addr1[7], is 0.02 ps over the macro's 0.04
-  ns at ss on the unfinished route. The `[[timing.macro_pin]]` entry is
-  gone, so the command checks every address and mask pin against 0.04 ns.
+  any other net. In run 17 `clk_dec_port` ran 3,703 um for 838 um between
+  its pins; clk_dec insertion reads 4.150 ns in run 18 (3.5 ns allowed).
+  The worst hold miss comes from such a net. Port skew at ss is 0.785 ns
+  on clk_core and 0.511 ns on clk_dec (run 18), within 0.5 ns at tt and ff.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 17), within the limits.
-- One whole `make signoff` in one command was not run: run 17's flow,
+  draw (17 of 20) survive (signoff mutants, run 18), within the limits.
+- One whole `make signoff` in one command was not run: run 18's flow,
   sign-off, hand-off and ECO ran by their own targets.
 
 ## Using it

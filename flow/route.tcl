@@ -23,7 +23,7 @@ foreach {layer adjustment} $route_adjustments {
 utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt -verbose
 set text [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)\s*$} $text -> overflow]} {
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
   error "route: no total overflow in the global router's report"
 }
 puts "route: global routing overflow $overflow"

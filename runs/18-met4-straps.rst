@@ -160,7 +160,11 @@ The grid trials (T6, T6b, T7) keep run 17's placement, so their figures
 differ only by the routing capacity. T6b's met5 straps took the flow's
 drop estimate to 2.33% and 2.49% for 2.5% less overflow. T7 halves the
 main met4 straps again and gains another 13%, at 2.13% and 1.93% by the
-same estimate. T7 was found while this run routed and is the next step.
+same estimate. With 100 rounds, as the flow runs them, T7 overflowed by
+6,274 against this run's 6,603, so the straps are no longer where most of
+the overflow comes from. T7's route stage stopped on its own report: the
+router printed its total as ``7 /  9 / 6274``, with two spaces, which the
+stage's pattern did not accept. The pattern now takes any spacing.
 
 T8 moves the 33 received-sample pins from the south street to the
 channel's height, since they feed only W2's write port in the channel.

@@ -91,8 +91,8 @@ runs in CI from this commit on.
   W1 (64 and 31 of them in run 18's global routes). Six detailed-routing
   iterations leave 25,390 violations; DRC, LVS and antennas follow from
   them. Halving the met4 straps again (trial T7 of run 18) lowered the
-  overflow at 30 rounds by another 13% on the same placement and is the
-  next step.
+  overflow on the same placement by another 13% at 30 rounds, but only to
+  6,274 at 100.
 - Timing. No repair runs after global routing while it overflows; tried
   under the overflow, `repair_design` made no progress in 45 minutes. The
   worst setup path (-9.406 ns at ss, run 18) ends inside engine 1 behind a

@@ -413,6 +413,50 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-18 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 18's routed database, then ``make
+signoff-run-eco``, ``make signoff-own-eco`` and ``make handoff-eco``.
+
+=============================== ========================== ==========================
+figure                          run 18 base                run 17 base
+=============================== ========================== ==========================
+cells added                     143, of them 4 registers   134, of them 4 registers
+                                and 58 antenna diodes (85  and 49 antenna diodes (85
+                                by the command's count, at by the command's count)
+                                most 150)
+base cells moved                0 of 207,936 compared      0 of 207,942 compared
+dead gates removed              3                          3
+nets routed again               131                        131, and one untouched
+                                                           net after DRT-1231
+detailed router runs            3, bounded at iteration 1  3, bounded at iteration 1
+                                (659, 570 and 519 s)       (1,142, 661 and 524 s)
+antenna on the changed nets     0 on the global and on the 0 and 0
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``        ``scan_in_core[1]``
+new registers at ss, sign-off   setup +0.449 ns (func),    setup +0.423 ns (func),
+                                -2.552 ns (shift, from     -2.379 ns (shift, from
+                                ``rst_core_n``); hold at   ``rst_core_n``)
+                                ff +0.409 ns
+=============================== ========================== ==========================
+
+The changed nets picked up antenna violations on the detailed routes of
+two rounds (16, then 1), which took the diode count to 58. With 143 cells
+the stage is 7 under the requirement's 150 if diodes are counted. No
+untouched net stopped the router this time.
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics on every net, the bench, gate-level simulation, coverage,
+mutants and the goals on cells added (85) and moved (0). Routing, antenna,
+DRC, LVS, slack, clocks and electrical stay open with the base's own items:
+the command lists 23,484 routing violations, 5,207 DRC markers, 264 LVS
+shorts and 1,171 antenna nets. ``make signoff-own-eco`` passes scan shift
+(7,487 flops), the pass-through stages and the four-state simulation, and
+fails the ``clk_dec`` insertion check at 4.154 ns, as the base does.
+``make handoff-eco`` wrote all 13 views of ``pcc_eco``.
+
 Results on the run-17 base
 --------------------------
 
@@ -465,8 +509,8 @@ Open items
 ----------
 
 - In the shift mode at ss, the new ``adapt`` registers miss setup by up to
-  2.379 ns from ``rst_core_n``, as the base's own registers on that port
-  do (-2.980 ns). The sign-off slack of ``pcc_eco`` is dominated by the
+  2.552 ns from ``rst_core_n`` on run 18's base, as base paths from that
+  port do (-1.266 ns at the front end's window clock gate). The sign-off slack of ``pcc_eco`` is dominated by the
   base's own misses, so the patch's paths are not yet judged on a clean
   base.
 - The ECO's detailed routing runs over the whole die and, on a base whose

@@ -185,6 +185,34 @@ received samples and the front end's write data go down from the south
 street to the channel and cross the macro's outline in the router's
 two-dimensional map.
 
+Hand-off and ECO
+----------------
+
+``make handoff`` wrote all 13 views of ``pcc`` from run 18's final
+database, and ``make handoff-selftest`` rejected its bad SPEF. The ECO
+stage laid the ADAPT[15:12] change onto run 18's routed database::
+
+    cells added: 143 (4 registers)
+    base cells moved: 0 of 207936 compared
+    antenna diodes added: 58
+    nets routed again: 131, and 0 untouched nets after DRT-1231
+    detailed route: 3 runs to iteration 1, 659 s, 570 s, 519 s
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` (23 passed, the
+base's seven classes open, 85 cells added by the command's count and none
+moved). ``make signoff-own-eco`` passed scan shift (7,487 flops),
+pass-through and four-state and failed the clk_dec insertion at 4.154 ns,
+and ``make handoff-eco`` wrote all 13 views of ``pcc_eco``. The ECO's
+figures are in the ECO note ("Threshold ECO (revision pcc_eco)", section "Results on the run-18 base").
+
+Not run
+-------
+
+Timing repair after global routing, antenna repair and a post-route ECO
+round, which the flow runs only on a clean route. One ``make signoff`` in
+one command: the parts ran by their own targets. T7 was not taken through
+detailed routing.
+
 The routed layout is ``pcc_routed_run18.png`` and the placed layout with
 the overflowing squares of global routing in red is
 ``pcc_congestion_run18.png``, both beside this record.

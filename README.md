@@ -57,13 +57,13 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 18) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 18) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 18) |
-| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes), 0 moved | `eco.rpt` (run 17) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 17) |
+| ECO cells added and moved | at most 150 and 300 | 143 added (4 registers, 58 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 18) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 18) |
 
-The figures of run 17 come from the flow of commit `eb2c35a`, the
-sign-off configuration of `1c503fc` and the ECO stage of `1352da6`. Run
-17's record in `runs/` lists them with the tool's own lines, the trials
-made beside it and the ECO.
+The figures of run 18 come from the flow of commit `71e6dba`, the
+sign-off configuration of `1c503fc` and the ECO stage of `71e6dba`. Run
+18's record in `runs/` lists them with the tool's own lines and the
+trials made beside it, and the ECO note has the ECO's.
 
 ## RTL freeze
 
@@ -77,8 +77,8 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 17, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 17's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 17's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
+| `pcc` | the base | SIGNOFF OPEN on run 18, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 18's database |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 18's database: 143 cells added (4 registers, 58 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 

@@ -48,7 +48,7 @@ dict for {row names} $macro_rows {
 foreach column $gap_columns {
   lassign $column x0 x1
   set index 0
-  for {set x [expr {$core_x0 + $strap4_pitch / 8}]} {$x < $x1} {set x [expr {$x + $gap_strap_step}]} {
+  for {set x [expr {$core_x0 + $gap_strap_step / 2}]} {$x < $x1} {set x [expr {$x + $gap_strap_step}]} {
     set net [expr {$index % 2 ? "VSS" : "VDD"}]
     incr index
     if {$x < $x0 + 1.0 || $x + $strap4_width > $x1 - 1.0} continue

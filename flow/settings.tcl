@@ -76,7 +76,7 @@ set lockup_master sky130_fd_sc_hd__dlxtn_1
 # POWER
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 80.0                      ;# met4 straps wherever no macro stands
+set strap4_pitch 160.0                     ;# met4 straps wherever no macro stands
 set gap_strap_step 20.0                    ;# met4 straps in the gaps, VDD and VSS alternating
 set strap5_width 3.2
 set strap5_pitch 108.8                     ;# met5 straps across the die, VDD to VDD

@@ -28,32 +28,6 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $t
 }
 puts "route: global routing overflow $overflow"
 
-# TIMING REPAIR
-# Against the global routes, then the changed nets are routed again. A layout that still overflows goes
-# on without it, since its wires are not yet the final ones.
-if {$overflow == 0} {
-  estimate_parasitics -global_routing
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  # The legalizer must see the macros as blocks again
-  close_macro_tops
-  detailed_placement
-  open_macro_tops
-  global_route -end_incremental
-  global_connect
-} else {
-  puts "route: timing repair left out, $overflow cells of overflow"
-}
-
-# ANTENNAS
-# Diodes go in against the global routes. On a congested die a single check took 40 minutes (run 12).
-if {$overflow == 0} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-  global_connect
-}
 close_macro_tops
 check_placement -verbose
 

@@ -34,10 +34,12 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # ANTENNAS
-# Diodes go in against the global routes, before the detailed router takes the nets
+# Diodes go in against the global routes, before the detailed router takes the nets. The repair places
+# its diodes with the legalizer, which must see the macros as blocks: with them open it failed on R, W0
+# and M1 in its second round. With them closed, five rounds on run 18's routes took 205 s.
+close_macro_tops
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin -allow_congestion
 global_connect
-close_macro_tops
 check_placement -verbose
 
 # REPORTS

@@ -207,8 +207,8 @@ the channel, the static drop per strap and the macro supply vias held.
        pin, against the macro's own 0.04 ns since commit ``1c503fc``; the
        floorplan check on the band positions. Run 17: 148 of the 149
        driven pins within 0.04 ns at ss, W0's ``addr1[7]`` at 0.040020 ns
-       on the unfinished route. Run 18: the command lists no address or
-       mask pin over 0.04 ns at ss, tt or ff
+       on the unfinished route. Runs 18 and 19: the command lists no
+       address or mask pin over 0.04 ns at ss, tt or ff
    * - DR-20
      - With the south channel blocked, a pin on the channel side of the
        south row reaches a site only through a gap 560 to 760 um away:

@@ -238,16 +238,19 @@ Power grid
 ----------
 
 met1 rails follow the rows. met4 straps of 1.6 um, VDD and VSS alternating
-every 40 um, cover the streets, the opening, the channel and the corridor,
+every 80 um, cover the streets, the opening, the channel and the corridor,
 and stop at the macro halos. The rows of a gap band reach no other strap,
 so each gap between two macros, or between a macro and the core's west
 edge, holds straps of its own every 20 um, 10 um clear of the others.
 Every met4 strap takes about three met4 tracks, and its via stacks down to
-the rails take met2 and met3 tracks along it. Against the straps every
-20 um of runs 13 to 17, the global router counts 4.3% more met4 capacity
-and 2.6% more met2, and the overflow after the tree fell by a fifth on the
-same placement (runs/18). The grid's drop, estimated by the flow's own analysis at ss,
-rose from 1.71% to 1.83% on VDD. met5 straps
+the rails take met2 and met3 tracks along it. Straps every 40 um instead
+of the 20 um of runs 13 to 17 gave the global router 4.3% more met4
+capacity and 2.6% more met2, and the overflow after the tree fell by a
+fifth on the same placement (run 18). Every 80 um gave another 3.1% of
+met4 and 2.0% of met2, and 6,274 cells of overflow instead of 6,603 after
+100 rounds (run 19). The grid's
+drop, estimated by the flow's own analysis at ss, was 1.71% on VDD with
+straps every 20 um, 1.83% every 40 um and 2.13% every 80 um. met5 straps
 of 3.2 um, alternating every 54.4 um, run east-west over the whole die and
 end in supply pins on the west and east die edges. The south channel holds
 a VDD and VSS pair of its own, 27.2 um apart, since its rows meet no other
@@ -315,7 +318,10 @@ round the congested squares like any other net, which adds the difference:
 (record of run 17). Run 18 has the same placement and tree on a less
 congested route, and its ``clk_dec`` insertion reads 4.150 ns, with the
 ``clk_core`` port registers up to 0.785 ns and the ``clk_dec`` ones up to
-0.511 ns from their means at ss.
+0.511 ns from their means at ss. Run 19, on the same tree with fewer met4
+straps, reads 3.816 ns of ``clk_dec`` insertion, its port registers within
+0.374 ns of their mean, and the ``clk_core`` port registers up to 1.017 ns
+from theirs at ss (mean 5.914 ns).
 
 Timing budgets
 --------------

@@ -48,6 +48,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 18      met4 straps every 40 um,    GDS and    -9.406 ns extracted   -688 ns       -0.391 ns   6,603    5133  668,040
         gap straps every 20 um      sign-off   (-1.127 / +2.011 ns
                                                after the tree)
+19      met4 straps every 80 um;    GDS and    -7.763 ns extracted   -741.5 ns     -0.401 ns   6,274    4117  668,040
+        repair against the global   sign-off   (-1.127 / +2.011 ns
+        routes tried and stopped               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

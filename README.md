@@ -9,20 +9,20 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 18: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run18.png)
+![routed layout of run 19: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run19.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
 rows inside the fixed outline (run 13), with W1 150 um short of the middle
-row's east end since run 17 and met4 straps half as dense since run 18.
-Run 18 took the block to GDS and through the sign-off command, the own
-checks, the hand-off and the ECO. The command's verdict for `pcc` is
+row's east end since run 17 and the main met4 straps every 80 um since
+run 19. Run 19 took the block to GDS and through the sign-off command, the
+own checks, the hand-off and the ECO. The command's verdict for `pcc` is
 SIGNOFF OPEN with `signoff/pending` brought up to it: every check of the
 function, the netlist, placement, the power grid, IR drop and parasitics
 passes, and routing, antennas, DRC, LVS, slack, clocks and electrical stay
-open, because global routing after the tree still overflows by 6,603 cells
-(run 18, against 7,988 in run 17) and six detailed-routing iterations leave
-25,390 violations. The ECO revision `pcc_eco` is laid out on run 18's
+open, because global routing after the tree still overflows by 6,274 cells
+(run 19, against 6,603 in run 18) and six detailed-routing iterations leave
+21,618 violations. The ECO revision `pcc_eco` is laid out on run 19's
 database with its changed nets detail-routed, so it inherits every open
 item of that base.
 
@@ -34,35 +34,35 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 18) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 18) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 18) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 18) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 18) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 18) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 19) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 19) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 19) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 19) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 19) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 19) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 18) |
-| global routing overflow after the tree | none | 6,603 | run 18 (open) |
-| setup WNS, extracted, func | 0 | -9.406 ns at ss (800 of 16,142 endpoints); tt and ff pass | signoff slack (run 18, open) |
-| hold WNS, extracted, func | 0 | -0.938 ns at ss, -0.678 ns at tt, -0.391 ns at ff (60 to 147 endpoints) | signoff slack (run 18, open) |
-| port skew | 0.5 ns | 0.785 ns clk_core and 0.511 ns clk_dec at ss; both pass at tt and ff | signoff clocks (run 18, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.150 ns extracted on the unfinished route | `check-insertion` (run 18, open) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 18) |
-| static IR drop | 3% per rail | 0.64% VDD, 0.58% VSS | signoff ir (run 18) |
-| router violations | 0 | 25,390 from the router; 23,313 in the command's listing, 17,736 of them shorts | signoff routing (run 18, open) |
-| DRC | 0 | 5,133 markers in 18 rules | signoff drc (run 18, open) |
-| LVS | clean | 240 shorts, 967 wires at the SRAMs' inner met2 | signoff lvs (run 18, open) |
-| antenna | 0 | 1,177 nets | signoff antenna (run 18, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 18) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 18) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 18) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 18) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 19) |
+| global routing overflow after the tree | none | 6,274 | run 19 (open) |
+| setup WNS, extracted, func | 0 | -7.763 ns at ss (810 of 16,142 endpoints); tt and ff pass | signoff slack (run 19, open) |
+| hold WNS, extracted, func | 0 | -0.991 ns at ss, -0.717 ns at tt, -0.401 ns at ff (142 to 243 endpoints) | signoff slack (run 19, open) |
+| port skew | 0.5 ns | clk_core 1.017 ns at ss and 0.534 ns at tt, passes at ff; clk_dec passes at every corner | signoff clocks (run 19, open) |
+| clk_dec insertion delay | at most 3.5 ns | 3.816 ns extracted on the unfinished route | `check-insertion` (run 19, open) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 19) |
+| static IR drop | 3% per rail | 0.68% VDD, 0.65% VSS | signoff ir (run 19) |
+| router violations | 0 | 21,618 from the router; 20,801 in the command's listing, 16,407 of them shorts | signoff routing (run 19, open) |
+| DRC | 0 | 4,117 markers in 19 rules | signoff drc (run 19, open) |
+| LVS | clean | 181 shorts, 959 wires at the SRAMs' inner met2 | signoff lvs (run 19, open) |
+| antenna | 0 | 1,222 nets | signoff antenna (run 19, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 19) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 19) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 19) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 19) |
 | ECO cells added and moved | at most 150 and 300 | 143 added (4 registers, 58 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 18) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 18) |
 
-The figures of run 18 come from the flow of commit `71e6dba`, the
+The figures of run 19 come from the flow of commit `98b9797`, the
 sign-off configuration of `1c503fc` and the ECO stage of `71e6dba`. Run
-18's record in `runs/` lists them with the tool's own lines and the
+19's record in `runs/` lists them with the tool's own lines and the
 trials made beside it, and the ECO note has the ECO's.
 
 ## RTL freeze
@@ -77,34 +77,38 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 18, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 18's database |
+| `pcc` | the base | SIGNOFF OPEN on run 19, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 19's database |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 18's database: 143 cells added (4 registers, 58 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing
-  after the tree: 6,603 in run 18, where the router stopped by itself. The
-  rest sits in the north street beside the corridor, over M1 and W1, and
-  over V0, where nets cross the macros on met5 alone. In the north street
-  beside the corridor engine 1 and the power update sit on both sides of
-  the street, and the pass-through's long wires are sent west over M1 and
-  W1 (64 and 31 of them in run 18's global routes). Six detailed-routing
-  iterations leave 25,390 violations; DRC, LVS and antennas follow from
-  them. Halving the met4 straps again (trial T7 of run 18) lowered the
-  overflow on the same placement by another 13% at 30 rounds, but only to
-  6,274 at 100.
-- Timing. No repair runs after global routing while it overflows; tried
-  under the overflow, `repair_design` made no progress in 45 minutes. The
-  worst setup path (-9.406 ns at ss, run 18) ends inside engine 1 behind a
-  gate that drives 701 fF, a net that the unfinished route lengthened.
+  after the tree: 6,274 in run 19, where the router stopped by itself. The
+  rest sits in the north street beside the corridor, over M1, and over V0
+  and W0's south face, where nets cross the macros on met5 alone. In the
+  north street beside the corridor engine 1 and the power update sit on
+  both sides of the street, and the pass-through's long wires are sent west
+  over M1 and W1. Over V0 the global router sends south-street nets round
+  the full street. Six detailed-routing iterations leave 21,618 violations,
+  and DRC, LVS and antennas follow from them. Moving W1 further west, or
+  holding the corridor at 30% density, placed the units afresh and
+  overflowed more (run 19's trials).
+- Timing. No repair runs after global routing. A stage that repaired
+  against the global routes read back from the database took setup at ss
+  from -5.805 to -2.490 ns and hold at ff from -0.524 to -0.074 ns by the
+  router's estimate, but its changed nets were routed again without the
+  other nets' usage, and the detailed router's violations doubled (run 19),
+  so it was taken out. The worst setup path (-7.763 ns at ss, run 19) runs
+  from engine 1's far-read register to the bin processor through a gate
+  that drives 491 fF of lengthened wire.
 - Clocks. The global router detours clock nets round the congestion like
-  any other net. In run 17 `clk_dec_port` ran 3,703 um for 838 um between
-  its pins; clk_dec insertion reads 4.150 ns in run 18 (3.5 ns allowed).
-  The worst hold miss comes from such a net. Port skew at ss is 0.785 ns
-  on clk_core and 0.511 ns on clk_dec (run 18), within 0.5 ns at tt and ff.
+  any other net. clk_dec insertion reads 3.816 ns in run 19 (3.5 ns
+  allowed). The worst hold miss comes from such a net. Port skew on
+  clk_core is 1.017 ns at ss and 0.534 ns at tt (run 19); clk_dec meets
+  0.5 ns at every corner.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 18), within the limits.
-- One whole `make signoff` in one command was not run: run 18's flow,
+  draw (17 of 20) survive (signoff mutants, run 19), within the limits.
+- One whole `make signoff` in one command was not run: run 19's flow,
   sign-off, hand-off and ECO ran by their own targets.
 
 ## Using it

@@ -413,6 +413,51 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-19 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 19's routed database, then ``make
+signoff-run-eco``, ``make signoff-own-eco`` and ``make handoff-eco``.
+
+=============================== ========================== ==========================
+figure                          run 19 base                run 18 base
+=============================== ========================== ==========================
+cells added                     134, of them 4 registers   143, of them 4 registers
+                                and 49 antenna diodes (85  and 58 antenna diodes (85
+                                by the command's count, at by the command's count)
+                                most 150)
+base cells moved                0 of 207,944 compared      0 of 207,936 compared
+dead gates removed              3                          3
+nets routed again               131                        131
+detailed router runs            2, bounded at iteration 1  3, bounded at iteration 1
+                                (691 and 563 s)            (659, 570 and 519 s)
+antenna on the changed nets     0 on the global and on the 0 and 0
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``        ``scan_in_core[1]``
+new registers at ss, sign-off   setup +0.37 ns (func),     setup +0.449 ns (func),
+parasitics                      -2.552 ns (shift, from     -2.552 ns (shift, from
+                                ``rst_core_n``); hold at   ``rst_core_n``); hold at
+                                ff +0.41 ns                ff +0.409 ns
+=============================== ========================== ==========================
+
+No untouched net stopped the router, and after the stage's two router
+runs the changed nets break no antenna rule on their global or detailed
+routes.
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL (7,487 registers and
+168 outputs), the frozen base and tree, parasitics on every net, the
+bench, gate-level simulation, coverage, mutants and the goals on cells
+added (85) and moved (0). Routing, antenna, DRC, LVS, slack, clocks and
+electrical stay open with the base's own items: the command lists 20,807
+routing violations, 4,223 DRC markers, 209 LVS shorts and 1,215 antenna
+nets. The new registers' slack was read with OpenSTA on the sign-off SPEF
+of each corner and the functional constraints. ``make signoff-own-eco``
+passes scan shift (7,487 flops), the pass-through stages and the
+four-state simulation, and fails the ``clk_dec`` insertion check at
+3.818 ns, as the base does. ``make handoff-eco`` wrote all 13 views of
+``pcc_eco``.
+
 Results on the run-18 base
 --------------------------
 
@@ -509,8 +554,8 @@ Open items
 ----------
 
 - In the shift mode at ss, the new ``adapt`` registers miss setup by up to
-  2.552 ns from ``rst_core_n`` on run 18's base, as base paths from that
-  port do (-1.266 ns at the front end's window clock gate). The sign-off slack of ``pcc_eco`` is dominated by the
+  2.552 ns from ``rst_core_n`` on run 19's base, as base paths from that
+  port do (-1.131 ns at the front end's window clock gate). The sign-off slack of ``pcc_eco`` is dominated by the
   base's own misses, so the patch's paths are not yet judged on a clean
   base.
 - The ECO's detailed routing runs over the whole die and, on a base whose

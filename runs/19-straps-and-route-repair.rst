@@ -108,6 +108,27 @@ lockup latches), utilization (35.78% of the rows, 46.10% at freeze),
 pass-through (two stages on all 133 bits) and four-state (no control
 output unknown) pass, each with its self-test failing as it must. The
 clk_dec insertion check fails at 3.816 ns.
+Hand-off and ECO
+----------------
+
+``make handoff`` wrote all 13 views of ``pcc`` from run 19's final
+database, and ``make handoff-selftest`` rejected its bad SPEF. The ECO
+stage laid the ADAPT[15:12] change onto run 19's routed database::
+
+    cells added: 134 (4 registers)
+    base cells moved: 0 of 207944 compared
+    antenna diodes added: 49
+    nets routed again: 131, and 0 untouched nets after DRT-1231
+    detailed route: 2 runs to iteration 1, 691 s, 563 s
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` (23 passed, the
+base's seven classes open, 85 cells added by the command's count and none
+moved). ``make signoff-own-eco`` passed scan shift (7,487 flops),
+pass-through and four-state and failed the clk_dec insertion at 3.818 ns,
+and ``make handoff-eco`` wrote all 13 views of ``pcc_eco``. The ECO's
+figures are in the ECO note ("Threshold ECO (revision pcc_eco)", section
+"Results on the run-19 base").
+
 Trials
 ------
 
@@ -187,6 +208,29 @@ stage was taken out again (commit ``98b9797``), and run 19 was routed
 from its global routes as run 18 was. A repair that serves this layout
 must route the changed nets with the others' usage counted, for example a
 full global route after the repair.
+
+Trial T12 then repaired run 19's own global routes the same way (timing
+only, no antenna diodes), and afterwards routed every net again from
+scratch with the others' usage counted, 100 rounds as in the flow. The
+repair took 1,003 s and the new route another 44 minutes on a loaded
+machine::
+
+    T12 repaired 1003 s
+    T12 full reroute overflow 6048 after 3623 s
+
+============================== ================== ==================
+figure, global routes          run 19             T12
+============================== ================== ==================
+overflow                       6,274              6,048
+setup at ss, estimate          -5.805 ns (733     -2.273 ns (196
+                               endpoints)         endpoints)
+hold at ff, estimate           -0.524 ns (233     -0.085 ns (25
+                               endpoints)         endpoints)
+============================== ================== ==================
+
+A full route after the repair kept the overflow and kept most of the
+repair's gain, so a repair stage followed by a second full global route
+is the next change to the flow. @@T12DRT@@
 
 Where the overflow stays
 ------------------------

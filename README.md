@@ -57,8 +57,8 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 19) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 19) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 19) |
-| ECO cells added and moved | at most 150 and 300 | 143 added (4 registers, 58 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 18) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 18) |
+| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 19) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 19) |
 
 The figures of run 19 come from the flow of commit `98b9797`, the
 sign-off configuration of `1c503fc` and the ECO stage of `71e6dba`. Run
@@ -78,7 +78,7 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 19, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 19's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 18's database: 143 cells added (4 registers, 58 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 19's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
@@ -98,7 +98,10 @@ runs in CI from this commit on.
   from -5.805 to -2.490 ns and hold at ff from -0.524 to -0.074 ns by the
   router's estimate, but its changed nets were routed again without the
   other nets' usage, and the detailed router's violations doubled (run 19),
-  so it was taken out. The worst setup path (-7.763 ns at ss, run 19) runs
+  so it was taken out. Followed by a second full global route (trial T12),
+  the same repair left 6,048 cells of overflow and -2.273 ns of setup by
+  the estimate; that pair of steps is the next change to the flow. The
+  worst setup path (-7.763 ns at ss, run 19) runs
   from engine 1's far-read register to the bin processor through a gate
   that drives 491 fF of lengthened wire.
 - Clocks. The global router detours clock nets round the congestion like

@@ -111,8 +111,8 @@ database with the pending list brought up to date then gave::
     SIGNOFF OPEN pcc (not signed off): 22 passed; open: routing, antenna, drc,
     lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
     faults, record
- The first attempt at detailed routing
-was stopped after two of four passes (349,638 violations after the first,
+
+The first attempt at detailed routing was stopped after two of four passes (349,638 violations after the first,
 244,203 after the second), because its antenna repair would have routed the
 whole die again. The stage now stops after two passes and repairs antennas
 only on a clean route, and the rerun left 211,945. The grid check of a

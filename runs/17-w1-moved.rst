@@ -109,10 +109,10 @@ net                                pins    half-     routed
                                            perimeter
 ================================== ======= ========= ===================
 ``clk_dec_port``                   3       838 um    3,703 um
-``clknet_4_15__leaf_clk_core_      17      1,236 um  4,293 um
-port_regs``
-``clknet_4_11__leaf_clk_core_      11      1,360 um  3,253 um
-port_regs``
+clknet_4_15__leaf_clk_core_        17      1,236 um  4,293 um
+port_regs
+clknet_4_11__leaf_clk_core_        11      1,360 um  3,253 um
+port_regs
 ================================== ======= ========= ===================
 
 ``clk_dec_port`` runs from the port buffer at the north edge (2,330,

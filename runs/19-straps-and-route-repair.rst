@@ -1,5 +1,5 @@
 Run 19: met4 straps every 80 um, and repair against the global routes
-====================================================================
+=====================================================================
 
 Run 18 left 6,603 cells of global-routing overflow after the tree, and
 its trial T7 had shown that halving the main met4 straps once more lowers
@@ -12,9 +12,10 @@ Fix
 
 The main met4 straps alternate every 80 um instead of 40 um (commit
 ``563cdab``). The gap straps now start half a gap step from the core edge,
-so that they stay clear of the main straps at any pitch. With the straps
-every 40 um the two offsets had coincided, and at 80 um a gap strap would
-have fallen on a main one. The floorplan check still finds VDD and VSS
+so that they stay clear of the main straps at any pitch. Until now they
+started an eighth of the main pitch from it, which is the same 10 um with
+straps every 40 um, but at 80 um would have put a gap strap on a main
+one. The floorplan check still finds VDD and VSS
 straps in every gap and under every south macro. The flow's own grid
 analysis at ss gave 2.13% on VDD and 1.93% on VSS for this grid (trial
 T7), against 1.83% and 1.60% for run 18's. Sign-off's figures are below.

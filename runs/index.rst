@@ -37,7 +37,7 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
         order by placement,         sign-off   (-0.308 / +2.428 ns
         density 0.70                           after the tree)
 15      run 14 with stray clock     GDS,       -4.923 ns extracted   -892.8 ns     -0.248 ns   29,866   not   not measured
-        sinks rejoined (sign-off    slack and  (-0.308 / +2.428 ns                                     run
+        sinks rejoined (sign-off    slack and  (-0.308 / +2.428 ns                                      run
         slack and clocks only)      clocks     after the tree)
 16      street sections at half     GDS and    -16.026 ns extracted  about -1,000  -0.636 ns   14,297   9204  678,651
         density, met5 straps every  sign-off   (-0.723 / +1.881 ns   ns

@@ -229,9 +229,15 @@ hold at ff, estimate           -0.524 ns (233     -0.085 ns (25
                                endpoints)         endpoints)
 ============================== ================== ==================
 
-A full route after the repair kept the overflow and kept most of the
-repair's gain, so a repair stage followed by a second full global route
-is the next change to the flow. @@T12DRT@@
+A full route after the repair did not raise the overflow and kept most of
+the repair's gain, so a repair stage followed by a second full global
+route is the next change to the flow.
+
+T12's global routes went on to detailed routing outside the flow, on 12
+threads without antenna repair, and gave 86,022, 56,843, 55,348 and
+32,920 violations after its first four passes, against run 19's 85,445,
+55,481, 53,725 and 31,086. The run was still going when this record was
+written, so its last passes and its sign-off figures are not known.
 
 Where the overflow stays
 ------------------------

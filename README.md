@@ -100,7 +100,8 @@ runs in CI from this commit on.
   other nets' usage, and the detailed router's violations doubled (run 19),
   so it was taken out. Followed by a second full global route (trial T12),
   the same repair left 6,048 cells of overflow and -2.273 ns of setup by
-  the estimate; that pair of steps is the next change to the flow. The
+  the estimate, and its first four detailed-routing passes came within
+  6% of run 19's; that pair of steps is the next change to the flow. The
   worst setup path (-7.763 ns at ss, run 19) runs
   from engine 1's far-read register to the bin processor through a gate
   that drives 491 fF of lengthened wire.

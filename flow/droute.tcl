@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route
+load_stage route_repair
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
@@ -19,9 +19,7 @@ set violations [lindex $counts end]
 puts "droute: $violations violations left by the router"
 
 # ANTENNAS
-# A fresh check on the detailed routes. Where nets still break the rule on a clean route, diodes go in
-# and the router takes the changed nets again. On a route that the router left with violations the
-# check is only reported, since each repair costs another full pass.
+# A fresh check on the detailed routes; the antennas stage repairs what it finds
 utl::teeStringBegin
 check_antennas -report_file $::env(FLOW_OUT)/droute_antennas.rpt
 set text [utl::teeStringEnd]
@@ -29,11 +27,5 @@ if {![regexp {Found (\d+) net violations} $text -> antenna_nets]} {
   error "droute: no antenna count in the checker's report"
 }
 puts "droute: $antenna_nets nets break an antenna rule after detailed routing"
-if {$antenna_nets > 0 && $violations == 0} {
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
-  global_connect
-  detailed_route -output_drc $::env(FLOW_OUT)/droute_drc_antenna.rpt -droute_end_iter $route_iterations -verbose 1
-  check_antennas -report_file $::env(FLOW_OUT)/droute_antennas_after_repair.rpt
-}
 
 write_stage droute

@@ -39,7 +39,7 @@ define flow_stage
 endef
 
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
-.PHONY: flow-cts flow-route flow-droute flow-finish flow-gds flow-final
+.PHONY: flow-cts flow-route flow-route-repair flow-droute flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
 
 # TOOLS
@@ -88,9 +88,12 @@ flow-cts: flow-detail
 flow-route: flow-cts
 	$(call flow_stage,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/cts.odb,$(OPENROAD_RUN) flow/route.tcl)
 
+flow-route-repair: flow-route
+	$(call flow_stage,route_repair,flow/route_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.odb,$(OPENROAD_RUN) flow/route_repair.tcl)
+
 # Detailed routing has the machine to itself
-flow-droute: flow-route
-	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/route.odb,\
+flow-droute: flow-route-repair
+	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/route_repair.odb,\
 	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/droute.tcl)
 
 flow-finish: flow-droute
@@ -143,7 +146,7 @@ check-floorplan-selftest: flow-place
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 
 flow-times:
-	@for stage in synth floorplan scan taps pdn place repair detail cts route droute finish gds; do \
+	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair droute finish gds; do \
 	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
 	done; true
 

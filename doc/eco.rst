@@ -413,6 +413,22 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Run 20's base
+-------------
+
+``make eco-gds`` stopped on run 20's routed database in the stage's
+placement check, after the patch was legalized and before any routing::
+
+    [WARNING DPL-0011] Padding check failed (8).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The eight cells are base cells next to a tie cell. Every stage of the
+base flow legalizes with one site of padding beside each ``conb_1``, and
+the stage checks with it, but run 20's new ``route_repair`` stage
+legalized its repair without it. The base flow now gives that stage the
+padding too (commit ``a78e950``); run 20 was not routed again, so
+``pcc_eco`` stands on run 19's base below.
+
 Results on the run-19 base
 --------------------------
 

@@ -321,7 +321,11 @@ congested route, and its ``clk_dec`` insertion reads 4.150 ns, with the
 0.511 ns from their means at ss. Run 19, on the same tree with fewer met4
 straps, reads 3.816 ns of ``clk_dec`` insertion, its port registers within
 0.374 ns of their mean, and the ``clk_core`` port registers up to 1.017 ns
-from theirs at ss (mean 5.914 ns).
+from theirs at ss (mean 5.914 ns). Run 20 repairs against the global routes
+and routes every net again on the same tree: its ``clk_dec`` insertion
+reads 4.031 ns, its port registers up to 0.544 ns from their mean, and the
+``clk_core`` port registers up to 0.824 ns from theirs at ss (mean 5.997
+ns).
 
 Timing budgets
 --------------

@@ -51,6 +51,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 19      met4 straps every 80 um;    GDS and    -7.763 ns extracted   -741.5 ns     -0.401 ns   6,274    4117  668,040
         repair against the global   sign-off   (-1.127 / +2.011 ns
         routes tried and stopped               after the tree)
+20      repair against the global   GDS and    -2.340 ns extracted   -124.5 ns     -0.031 ns   6,048    4553  691,856
+        routes, then a second full  sign-off   (-1.127 / +2.011 ns
+        global route                           after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

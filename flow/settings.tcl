@@ -103,8 +103,12 @@ set min_routing_layer met1
 set max_routing_layer met5
 set power_layers {met4 met5}
 set clock_min_routing_layer met3
-# Capacity held back from global routing on each layer, for pin access on met1 and met2
-set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.0}
+# Capacity held back from global routing on each layer, for pin access on met1 and met2. met2 holds back
+# the platform's 0.2: with 0.35 the vertical layers ran short beside the macro rows and the router sent
+# nets straight over the macros, where only met5 remains and the detailed router crossed them on met5.
+# On run 19's tree database, 0.35, 0.25, 0.20 and 0.15 on met2 gave 6,274, 3,085, 2,097 and 1,919 cells of
+# overflow, and 0.20 left 27,779 detailed-routing violations after four passes against 31,086 (run 20).
+set route_adjustments {met1 0.45 met2 0.20 met3 0.10 met4 0.10 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_threads 14

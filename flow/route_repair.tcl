@@ -27,6 +27,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 close_macro_tops
+# The tie cells keep the padding that every earlier stage gives them; without it run 20 left eight
+# cells against a tie cell, which the ECO's placement check then rejected
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 detailed_placement -max_displacement {600 600}
 open_macro_tops
 global_route -end_incremental -allow_congestion

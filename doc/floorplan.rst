@@ -325,7 +325,10 @@ from theirs at ss (mean 5.914 ns). Run 20 repairs against the global routes
 and routes every net again on the same tree: its ``clk_dec`` insertion
 reads 4.031 ns, its port registers up to 0.544 ns from their mean, and the
 ``clk_core`` port registers up to 0.824 ns from theirs at ss (mean 5.997
-ns).
+ns). Run 21, with met2 held back less in global routing, reads
+4.580 ns of ``clk_dec`` insertion with its port registers within 0.213 ns
+of their mean, and the ``clk_core`` port registers up to 1.091 ns from
+theirs at ss (mean 6.101 ns).
 
 Timing budgets
 --------------

@@ -230,6 +230,34 @@ congestion. Diodes on that scale in the congested squares would undo the
 detailed routing there, so the antenna repair waits for a route that
 closes.
 
+T15: hold cells of the tree stage taken out before the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 20's worst setup path carries three ``dlygate4sd3_1`` hold cells (3.8
+ns at ss), and 15 of the 20 paths in the command's setup report carry
+some. On the sign-off parasitics 33 of the 1,285 hold cells lie on a
+failing setup path, with 0.36 to 1 ns of hold slack through them. With
+those 33 swapped for ``buf_2`` in OpenSTA on the same parasitics and the
+functional constraints (which time the ports differently from the
+command), the failing register-to-register endpoints at ss went from 228
+to 205 and TNS from -124.9 to -88.2 ns, and no hold check through them
+failed.
+Trial T15 asked whether the tree stage's hold cells, inserted against
+placement parasitics, stand in the way of the repair against the global
+routes: on run 19's global routes it took all 734 out, then ran the
+stage's repair::
+
+    T15 hold cells 734
+    [INFO RSZ-0026] Removed 734 buffers.
+        final |  39 | 1762 | 268 | 1 | 420 | +0.3% | -2.082 | -77.7 | -43.7 | 68 | ref_ready$_DFF_PN0_/D
+    [INFO RSZ-0046] Found 991 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 973 hold buffers.
+
+Setup repair ended where run 20's did (-2.082 ns on 67 and 68
+endpoints), and hold repair put back 973 cells for run 20's 734 and 283.
+The hold cells cost little setup against the global routes; the 33 on
+failing paths are a matter for an ECO on the detailed routes.
+
 Not run
 -------
 

@@ -54,6 +54,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 20      repair against the global   GDS and    -2.340 ns extracted   -124.5 ns     -0.031 ns   6,048    4553  691,856
         routes, then a second full  sign-off   (-1.127 / +2.011 ns
         global route                           after the tree)
+21      met2 at 0.20 in global      GDS and    -8.575 ns extracted   -325.2 ns     -0.073 ns   2,373    3271  688,933
+        routing                     sign-off   (-1.127 / +2.011 ns
+                                               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,23 +9,24 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 20: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run20.png)
+![routed layout of run 21: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run21.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
 rows inside the fixed outline (run 13), with W1 150 um short of the middle
 row's east end since run 17 and the main met4 straps every 80 um since
 run 19. Since run 20 the flow repairs timing against the global routes and
-then routes every net globally once more. Run 20 took the block to GDS and
-through the sign-off command, the own checks and the hand-off. The
-command's verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought
-up to it: every check of the function, the netlist, placement, the power
-grid, IR drop and parasitics passes, and routing, antennas, DRC, LVS,
-slack, clocks and electrical stay open, because global routing still
-overflows by 6,048 cells (run 20) and six detailed-routing iterations
-leave 23,072 violations. The ECO revision `pcc_eco` is laid out on run
-19's database with its changed nets detail-routed, so it inherits every
-open item of that base; the ECO stage stopped on run 20's base (see
+then routes every net globally once more, and since run 21 global routing
+holds back 0.20 of met2's tracks instead of 0.35. Run 21 took the block to
+GDS and through the sign-off command, the own checks, the hand-off and the
+ECO. The command's verdict for `pcc` is SIGNOFF OPEN with
+`signoff/pending` brought up to it: every check of the function, the
+netlist, placement, the power grid, IR drop and parasitics passes, and
+routing, antennas, DRC, LVS, slack, clocks and electrical stay open,
+because global routing still overflows by 2,373 cells (run 21) and six
+detailed-routing iterations leave 16,324 violations. The ECO revision
+`pcc_eco` is laid out on the base's routed database with its changed nets
+detail-routed, so it inherits every open item of that base (see
 Revisions).
 
 ## Targets and results
@@ -36,37 +37,36 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 20) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 20) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 20) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 20) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 20) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 20) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 21) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 21) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 21) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 21) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 21) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 21) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 20) |
-| global routing overflow after the tree | none | 6,048 after the repair's second full route | run 20 (open) |
-| setup WNS, extracted, func | 0 | -2.340 ns at ss (234 of 16,142 endpoints); tt and ff pass | signoff slack (run 20, open) |
-| hold WNS, extracted, func | 0 | passes at ss; -0.001 ns at tt (1 endpoint), -0.031 ns at ff (13) | signoff slack (run 20, open) |
-| port skew | 0.5 ns | at ss clk_core 0.824 ns and clk_dec 0.544 ns; both pass at tt and ff | signoff clocks (run 20, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.031 ns extracted on the unfinished route | `check-insertion` (run 20, open) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 20) |
-| static IR drop | 3% per rail | 0.69% VDD, 0.67% VSS | signoff ir (run 20) |
-| router violations | 0 | 23,072 from the router; 21,994 in the command's listing, 16,861 of them shorts | signoff routing (run 20, open) |
-| DRC | 0 | 4,553 markers in 18 rules | signoff drc (run 20, open) |
-| LVS | clean | 195 shorts, 883 wires at the SRAMs' inner met2 | signoff lvs (run 20, open) |
-| antenna | 0 | 1,256 nets | signoff antenna (run 20, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 20) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 20) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 20) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 20) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 21) |
+| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the repair's second full route | run 21 (open) |
+| setup WNS, extracted, func | 0 | -8.575 ns at ss (310 of 16,142 endpoints); tt and ff pass; run 20: -2.340 ns (234) | signoff slack (run 21, open) |
+| hold WNS, extracted, func | 0 | -0.050 ns at ss (2 endpoints), -0.136 ns at tt (22), -0.073 ns at ff (21) | signoff slack (run 21, open) |
+| port skew | 0.5 ns | clk_core 1.091 ns at ss and 0.577 ns at tt, passes at ff; clk_dec passes at every corner | signoff clocks (run 21, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.580 ns extracted on the unfinished route | `check-insertion` (run 21, open) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 21) |
+| static IR drop | 3% per rail | 0.69% VDD, 0.66% VSS | signoff ir (run 21) |
+| router violations | 0 | 16,324 from the router; 15,713 in the command's listing, 11,829 of them shorts | signoff routing (run 21, open) |
+| DRC | 0 | 3,271 markers in 17 rules | signoff drc (run 21, open) |
+| LVS | clean | 272 shorts, 238 wires at the SRAMs' inner met2 | signoff lvs (run 21, open) |
+| antenna | 0 | 1,198 nets | signoff antenna (run 21, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 21) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 21) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 21) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 21) |
 | ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 19) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 19) |
 
-The figures of run 20 come from the flow of commit `4241f7e` and the
-sign-off configuration of `1c503fc`; the ECO figures are run 19's, from
-the flow of `98b9797` and the ECO stage of `71e6dba`. The records of runs
-19 and 20 in `runs/` list them with the tool's own lines and the trials
-made beside them, and the ECO note has the ECO's.
+The figures of run 21 come from the flow of commit `82ff073` and the
+sign-off configuration of `1c503fc`. The records of runs 20 and 21 in
+`runs/` list them with the tool's own lines and the trials made beside
+them, and the ECO note has the ECO's.
 
 ## RTL freeze
 
@@ -80,44 +80,44 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 20, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 20's database |
+| `pcc` | the base | SIGNOFF OPEN on run 21, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 21's database |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 19's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views. On run 20's base the ECO stage stopped in its placement check: the new `route_repair` stage had legalized without the tie cells' padding and left eight cells against a tie cell (fixed in the flow by `a78e950`, not yet routed) |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing:
-  6,048 cells after the repair's second full route in run 20, 3,907 of
-  them on met4. Most of it is north-south over the macros, where the
-  macro's obstruction leaves only met5, and the detailed router then
-  crosses nets on met5 against its direction: 7,999 of its 8,006 met5
-  markers in run 20 lie over a macro. The nets come from the 60 um strip
-  beside V0, which carries west-edge inputs down to the write registers
-  in the south channel, and from the corridor beside M1. Six
-  detailed-routing iterations leave 23,072 violations, and DRC, LVS and
-  antennas follow from them. Holding back 0.20 of met2's tracks from
-  global routing instead of 0.35 (the platform's own figure) took the
-  overflow on the same tree database to 2,097 and the detailed router's
-  fourth pass from 31,086 to 27,779 violations (trial T13, run 20's
-  record); the flow takes it next (run 21). Moving W1 further west, or
+  2,097 cells after the first route and 2,373 after the repair's second
+  full route in run 21. Holding back 0.20 of met2's tracks instead of 0.35
+  (the platform's own figure, run 21) took the overflow down from 6,048
+  and left the global router much less to send north-south over the
+  macros, where only met5 remains: the detailed router's met5 markers over
+  the macros fell from 7,999 (run 20) to 2,879. Six detailed-routing
+  iterations still leave 16,324 violations (run 20: 23,072), in the north
+  street's east end at the corridor and the north-east corner, and over
+  V0 along the south street's west end, where west-edge inputs run down
+  the 60 um strip beside V0 to the write registers in the south channel.
+  DRC, LVS and antennas follow from them. Moving W1 further west, or
   holding the corridor at 30% density, placed the units afresh and
   overflowed more (run 19's trials).
 - Timing. The flow repairs slew, setup and hold against the global
-  routes and then routes every net globally again (run 20). Extracted,
-  setup at ss misses by 2.340 ns on 234 endpoints, worst on the
-  subtractor's 22-gate path from `shifted_imaginary` to
-  `aligned_imaginary`, which misses by 1.127 ns already after the tree;
-  hold passes at ss and misses by 1 ps at tt and 31 ps at ff; shift mode
-  misses setup by 0.390 ns and recovery by 0.520 ns from `rst_core_n`.
-  No repair runs on the detailed routes.
+  routes and then routes every net globally again (since run 20). That
+  second route is not repaired, and in run 21 it gave two nets of the
+  path from engine 1's far-read registers to the bin processor about 420
+  fF each, so setup at ss misses by 8.575 ns on 310 endpoints (run 20:
+  2.340 ns on 234, on the subtractor's 22-gate path). Hold misses by 50
+  ps at ss, 136 ps at tt and 73 ps at ff; shift mode misses setup by
+  0.438 ns and recovery by 0.718 ns from `rst_core_n`. A second repair
+  after the second route stopped inside the global router (GRT-0228,
+  run 21's trial T16), and a repair on the detailed routes is not in the
+  flow yet (tried on run 20, run 21's record).
 - Clocks. The global router detours clock nets round the congestion like
-  any other net. clk_dec insertion reads 4.031 ns in run 20 (3.5 ns
-  allowed). Port skew at ss is 0.824 ns on clk_core and 0.544 ns on
-  clk_dec (run 20); both meet 0.5 ns at tt and ff.
+  any other net. clk_dec insertion reads 4.580 ns in run 21 (3.5 ns
+  allowed). Port skew on clk_core is 1.091 ns at ss and 0.577 ns at tt
+  (run 21); clk_dec meets 0.5 ns at every corner.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 20), within the limits.
-- One whole `make signoff` in one command was not run: run 20's flow,
-  sign-off and hand-off ran by their own targets, and its ECO did not
-  run (see Revisions).
+  draw (17 of 20) survive (signoff mutants, run 21), within the limits.
+- One whole `make signoff` in one command was not run: run 21's flow,
+  sign-off, hand-off and ECO ran by their own targets.
 
 ## Using it
 

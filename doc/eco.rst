@@ -413,6 +413,48 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-21 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 21's routed database, then ``make
+signoff-run-eco``, ``make signoff-own-eco`` and ``make handoff-eco``.
+
+=============================== ==========================
+figure                          run 21 base
+=============================== ==========================
+cells added                     134, of them 4 registers
+                                and 49 antenna diodes (at
+                                most 150)
+base cells moved                0 of 206,512 compared
+dead gates removed              3
+nets routed again               131, and one untouched net
+                                after DRT-1231
+                                (``net3019``)
+detailed router runs            2, bounded at iteration 1
+                                (1,086 and 546 s)
+antenna on the changed nets     0 on the global and on the
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``
+new registers at ss, sign-off   setup +1.19 ns (func),
+parasitics                      -2.17 ns (shift, from
+                                ``rst_core_n``); hold at
+                                ff +0.41 ns
+=============================== ==========================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics on every net, the bench, gate-level simulation, coverage,
+mutants and the goals on cells added (85 by the command's count) and
+moved (0). Routing, antenna, DRC, LVS, slack, clocks and electrical stay
+open with the base's own items: the command lists 16,328 routing
+violations, 3,382 DRC markers, 312 LVS shorts and 1,195 antenna nets.
+``make signoff-own-eco`` passes scan shift (7,487
+flops), the pass-through stages and the four-state simulation, and fails
+the ``clk_dec`` insertion check at 4.585 ns, as the base does (4.580 ns).
+``make handoff-eco`` wrote all 13 views of ``pcc_eco``. The new
+registers' slack was read with OpenSTA on the sign-off SPEF of each corner
+and the functional and shift constraints.
+
 Run 20's base
 -------------
 

@@ -60,8 +60,8 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 21) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 21) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 21) |
-| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 19) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 19) |
+| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 21) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 21) |
 
 The figures of run 21 come from the flow of commit `82ff073` and the
 sign-off configuration of `1c503fc`. The records of runs 20 and 21 in
@@ -81,7 +81,7 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 21, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 21's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 19's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make handoff-eco` wrote all 13 views. On run 20's base the ECO stage stopped in its placement check: the new `route_repair` stage had legalized without the tie cells' padding and left eight cells against a tie cell (fixed in the flow by `a78e950`, not yet routed) |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 21's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make signoff-own-eco` passes scan shift, pass-through and four-state and fails clk_dec insertion at 4.585 ns; `make handoff-eco` wrote all 13 views. Run 20's base had no ECO: the stage stopped in its placement check, since the new `route_repair` stage had legalized without the tie cells' padding (fixed by `a78e950` before run 21) |
 
 ## What is open
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_repair
+load_stage reroute
 set block [ord::get_db_block]
 
 # DETAILED ROUTE

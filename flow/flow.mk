@@ -39,7 +39,7 @@ define flow_stage
 endef
 
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
-.PHONY: flow-cts flow-route flow-route-repair flow-droute flow-finish flow-gds flow-final
+.PHONY: flow-cts flow-route flow-route-repair flow-reroute flow-droute flow-route-eco flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
 
 # TOOLS
@@ -91,13 +91,22 @@ flow-route: flow-cts
 flow-route-repair: flow-route
 	$(call flow_stage,route_repair,flow/route_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.odb,$(OPENROAD_RUN) flow/route_repair.tcl)
 
+# The second full global route, in a process of its own
+flow-reroute: flow-route-repair
+	$(call flow_stage,reroute,flow/reroute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_repair.odb,$(OPENROAD_RUN) flow/reroute.tcl)
+
 # Detailed routing has the machine to itself
-flow-droute: flow-route-repair
-	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/route_repair.odb,\
+flow-droute: flow-reroute
+	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/reroute.odb,\
 	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/droute.tcl)
 
-flow-finish: flow-droute
-	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/droute.odb,$(OPENROAD_RUN) flow/finish.tcl)
+# Extraction in a process of its own, then setup and hold repair as an ECO on the detailed routes
+flow-route-eco: flow-droute
+	$(call flow_stage,route_eco,flow/route_eco.tcl flow/route_eco_extract.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/droute.odb,\
+	  $(OPENROAD_RUN) flow/route_eco_extract.tcl && FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/route_eco.tcl)
+
+flow-finish: flow-route-eco
+	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_eco.odb,$(OPENROAD_RUN) flow/finish.tcl)
 
 # The technology file names its LEFs relative to the DEF's folder, so both sit in FLOW_OUT
 SC_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
@@ -146,7 +155,7 @@ check-floorplan-selftest: flow-place
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 
 flow-times:
-	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair droute finish gds; do \
+	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco finish gds; do \
 	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
 	done; true
 

@@ -48,6 +48,48 @@ proc mark_nets {inst} {
 }
 global_route -start_incremental -allow_congestion
 
+# DETOURED NETS ON FAILING SETUP PATHS
+# The second full global route sends some nets a long way round the congestion, and the detailed router
+# follows: on run 21's worst setup paths an o21bai_4 and a nor2_4 each drove about 420 fF over routes
+# whose guides span 780 um for pins 150 um apart, at 3 ns a stage at ss. A strong buffer beside such a
+# driver takes over the routed net, and the driver keeps only the short stub to it. The resizer's own
+# buffering stopped on these nets' global routes (RSZ-0074, run 22's trials), and the insert_buffer
+# command crashed in its name generation, so the buffer is made here in the database.
+set long_wire_slew 1.5
+set long_wire_buffer sky130_fd_sc_hd__buf_16
+set db [ord::get_db]
+set detoured {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *clkbuf* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} { error "route_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+    if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] < $long_wire_slew} continue
+    lappend detoured $iterm
+  }
+}
+set index 0
+foreach iterm $detoured {
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster $long_wire_buffer] route_eco_long_wire_$index]
+  set stub [odb::dbNet_create $block route_eco_long_wire_net_$index]
+  $iterm disconnect
+  $iterm connect $stub
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "route_eco: %s drives %s through %s" [$inst getName] [$net getName] [$buffer getName]]
+  incr index
+}
+puts "route_eco: $index detoured nets on failing setup paths buffered at their drivers"
+
 # HOLD CELLS ON FAILING SETUP PATHS
 # The tree stage inserts hold cells against placement parasitics, and some end up on paths that miss
 # setup once routed (run 20: 33 of 1,285, three of them on the worst path). Each such cell becomes a

@@ -328,7 +328,13 @@ reads 4.031 ns, its port registers up to 0.544 ns from their mean, and the
 ns). Run 21, with met2 held back less in global routing, reads
 4.580 ns of ``clk_dec`` insertion with its port registers within 0.213 ns
 of their mean, and the ``clk_core`` port registers up to 1.091 ns from
-theirs at ss (mean 6.101 ns).
+theirs at ss (mean 6.101 ns). Run 22 has the same tree and clock routes (its route ECO
+stage leaves clock nets alone) and reads 4.595 ns of ``clk_dec``
+insertion, its port registers within 0.218 ns of their mean, and the
+``clk_core`` port registers up to 1.102 ns from theirs at ss (mean 6.105
+ns). There the ``clk_dec`` port buffer drives 947 fF and the first delay
+buffer of its port-register branch 632 fF at ss, several times what
+their 840 and 260 um between pins need (run 22's record).
 
 Timing budgets
 --------------

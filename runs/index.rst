@@ -57,6 +57,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 21      met2 at 0.20 in global      GDS and    -8.575 ns extracted   -325.2 ns     -0.073 ns   2,373    3271  688,933
         routing                     sign-off   (-1.127 / +2.011 ns
                                                after the tree)
+22      route ECO stage: setup      GDS and    -2.315 ns extracted   -142.0 ns     +0.033 ns   2,373    2619  693,642
+        sizing, long-wire buffers,  sign-off   (-1.127 / +2.011 ns
+        hold at ss, tt and ff                  after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,22 +9,24 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 21: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run21.png)
+![routed layout of run 22: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run22.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
 rows inside the fixed outline (run 13), with W1 150 um short of the middle
 row's east end since run 17 and the main met4 straps every 80 um since
 run 19. Since run 20 the flow repairs timing against the global routes and
-then routes every net globally once more, and since run 21 global routing
-holds back 0.20 of met2's tracks instead of 0.35. Run 21 took the block to
-GDS and through the sign-off command, the own checks, the hand-off and the
-ECO. The command's verdict for `pcc` is SIGNOFF OPEN with
-`signoff/pending` brought up to it: every check of the function, the
-netlist, placement, the power grid, IR drop and parasitics passes, and
-routing, antennas, DRC, LVS, slack, clocks and electrical stay open,
-because global routing still overflows by 2,373 cells (run 21) and six
-detailed-routing iterations leave 16,324 violations. The ECO revision
+then routes every net globally once more, since run 21 global routing
+holds back 0.20 of met2's tracks instead of 0.35, and since run 22 a route
+ECO stage repairs setup and hold on the extracted detailed routes and
+routes the changed nets again. Run 22 took the block to GDS and through
+the sign-off command, the own checks, the hand-off and the ECO. The
+command's verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought
+up to it: every check of the function, the netlist, placement, the power
+grid, IR drop and parasitics passes, hold passes at every corner, and
+routing, antennas, DRC, LVS, slack (setup at ss), clocks and electrical
+stay open, because global routing still overflows by 2,373 cells and the
+detailed routes keep 13,384 violations (run 22). The ECO revision
 `pcc_eco` is laid out on the base's routed database with its changed nets
 detail-routed, so it inherits every open item of that base (see
 Revisions).
@@ -37,34 +39,35 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 21) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 21) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 21) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 21) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 21) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 21) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 22) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 22) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 22) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 22) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 22) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 22) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 21) |
-| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the repair's second full route | run 21 (open) |
-| setup WNS, extracted, func | 0 | -8.575 ns at ss (310 of 16,142 endpoints); tt and ff pass; run 20: -2.340 ns (234) | signoff slack (run 21, open) |
-| hold WNS, extracted, func | 0 | -0.050 ns at ss (2 endpoints), -0.136 ns at tt (22), -0.073 ns at ff (21) | signoff slack (run 21, open) |
-| port skew | 0.5 ns | clk_core 1.091 ns at ss and 0.577 ns at tt, passes at ff; clk_dec passes at every corner | signoff clocks (run 21, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.580 ns extracted on the unfinished route | `check-insertion` (run 21, open) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 21) |
-| static IR drop | 3% per rail | 0.69% VDD, 0.66% VSS | signoff ir (run 21) |
-| router violations | 0 | 16,324 from the router; 15,713 in the command's listing, 11,829 of them shorts | signoff routing (run 21, open) |
-| DRC | 0 | 3,271 markers in 17 rules | signoff drc (run 21, open) |
-| LVS | clean | 272 shorts, 238 wires at the SRAMs' inner met2 | signoff lvs (run 21, open) |
-| antenna | 0 | 1,198 nets | signoff antenna (run 21, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 21) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 21) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 21) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 21) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 22) |
+| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 and 22 (open) |
+| setup WNS, extracted, func | 0 | -2.315 ns at ss (265 of 16,142 endpoints); tt and ff pass; run 21: -8.575 ns (310) | signoff slack (run 22, open) |
+| hold WNS, extracted, func | 0 | passes: +0.179 ns at ss, +0.088 ns at tt, +0.033 ns at ff; run 21: -0.050, -0.136, -0.073 ns | signoff slack (run 22) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup -0.385 ns (12 endpoints), recovery -0.259 ns (231) at ss | signoff slack (run 22, open) |
+| port skew | 0.5 ns | clk_core 1.102 ns at ss and 0.584 ns at tt, passes at ff; clk_dec passes at every corner | signoff clocks (run 22, open) |
+| clk_dec insertion delay | at most 3.5 ns | 4.595 ns extracted on the unfinished route | `check-insertion` (run 22, open) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 22) |
+| static IR drop | 3% per rail | 0.69% VDD, 0.66% VSS | signoff ir (run 22) |
+| router violations | 0 | 13,384 in the command's listing, 10,315 of them shorts (run 21: 15,713) | signoff routing (run 22, open) |
+| DRC | 0 | 2,619 markers in 15 rules | signoff drc (run 22, open) |
+| LVS | clean | 172 shorts, 246 wires at the SRAMs' inner met2 | signoff lvs (run 22, open) |
+| antenna | 0 | 1,210 nets | signoff antenna (run 22, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 22) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 22) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 22) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 22) |
 | ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 21) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 21) |
 
-The figures of run 21 come from the flow of commit `82ff073` and the
-sign-off configuration of `1c503fc`. The records of runs 20 and 21 in
+The figures of run 22 come from the flow of commit `07e0464` and the
+sign-off configuration of `1c503fc`. The records of runs 21 and 22 in
 `runs/` list them with the tool's own lines and the trials made beside
 them, and the ECO note has the ECO's.
 
@@ -86,37 +89,33 @@ runs in CI from this commit on.
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing:
-  2,097 cells after the first route and 2,373 after the repair's second
-  full route in run 21. Holding back 0.20 of met2's tracks instead of 0.35
-  (the platform's own figure, run 21) took the overflow down from 6,048
-  and left the global router much less to send north-south over the
-  macros, where only met5 remains: the detailed router's met5 markers over
-  the macros fell from 7,999 (run 20) to 2,879. Six detailed-routing
-  iterations still leave 16,324 violations (run 20: 23,072), in the north
-  street's east end at the corridor and the north-east corner, and over
-  V0 along the south street's west end, where west-edge inputs run down
-  the 60 um strip beside V0 to the write registers in the south channel.
-  DRC, LVS and antennas follow from them. Moving W1 further west, or
-  holding the corridor at 30% density, placed the units afresh and
-  overflowed more (run 19's trials).
-- Timing. The flow repairs slew, setup and hold against the global
-  routes and then routes every net globally again (since run 20). That
-  second route is not repaired, and in run 21 it gave two nets of the
-  path from engine 1's far-read registers to the bin processor about 420
-  fF each, so setup at ss misses by 8.575 ns on 310 endpoints (run 20:
-  2.340 ns on 234, on the subtractor's 22-gate path). Hold misses by 50
-  ps at ss, 136 ps at tt and 73 ps at ff; shift mode misses setup by
-  0.438 ns and recovery by 0.718 ns from `rst_core_n`. A second repair
-  after the second route stopped inside the global router (GRT-0228,
-  run 21's trial T16), and a repair on the detailed routes is not in the
-  flow yet (tried on run 20, run 21's record).
+  2,097 cells after the first route and 2,373 after the second full route
+  (runs 21 and 22). Six detailed-routing iterations leave 16,324
+  violations; the route ECO stage's six passes then bring the command's
+  listing to 13,384 (run 21: 15,713), in the north street's east end at
+  the corridor and the north-east corner, and over V0 along the south
+  street's west end, where west-edge inputs run down the 60 um strip
+  beside V0 to the write registers in the south channel. DRC, LVS and
+  antennas follow from them. Moving W1 further west, or holding the
+  corridor at 30% density, placed the units afresh and overflowed more
+  (run 19's trials).
+- Timing. Setup at ss misses by 2.315 ns on 265 endpoints (run 22; run
+  21: 8.575 ns on 310), worst from engine 1's far-read register through a
+  chain of seven repeaters to the subtractor. The second full global route
+  detours nets round the congestion after the repair before it has run; a
+  repair after it stopped inside the incremental global router on an edge
+  usage of 65,535 in three ways (run 22's record), so the route ECO stage
+  buffers the detoured drivers and sizes on the extracted detailed routes
+  instead. Hold passes at every corner since that stage. Shift mode misses
+  setup by 0.385 ns and recovery by 0.259 ns from `rst_core_n`.
 - Clocks. The global router detours clock nets round the congestion like
-  any other net. clk_dec insertion reads 4.580 ns in run 21 (3.5 ns
-  allowed). Port skew on clk_core is 1.091 ns at ss and 0.577 ns at tt
-  (run 21); clk_dec meets 0.5 ns at every corner.
+  any other net. clk_dec insertion reads 4.595 ns in run 22 (3.5 ns
+  allowed): the port buffer's net and the first delay buffer's drive 947
+  and 632 fF at ss. Port skew on clk_core is 1.102 ns at ss and 0.584 ns
+  at tt (run 22); clk_dec meets 0.5 ns at every corner.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 21), within the limits.
-- One whole `make signoff` in one command was not run: run 21's flow,
+  draw (17 of 20) survive (signoff mutants, run 22), within the limits.
+- One whole `make signoff` in one command was not run: run 22's flow,
   sign-off, hand-off and ECO ran by their own targets.
 
 ## Using it
@@ -133,8 +132,11 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, scan, taps, power grid and global placement, then `signoff run --early` and the floorplan check |
 | `make flow-detail` | timing repair at the slow and fast corners and detailed placement |
 | `make flow-cts`, `flow-route` | clock trees with clock gate copies and repair, then global routing |
-| `make flow-route-repair` | slew, setup and hold repair against the global routes, then a second full global route |
-| `make flow-final` | detailed routing, fill, final database and GDS |
+| `make flow-route-repair` | slew, setup and hold repair against the global routes |
+| `make flow-reroute` | a second full global route of every net, in a process of its own |
+| `make flow-droute` | detailed routing and a fresh antenna check |
+| `make flow-route-eco` | extraction of the detailed routes, setup repair by sizing and hold repair at ss, tt and ff, legalization of the changed cells alone, and detailed routing of their nets |
+| `make flow-final` | fill, final database and GDS after the above |
 | `make flow-routed-picture` | the routed layout picture from the GDS |
 | `make eco-bench`, `eco-function` | the ECO revision's bench, coverage and mutants on the patched copy of the RTL |
 | `make eco-layout`, `eco-gds` | the layout ECO on the base's routed database, and its GDS |

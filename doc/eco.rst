@@ -413,6 +413,56 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-22 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 22's routed database (the base flow
+with its route ECO stage), then ``make signoff-run-eco``, ``make
+signoff-own-eco`` and ``make handoff-eco``.
+
+=============================== ==========================
+figure                          run 22 base
+=============================== ==========================
+cells added                     126, of them 4 registers
+                                and 41 antenna diodes (at
+                                most 150)
+base cells moved                0 of 206,351 compared
+dead gates removed              3
+nets routed again               131; no untouched net
+                                after DRT-1231
+detailed router runs            2, bounded at iteration 1
+                                (755 and 614 s)
+antenna on the changed nets     0 on the global and on the
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``
+new registers at ss, sign-off   setup +1.23 ns (func),
+parasitics                      -2.13 ns (shift, from
+                                ``rst_core_n``); hold at
+                                ff +0.39 ns, at tt +0.73 ns
+=============================== ==========================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics on every net, the bench, gate-level simulation, coverage,
+mutants and the goals on cells added (85 by the command's count) and
+moved (0). Hold passes at ss, tt and ff, as on the base. Setup at ss
+misses by 2.934 ns on 319 endpoints, and the worst path is the patch's
+own: from ``u_power_update.previous[5]``, whose output drives 355 fF with
+1.47 ns of slew, through 13 of the patch's gates to
+``u_weight_update.stage1_carry[4]``; the base's worst is -2.315 ns. The
+stage's own report, on the flow's extraction of the same routes, read
+-1.149 ns overall and -0.799 ns through a new cell, so the stage's timing
+repair of the patch (six new cells resized) stopped short of what
+sign-off finds. Routing, antenna, DRC, LVS, clocks and electrical stay
+open with the base's own items: the command lists 13,955 routing
+violations (the base 13,384), 2,701 DRC markers (2,619), 208 LVS shorts
+(172) and 1,205 antenna nets (1,210). ``make signoff-own-eco`` passes scan
+shift (7,487 flops), the pass-through stages and the four-state
+simulation, and fails the ``clk_dec`` insertion check at 4.600 ns, as the
+base does (4.595 ns). ``make handoff-eco`` wrote all 13 views of
+``pcc_eco``. The new registers' slack was read with OpenSTA on the
+sign-off SPEF and effective SDC of each corner and mode.
+
 Results on the run-21 base
 --------------------------
 

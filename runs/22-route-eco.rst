@@ -217,6 +217,17 @@ lockup latches), utilization, pass-through (two stages on all 133 bits)
 and four-state pass, each with its self-test failing as it must. The
 clk_dec insertion check fails at 4.595 ns.
 
+Hand-off and ECO
+----------------
+
+``make handoff`` wrote the 13 views of ``pcc`` from run 22's final
+database, and ``make handoff-selftest`` rejected its bad SPEF. The ECO ran
+on this base: 126 cells added (4 registers, 41 diodes; 85 by the
+command's count), none moved, 131 nets routed again, and ``make
+signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` (23 passed) with
+setup at ss -2.934 ns through the patch's own gates; the ECO note has its
+figures.
+
 Not run
 -------
 

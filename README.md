@@ -63,8 +63,8 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 22) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 22) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 22) |
-| ECO cells added and moved | at most 150 and 300 | 134 added (4 registers, 49 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 21) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 21) |
+| ECO cells added and moved | at most 150 and 300 | 126 added (4 registers, 41 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 22) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 22) |
 
 The figures of run 22 come from the flow of commit `07e0464` and the
 sign-off configuration of `1c503fc`. The records of runs 21 and 22 in
@@ -83,8 +83,8 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 21, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 21's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 21's database: 134 cells added (4 registers, 49 antenna diodes), none moved, changed nets detail-routed; the base's open classes stand; `make signoff-own-eco` passes scan shift, pass-through and four-state and fails clk_dec insertion at 4.585 ns; `make handoff-eco` wrote all 13 views. Run 20's base had no ECO: the stage stopped in its placement check, since the new `route_repair` stage had legalized without the tie cells' padding (fixed by `a78e950` before run 21) |
+| `pcc` | the base | SIGNOFF OPEN on run 22, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 22's database |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 22's database: 126 cells added (4 registers, 41 antenna diodes), none moved, changed nets detail-routed; hold passes at every corner, and setup at ss misses by 2.934 ns through the patch's own gates (the base: 2.315 ns); the base's other open classes stand; `make signoff-own-eco` passes scan shift, pass-through and four-state and fails clk_dec insertion at 4.600 ns; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
@@ -108,6 +108,11 @@ runs in CI from this commit on.
   buffers the detoured drivers and sizes on the extracted detailed routes
   instead. Hold passes at every corner since that stage. Shift mode misses
   setup by 0.385 ns and recovery by 0.259 ns from `rst_core_n`.
+- ECO timing. On run 22's base the patch's own path, from
+  `u_power_update.previous[5]` through 13 new gates to the weight
+  update's first stage, misses setup at ss by 2.934 ns in sign-off, while
+  the ECO stage's own extraction read -0.799 ns through a new cell; the
+  new adapt registers miss shift setup from `rst_core_n` by 2.125 ns.
 - Clocks. The global router detours clock nets round the congestion like
   any other net. clk_dec insertion reads 4.595 ns in run 22 (3.5 ns
   allowed): the port buffer's net and the first delay buffer's drive 947

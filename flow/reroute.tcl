@@ -17,10 +17,11 @@ foreach {layer adjustment} $route_adjustments {
 # others (its report counted 105,020 of 737,564 units of demand), and the detailed router's violations
 # doubled on those routes in run 19. All guides are dropped and every net is routed again with its
 # neighbours' usage counted (trial T12 in run 19's record).
-# This route runs in a process of its own. Run in the repair's process after its incremental session
-# (runs 20 and 21), it left nets whose guides reach only some of their pins: in run 22's attempts the
-# resizer found a route to 1 of the 3 pins of a net on run 21's worst setup path (RSZ-0074), and
-# incremental sessions on those guides stopped on an edge usage of 65535 (GRT-0228, GRT-0229).
+# This route runs in a process of its own, so that the repair and the route restart apart. Run 22 found
+# it the same as the route in the repair's process of runs 20 and 21 (overflow 2,373, the same wire
+# length). Incremental sessions on its routes stopped on an edge usage of 65535 (GRT-0228, GRT-0229)
+# and the resizer's buffering on them with RSZ-0074, so the repair after this route is the route_eco
+# stage's, on the detailed routes.
 grt::clear_route_guides
 utl::teeStringBegin
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $::env(FLOW_OUT)/reroute_congestion.rpt -verbose

@@ -231,6 +231,12 @@ figures.
 Not run
 -------
 
+After run 22, commit ``3133e05`` corrected the comment in
+``flow/reroute.tcl`` that had given the split guides as the reason for
+the stage (A3 found the route unchanged). The stage hashes its script, so
+a rebuild from that commit reruns the flow from ``reroute``; run 22's
+databases come from commit ``07e0464``.
+
 One ``make signoff`` in one command: the parts ran by their own targets.
 
 The routed layout is ``pcc_routed_run22.png`` and the placed layout with

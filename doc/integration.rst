@@ -288,9 +288,14 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
   port's driving cell into every arc, which on run 16's database added 60
   to 86 ps to the arcs at ff. At the top level the chip's tree drives these
   ports, so its own delay belongs there. The other inputs keep theirs.
-- The OpenRCX rules installed for sky130hd hold a single nominal model, so
-  all three SPEF files are extracted with the same nominal RC. There is no
-  max RC at ss or min RC at ff in them.
+- Each SPEF file is extracted with the kit's own OpenRCX rules for its
+  corner: max RC at ss, nominal at tt and min at ff (sky130A's OpenLane
+  rule files), with the contact resistances of the kit's Magic technology
+  file on the cuts, which the technology LEF leaves without resistance.
+  On run 22's final database the ss file so extracted carries 1,108.5 pF
+  on its nets, the same total as the sign-off command's own extraction;
+  the platform's single nominal model, used for every corner up to run 22,
+  gave 1,042.6 pF.
 - The SDC of each mode is written from the ss session. Its port delays
   refer to a register clock pin that exists only in the netlist, so the SDC
   serves the netlist with its SPEF and not the Liberty models.

@@ -29,13 +29,28 @@ if {$::env(HANDOFF_PARASITICS) eq "extracted"} {
     if {!$routed} {
       error "handoff: $::env(HANDOFF_DB) has no routed net, so it cannot be extracted"
     }
-    set rules [glob -nocomplain $platform_dir/*.rules]
-    if {[llength $rules] != 1} {
-      error "handoff: expected one OpenRCX rules file in $platform_dir, found [llength $rules]"
+    # Each corner takes the kit's own OpenRCX rules for its RC (sky130A's libs.tech/openlane: max at the
+    # slow corner, nominal at the typical one, min at the fast one); the platform's single nominal model
+    # gave every corner the same RC up to run 22
+    set rc_of {ss max tt nom ff min}
+    set process [string range $corner 0 1]
+    if {![dict exists $rc_of $process]} { error "handoff: no RC corner for the library corner $corner" }
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_of $process].calibre
+    if {![file exists $rules]} { error "handoff: no OpenRCX rules at $rules" }
+    # The technology LEF gives the cuts no resistance; the kit's Magic technology file does, in milliohms
+    # per contact in its extract section, and its contact names map to the LEF's cut layers
+    set magic_tech $::env(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech
+    set handle [open $magic_tech]
+    set text [read $handle]
+    close $handle
+    foreach {contact layer} {mcon mcon m2c via m3c via2 via3 via3 via4 via4} {
+      if {![regexp -line "^\\s*contact\\s+$contact\\s+(\\d+)\\s*$" $text -> milliohms]} {
+        error "handoff: no resistance for contact $contact in $magic_tech"
+      }
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$milliohms / 1000.0}]
     }
-    # The sky130hd rules hold a single nominal model, so every corner is extracted with the same RC
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file [lindex $rules 0]
+    define_process_corner -ext_model_index 0 $process
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
   }
   # HANDOFF_SPEF_IN reads a given SPEF in place of the one written here, for the check's bad input

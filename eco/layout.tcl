@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow guides.tcl]
 
 set eco_dir [file dirname [info script]]
 set eco_out $::env(FLOW_OUT)
@@ -415,7 +416,7 @@ foreach inst $added_cells {
 # are filled after routing, and a filler that lands where a removed one stood takes back its name.
 proc near_new_cell {inst reach} {
   lassign [$inst getLocation] x y
-  foreach new $::added_cells {
+  foreach new $::legalize_free {
     lassign [$new getLocation] new_x new_y
     if {abs($new_x - $x) < $reach && abs($new_y - $y) < $reach} { return 1 }
   }
@@ -455,6 +456,7 @@ set removed_fill {}
 proc legalize {{free {}}} {
   set block $::block
   if {![llength $free]} { set free $::added_cells }
+  set ::legalize_free $free
   foreach {reach free_reach} {20 0 40 0 80 0 80 10 80 25} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] eq "CORE_SPACER" && [near_new_cell $inst [dbu $reach]]} {
@@ -552,12 +554,29 @@ set setup_placed [get_property [patch_path max slow] slack]
 puts [format "eco: worst setup slack through the patch after placement %.3f ns" $setup_placed]
 set masters {}
 foreach inst $added_cells { dict set masters $inst [[$inst getMaster] getName] }
+# Base gates on the patch's failing paths may change size too. On run 22's base the placement estimate
+# read -0.936 ns through the patch with only the new cells free, and the base gates after the patch
+# point (an or3_1, a buf_2 with ten loads, a nand2_1 on 78 fF) gave much of it. Registers, clock cells,
+# tie cells and macros stay as they are (movable_gate).
+set free_base {}
+if {$setup_placed < $patch_setup_margin} {
+  foreach path [find_timing_paths -path_delay max -corner slow -through [patch_pins] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $patch_setup_margin] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || [dict exists $masters $inst] || [$inst isDoNotTouch] || ![movable_gate $inst]} continue
+      dict set free_base $inst [[$inst getMaster] getName]
+    }
+  }
+}
+puts "eco: [dict size $free_base] base gates on the patch's failing paths free to change size"
 if {$setup_placed < $patch_setup_margin} {
   set held_cells {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
       dict set held_cells $inst 1
-    } elseif {![dict exists $masters $inst]} {
+    } elseif {![dict exists $masters $inst] && ![dict exists $free_base $inst]} {
       $inst setDoNotTouch 1
     }
   }
@@ -569,7 +588,9 @@ if {$setup_placed < $patch_setup_margin} {
 }
 set resized [llength [lmap inst $added_cells {expr {[[$inst getMaster] getName] eq [dict get $masters $inst] ? [continue] : $inst}}]]
 puts "eco: $resized new cells resized"
-if {$resized} legalize
+set base_resized [dict keys [dict filter $free_base script {inst master} {expr {[[$inst getMaster] getName] ne $master}}]]
+puts "eco: [llength $base_resized] base gates resized"
+if {$resized || [llength $base_resized]} { legalize [concat $added_cells $base_resized] }
 
 check_placement -verbose
 
@@ -577,6 +598,11 @@ check_placement -verbose
 # Wires of every net whose pins changed are destroyed, so that both routers take them afresh
 set changed_nets {}
 foreach inst $added_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend changed_nets [$iterm getNet] }
+  }
+}
+foreach inst $base_resized {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend changed_nets [$iterm getNet] }
   }
@@ -591,6 +617,19 @@ foreach net $changed_nets {
 }
 global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed_nets] nets routed again"
+
+# A rerouted net that the global router sends far round the congestion is held to the box of its pins
+# (flow/guides.tcl)
+set guide_reach 50.0
+proc hold_changed_guides {nets} {
+  set held 0
+  foreach net $nets {
+    if {[$net getSigType] eq "SIGNAL"} { incr held [hold_guides $net [dbu $::guide_reach] {met1 met2 met3 met4}] }
+  }
+  puts "eco: $held of [llength $nets] rerouted nets held to the box of their pins"
+  return $held
+}
+set guides_held [hold_changed_guides $changed_nets]
 
 # ANTENNAS
 # repair_antennas works on every net of the block, and on the run-12 base it would add diodes to 1,604
@@ -630,6 +669,7 @@ proc add_diodes {nets} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental -allow_congestion
+  incr ::guides_held [hold_changed_guides $nets]
 }
 
 set antenna_report [open $eco_out/eco_antennas.rpt w]
@@ -802,25 +842,43 @@ foreach inst $added_cells { dict incr masters [[$inst getMaster] getName] }
 dict for {master count} $masters { puts $report "  $count $master" }
 puts $report "cells removed as dead: [llength $removed_cells]"
 foreach name $removed_cells { puts $report "  $name" }
+puts $report "base gates resized on the patch's paths: [llength $base_resized]"
+foreach inst $base_resized { puts $report "  [$inst getName] [dict get $free_base $inst] to [[$inst getMaster] getName]" }
 puts $report "base cells moved: [llength $moved] of $base_count compared"
 foreach name $moved { puts $report "  $name" }
 puts $report "fill: [expr {[dict size $removed_fill] + $fill_restored}] removed, $fill_restored put back under their names, $fill_added placed as new"
 puts $report "antenna diodes added: [llength $diodes]"
+puts $report "nets held to the box of their pins after global routing: $guides_held"
 puts $report "nets routed again: [llength $changed_nets], and [llength $access_nets] untouched nets after DRT-1231[expr {[llength $access_nets] ? " ([join [lmap net $access_nets {$net getName}] {, }])" : ""}]"
 puts $report "scan chains: [dict size $eco_chains] traced, the new registers in [join $chains_changed {, }], the rest as in the base's listing"
 puts $report "antenna violations on changed nets: $antenna_global on the global routes, [expr {$antenna_detailed < 0 ? "not checked on detailed routes" : "$antenna_detailed on the detailed routes"}]"
 puts $report "detailed route: [expr {$detailed_route_enabled ? "[llength $route_seconds] runs to iteration $route_iterations, [join $route_seconds { s, }] s" : "not run"}]"
-puts $report "timing: parasitics $parasitics"
-report_clock_slack slow max $report
-report_clock_slack fast min $report
-set path [patch_path max slow]
-puts $report [format "worst setup path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
-  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-set path [patch_path min fast]
-puts $report [format "worst hold path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
-  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-close $report
-report_checks -path_delay max -corner slow -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_setup_path.rpt
-report_checks -path_delay min -corner fast -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_hold_path.rpt
-report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end > $eco_out/eco_setup_ends.rpt
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $eco_out/eco_worst_setup_path.rpt
+# The timing part of the report runs under catch: in a trial of the base's route ECO stage with held
+# guides, timing after detailed routing stopped with a Tcl error that named no command of the script
+# (run 23's record). A failure is written into the report and the log with its trace.
+proc eco_timing_report {report} {
+  global eco_out parasitics
+  puts $report "timing: parasitics $parasitics"
+  report_clock_slack slow max $report
+  report_clock_slack fast min $report
+  set path [patch_path max slow]
+  puts $report [format "worst setup path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set path [patch_path min fast]
+  puts $report [format "worst hold path through a new cell: slack %.3f ns, %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  close $report
+  report_checks -path_delay max -corner slow -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_setup_path.rpt
+  report_checks -path_delay min -corner fast -through [patch_pins] -fields {fanout cap slew} -digits 3 > $eco_out/eco_hold_path.rpt
+  report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end > $eco_out/eco_setup_ends.rpt
+  report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $eco_out/eco_worst_setup_path.rpt
+}
+if {[catch {eco_timing_report $report} message]} {
+  set trace $::errorInfo
+  catch {close $report}
+  set report [open $eco_out/eco.rpt a]
+  puts $report "timing: not measured, the timing report failed: $message"
+  puts $report $trace
+  close $report
+  puts "eco: the timing report failed: $trace"
+}

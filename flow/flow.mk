@@ -100,10 +100,17 @@ flow-droute: flow-reroute
 	$(call flow_stage,droute,flow/droute.tcl $(FLOW_COMMON) $(FLOW_OUT)/reroute.odb,\
 	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/droute.tcl)
 
-# Extraction in a process of its own, then setup and hold repair as an ECO on the detailed routes
+# Sign-off's own parasitics of the detailed routes, then setup and hold repair on them as an ECO
+ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/guides.tcl $(FLOW_COMMON) $(FLOW_SDC) signoff/pcc.toml signoff/pcc.limits.toml
+define route_eco_stage
+	$(call flow_stage,$(2),$(ROUTE_ECO_INPUTS) $(FLOW_OUT)/$(1).odb,\
+	  $(SIGNOFF) run signoff/pcc.toml --only parasitics -D flow=$(FLOW_OUT) -D stage=$(1) -j 3 --out $(FLOW_OUT)/$(1)_parasitics && \
+	  ROUTE_ECO_IN=$(1) ROUTE_ECO_OUT=$(2) ROUTE_ECO_PARASITICS=$(FLOW_OUT)/$(1)_parasitics/parasitics \
+	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/route_eco.tcl)
+endef
+
 flow-route-eco: flow-droute
-	$(call flow_stage,route_eco,flow/route_eco.tcl flow/route_eco_extract.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/droute.odb,\
-	  $(OPENROAD_RUN) flow/route_eco_extract.tcl && FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/route_eco.tcl)
+	$(call route_eco_stage,droute,route_eco)
 
 flow-finish: flow-route-eco
 	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_eco.odb,$(OPENROAD_RUN) flow/finish.tcl)

@@ -65,7 +65,7 @@ eco-points: eco-synth
 # LAYOUT
 # The stage edits the base's routed database and writes its own FLOW_OUT. It reruns when the content
 # of any input changes, as the base flow's stages do.
-ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
+ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/guides.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
   $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
   $(ECO_OUT)/synth/patched/cells.json $(ECO_OUT)/points/report.json
 

@@ -1,0 +1,70 @@
+# ROUTE GUIDES HELD TO A NET'S PINS
+# In the congested squares the incremental global router sends some rerouted nets far round: in run 22's
+# ECO, u_bin_processor.u_power_update.previous[5] came back 1,505 um long for pins within 214 x 171 um
+# (348 fF at ss, against 92 fF in the base), and on run 22's routes 1,246 nets had guides reaching more
+# than 50 um beyond the box of their pins, 188 of them more than 200 um. hold_guides gives such a net, in
+# place of its wire guides, the box of its pins widened by one global-routing cell on each layer that it
+# may use, so that the detailed router keeps it within that box and settles its conflicts there. The
+# guides on the pins' own cells stay as the global router made them. Returns 1 if the guides changed.
+
+proc guide_cell_size {block} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { error "guides: the block has no global-routing grid" }
+  set xs [$grid getGridX]
+  if {[llength $xs] < 2} { error "guides: the global-routing grid has fewer than two columns" }
+  return [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+
+proc net_pin_box {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {![llength $boxes]} { return {} }
+  set x0 [lindex [lsort -integer [lmap b $boxes {$b xMin}]] 0]
+  set y0 [lindex [lsort -integer [lmap b $boxes {$b yMin}]] 0]
+  set x1 [lindex [lsort -integer -decreasing [lmap b $boxes {$b xMax}]] 0]
+  set y1 [lindex [lsort -integer -decreasing [lmap b $boxes {$b yMax}]] 0]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# layers: the routing layers that the new guides take, lowest first; met5 joins them only where the
+# global router had used it for this net, since over the macros it is the supply straps' layer
+proc hold_guides {net reach layers} {
+  set guides [$net getGuides]
+  if {![llength $guides]} { return 0 }
+  set used_met5 [expr {"met5" in [lmap guide $guides {[$guide getLayer] getName}]}]
+  set pins [net_pin_box $net]
+  if {![llength $pins]} { return 0 }
+  lassign $pins x0 y0 x1 y1
+  set gx0 [lindex [lsort -integer [lmap g $guides {[$g getBox] xMin}]] 0]
+  set gy0 [lindex [lsort -integer [lmap g $guides {[$g getBox] yMin}]] 0]
+  set gx1 [lindex [lsort -integer -decreasing [lmap g $guides {[$g getBox] xMax}]] 0]
+  set gy1 [lindex [lsort -integer -decreasing [lmap g $guides {[$g getBox] yMax}]] 0]
+  if {max($x0 - $gx0, $gx1 - $x1, $y0 - $gy0, $gy1 - $y1) <= $reach} { return 0 }
+  set block [$net getBlock]
+  set cell [guide_cell_size $block]
+  set die [$block getDieArea]
+  set bx0 [expr {max([$die xMin], ($x0 / $cell - 1) * $cell)}]
+  set by0 [expr {max([$die yMin], ($y0 / $cell - 1) * $cell)}]
+  set bx1 [expr {min([$die xMax], ($x1 / $cell + 2) * $cell)}]
+  set by1 [expr {min([$die yMax], ($y1 / $cell + 2) * $cell)}]
+  set box [odb::Rect]
+  $box init $bx0 $by0 $bx1 $by1
+  foreach guide $guides {
+    if {![$guide isConnectedToTerm]} { odb::dbGuide_destroy $guide }
+  }
+  set tech [[$block getDataBase] getTech]
+  if {$used_met5 && "met5" ni $layers} { lappend layers met5 }
+  set previous ""
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "guides: no layer $name" }
+    odb::dbGuide_create $net $layer $layer $box 0
+    if {$previous ne ""} { odb::dbGuide_create $net $previous $layer $box 0 }
+    set previous $layer
+  }
+  return 1
+}

@@ -216,13 +216,22 @@ follows:
   its name.
 - ``repair_design`` buffers the new nets while every base net is dont_touch, at
   a slew margin of 40% and a wire length limit of 250 um. ``repair_timing``
-  then sizes and swaps pins of new cells only, with every base cell dont_touch
-  and a setup margin of 0.3 ns. Buffering is left out of it, and the base nets
-  stay free of dont_touch there, because sizing a cell on a dont_touch net stops
-  on ODB-0372.
+  then sizes and swaps pins of new cells and of the base gates on the patch's
+  failing paths (since run 23: gates only, never registers, clock cells or tie
+  cells), with every other base cell dont_touch and a setup margin of 0.3 ns.
+  ``eco.rpt`` lists each resized base gate. Buffering is left out of it, and
+  the base nets stay free of dont_touch there, because sizing a cell on a
+  dont_touch net stops on ODB-0372. In a trial on run 22's base with
+  ``ECO_DETAILED_ROUTE=0``, 25 base gates were free and four were resized,
+  all on the reset's path to the new registers; one of them moved.
 - ``global_route -start_incremental`` is started before the edits, wires of
   every net whose pins changed are destroyed, and ``-end_incremental`` routes
-  them. Antennas are checked net by net on the changed nets. A net that breaks
+  them. Since run 23, a rerouted net whose guides reach more than 50 um beyond
+  the box of its pins is held to that box (``flow/guides.tcl``): in run 22's
+  ECO the base net ``u_power_update.previous[5]`` had come back 1,505 um long
+  for pins within 214 x 171 um, 348 fF at ss against 92 fF in the base, on
+  the patch's worst path. In the trial above 22 of the 138 rerouted nets were
+  held. Antennas are checked net by net on the changed nets. A net that breaks
   a rule gets a ``diode_2`` beside each of its loads and is routed again.
   ``repair_antennas`` is not used, because it works on every net of the block
   and on the run-12 base would add diodes to 1,604 base nets.

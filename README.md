@@ -140,7 +140,8 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make flow-route-repair` | slew, setup and hold repair against the global routes |
 | `make flow-reroute` | a second full global route of every net, in a process of its own |
 | `make flow-droute` | detailed routing and a fresh antenna check |
-| `make flow-route-eco` | extraction of the detailed routes, setup repair by sizing and hold repair at ss, tt and ff, legalization of the changed cells alone, and detailed routing of their nets |
+| `make flow-route-eco` | sign-off's parasitics of the detailed routes (`signoff run --only parasitics`), repeaters moved back onto the line between driver and loads, long-wire buffers, setup repair by sizing and hold repair at ss, tt and ff, legalization of the changed cells alone, and detailed routing of their nets, with detoured nets held to the box of their pins |
+| `make flow-route-eco2` | the same round again on sign-off's parasitics of the first round's routes; not part of the flow, since in run 23 its detailed route stopped with DRT-0218 |
 | `make flow-final` | fill, final database and GDS after the above |
 | `make flow-routed-picture` | the routed layout picture from the GDS |
 | `make eco-bench`, `eco-function` | the ECO revision's bench, coverage and mutants on the patched copy of the RTL |

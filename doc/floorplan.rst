@@ -334,7 +334,11 @@ insertion, its port registers within 0.218 ns of their mean, and the
 ``clk_core`` port registers up to 1.102 ns from theirs at ss (mean 6.105
 ns). There the ``clk_dec`` port buffer drives 947 fF and the first delay
 buffer of its port-register branch 632 fF at ss, several times what
-their 840 and 260 um between pins need (run 22's record).
+their 840 and 260 um between pins need (run 22's record). Run 23's route
+ECO stage routes those two nets and 33 detoured ``clk_core`` nets again,
+held to the box of their pins: ``clk_dec`` insertion reads 2.942 ns, its
+port registers pass the 0.5 ns port skew, and the ``clk_core`` port
+registers lie up to 0.941 ns from their mean at ss (mean 5.830 ns).
 
 Timing budgets
 --------------

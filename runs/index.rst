@@ -60,6 +60,10 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 22      route ECO stage: setup      GDS and    -2.315 ns extracted   -142.0 ns     +0.033 ns   2,373    2619  693,642
         sizing, long-wire buffers,  sign-off   (-1.127 / +2.011 ns
         hold at ss, tt and ff                  after the tree)
+23      route ECO on sign-off's     GDS and    -1.314 ns extracted   -56.1 ns      -0.147 ns   2,373    3252  694,308
+        parasitics, repeaters       sign-off   (-1.127 / +2.011 ns
+        straightened, detoured nets            after the tree)
+        held to their pins
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,7 +9,7 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 22: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run22.png)
+![routed layout of run 23: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run23.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
@@ -19,14 +19,17 @@ run 19. Since run 20 the flow repairs timing against the global routes and
 then routes every net globally once more, since run 21 global routing
 holds back 0.20 of met2's tracks instead of 0.35, and since run 22 a route
 ECO stage repairs setup and hold on the extracted detailed routes and
-routes the changed nets again. Run 22 took the block to GDS and through
-the sign-off command, the own checks, the hand-off and the ECO. The
-command's verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought
-up to it: every check of the function, the netlist, placement, the power
-grid, IR drop and parasitics passes, hold passes at every corner, and
-routing, antennas, DRC, LVS, slack (setup at ss), clocks and electrical
-stay open, because global routing still overflows by 2,373 cells and the
-detailed routes keep 13,384 violations (run 22). The ECO revision
+routes the changed nets again. Since run 23 that stage works on the
+sign-off command's own parasitics, moves detoured repeaters back onto the
+line between driver and loads, and holds detoured nets, clock nets among
+them, to the box of their pins. Run 23 took the block to GDS and through
+the sign-off command, the own checks and the hand-off. The command's
+verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
+every check of the function, the netlist, placement, the power grid, IR
+drop and parasitics passes, every own check passes, and routing,
+antennas, DRC, LVS, slack (setup at ss, hold at every corner), clocks and
+electrical stay open, because global routing still overflows by 2,373
+cells and the detailed routes keep 17,894 violations (run 23). The ECO revision
 `pcc_eco` is laid out on the base's routed database with its changed nets
 detail-routed, so it inherits every open item of that base (see
 Revisions).
@@ -39,37 +42,38 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 22) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 22) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 22) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 22) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 22) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 22) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 23) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 23) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 23) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 23) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 23) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 23) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 22) |
-| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 and 22 (open) |
-| setup WNS, extracted, func | 0 | -2.315 ns at ss (265 of 16,142 endpoints); tt and ff pass; run 21: -8.575 ns (310) | signoff slack (run 22, open) |
-| hold WNS, extracted, func | 0 | passes: +0.179 ns at ss, +0.088 ns at tt, +0.033 ns at ff; run 21: -0.050, -0.136, -0.073 ns | signoff slack (run 22) |
-| setup and recovery, shift, from `rst_core_n` | 0 | setup -0.385 ns (12 endpoints), recovery -0.259 ns (231) at ss | signoff slack (run 22, open) |
-| port skew | 0.5 ns | clk_core 1.102 ns at ss and 0.584 ns at tt, passes at ff; clk_dec passes at every corner | signoff clocks (run 22, open) |
-| clk_dec insertion delay | at most 3.5 ns | 4.595 ns extracted on the unfinished route | `check-insertion` (run 22, open) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 22) |
-| static IR drop | 3% per rail | 0.69% VDD, 0.66% VSS | signoff ir (run 22) |
-| router violations | 0 | 13,384 in the command's listing, 10,315 of them shorts (run 21: 15,713) | signoff routing (run 22, open) |
-| DRC | 0 | 2,619 markers in 15 rules | signoff drc (run 22, open) |
-| LVS | clean | 172 shorts, 246 wires at the SRAMs' inner met2 | signoff lvs (run 22, open) |
-| antenna | 0 | 1,210 nets | signoff antenna (run 22, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 22) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 22) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 22) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 22) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 23) |
+| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 to 23 (open) |
+| setup WNS, extracted, func | 0 | -1.314 ns at ss (153 of 16,142 endpoints, TNS -56.1 ns); tt +1.995 ns, ff +3.373 ns; run 22: -2.315 ns (265) | signoff slack (run 23, open) |
+| hold WNS, extracted, func | 0 | -0.165 ns at ss (6 endpoints), -0.210 ns at tt (15), -0.147 ns at ff (26); run 22 passed: +0.179, +0.088, +0.033 ns | signoff slack (run 23, open) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup -0.224 ns (3 endpoints), recovery passes at ss; run 22: -0.385 ns (12) and -0.259 ns (231) | signoff slack (run 23, open) |
+| port skew | 0.5 ns | clk_core 0.941 ns at ss and 0.536 ns at tt, passes at ff; clk_dec passes at every corner; run 22: 1.102 and 0.584 ns | signoff clocks (run 23, open) |
+| clk_dec insertion delay | at most 3.5 ns | 2.942 ns extracted on the unfinished route; run 22: 4.595 ns | `check-insertion` (run 23) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 23) |
+| static IR drop | 3% per rail | 0.68% VDD, 0.66% VSS | signoff ir (run 23) |
+| router violations | 0 | 17,894 in the command's listing, 14,283 of them shorts (4,139 on met5); run 22: 13,384 | signoff routing (run 23, open) |
+| DRC | 0 | 3,252 markers in 18 rules; run 22: 2,619 | signoff drc (run 23, open) |
+| LVS | clean | 177 shorts, 705 wires at the SRAMs' inner met2; run 22: 172 and 246 | signoff lvs (run 23, open) |
+| antenna | 0 | 1,183 nets | signoff antenna (run 23, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 23) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 23) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 23) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 23) |
 | ECO cells added and moved | at most 150 and 300 | 126 added (4 registers, 41 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 22) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 22) |
 
-The figures of run 22 come from the flow of commit `07e0464` and the
-sign-off configuration of `1c503fc`. The records of runs 21 and 22 in
-`runs/` list them with the tool's own lines and the trials made beside
-them, and the ECO note has the ECO's.
+The figures of run 23 come from the flow of commit `4927ce5` and the
+sign-off configuration of `1c503fc`; the ECO rows are run 22's until the
+ECO record says otherwise. The records of runs 22 and 23 in `runs/` list
+them with the tool's own lines and the trials made beside them, and the
+ECO note has the ECO's.
 
 ## RTL freeze
 
@@ -83,45 +87,46 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 22, open items in `signoff/pending`; `make handoff` wrote all 13 views from run 22's database |
+| `pcc` | the base | SIGNOFF OPEN on run 23, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 23's database |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 22's database: 126 cells added (4 registers, 41 antenna diodes), none moved, changed nets detail-routed; hold passes at every corner, and setup at ss misses by 2.934 ns through the patch's own gates (the base: 2.315 ns); the base's other open classes stand; `make signoff-own-eco` passes scan shift, pass-through and four-state and fails clk_dec insertion at 4.600 ns; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing:
   2,097 cells after the first route and 2,373 after the second full route
-  (runs 21 and 22). Six detailed-routing iterations leave 16,324
-  violations; the route ECO stage's six passes then bring the command's
-  listing to 13,384 (run 21: 15,713), in the north street's east end at
-  the corridor and the north-east corner, and over V0 along the south
-  street's west end, where west-edge inputs run down the 60 um strip
-  beside V0 to the write registers in the south channel. DRC, LVS and
-  antennas follow from them. Moving W1 further west, or holding the
-  corridor at 30% density, placed the units afresh and overflowed more
-  (run 19's trials).
-- Timing. Setup at ss misses by 2.315 ns on 265 endpoints (run 22; run
-  21: 8.575 ns on 310), worst from engine 1's far-read register through a
-  chain of seven repeaters to the subtractor. The second full global route
-  detours nets round the congestion after the repair before it has run; a
-  repair after it stopped inside the incremental global router on an edge
-  usage of 65,535 in three ways (run 22's record), so the route ECO stage
-  buffers the detoured drivers and sizes on the extracted detailed routes
-  instead. Hold passes at every corner since that stage. Shift mode misses
-  setup by 0.385 ns and recovery by 0.259 ns from `rst_core_n`.
+  (runs 21 to 23). Six detailed-routing iterations leave 16,324
+  violations. The route ECO stage holds the nets that it routes again, and
+  detoured clock nets, to the box of their pins, and the command's listing
+  is then 17,894 (run 23; 13,384 in run 22 without the held nets), in the
+  north street's east end at the corridor and the north-east corner, and
+  over V0 along the south street's west end, where west-edge inputs run
+  down the 60 um strip beside V0 to the write registers in the south
+  channel. DRC, LVS and antennas follow from them. Moving W1 further west,
+  or holding the corridor at 30% density, placed the units afresh and
+  overflowed more (run 19's trials).
+- Timing. Setup at ss misses by 1.314 ns on 153 endpoints (run 23; run
+  22: 2.315 ns on 265), worst from the input `ref_valid` to `ref_ready`,
+  whose capture clock arrives 1.02 ns before the arrival that the input
+  delay counts from. Hold misses at ss, tt and ff by up to 0.210 ns on the
+  weight update's `leak_off` paths, whose clock nets the route ECO stage
+  routes anew after its own hold repair; the second round that would
+  repair them on their new parasitics (`make flow-route-eco2`) stopped in
+  detailed routing with DRT-0218 (run 23's record). Shift mode misses setup
+  by 0.224 ns on 3 endpoints from `rst_core_n`; recovery passes.
 - ECO timing. On run 22's base the patch's own path, from
   `u_power_update.previous[5]` through 13 new gates to the weight
-  update's first stage, misses setup at ss by 2.934 ns in sign-off, while
-  the ECO stage's own extraction read -0.799 ns through a new cell; the
-  new adapt registers miss shift setup from `rst_core_n` by 2.125 ns.
-- Clocks. The global router detours clock nets round the congestion like
-  any other net. clk_dec insertion reads 4.595 ns in run 22 (3.5 ns
-  allowed): the port buffer's net and the first delay buffer's drive 947
-  and 632 fF at ss. Port skew on clk_core is 1.102 ns at ss and 0.584 ns
-  at tt (run 22); clk_dec meets 0.5 ns at every corner.
+  update's first stage, missed setup at ss by 2.934 ns in sign-off; the
+  base net `previous[5]` had been routed again 1,505 um long. The ECO
+  stage now holds such nets to their pins and may resize base gates on
+  the patch's paths; its results on run 23's base are in the ECO note.
+- Clocks. Port skew on clk_core is 0.941 ns at ss and 0.536 ns at tt (run
+  23), and 61 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
+  ns at every corner and its insertion (2.942 ns) passes.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 22), within the limits.
-- One whole `make signoff` in one command was not run: run 22's flow,
-  sign-off, hand-off and ECO ran by their own targets.
+  draw (17 of 20) survive (signoff mutants, run 23), within the limits.
+- One whole `make signoff` in one command was not run: run 23's flow from
+  the route ECO stage on, sign-off, hand-off and ECO ran by their own
+  targets, on run 22's detailed routes.
 
 ## Using it
 

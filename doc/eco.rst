@@ -422,6 +422,57 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-23 base
+--------------------------
+
+``make eco-gds`` ran the stage, with its rerouted nets held to their pins
+and base gates on the patch's paths free to change size, on run 23's
+routed database, then ``make signoff-run-eco``, ``make signoff-own-eco``
+and ``make handoff-eco``.
+
+=============================== ==========================
+figure                          run 23 base
+=============================== ==========================
+cells added                     100, of them 4 registers
+                                and 10 antenna diodes (90
+                                by the command's count; at
+                                most 150)
+base gates resized              3, none moved (0 of
+                                206,186 base cells moved)
+dead gates removed              3
+nets routed again               142, 17 of them held to
+                                the box of their pins; no
+                                untouched net after
+                                DRT-1231
+detailed router runs            2, bounded at iteration 1
+                                (742 and 575 s)
+antenna on the changed nets     0 on the global and on the
+                                detailed routes
+new registers at ss, sign-off   setup +2.43 ns (func),
+parasitics                      -0.55 ns (shift, from
+                                ``rst_core_n``); hold at
+                                ff +0.27 ns, at tt +0.52 ns
+=============================== ==========================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics, the bench, gate-level simulation, coverage, mutants and
+the goals on cells added (90) and moved (0). Setup at ss misses by 1.532
+ns on 169 endpoints (TNS -66.0 ns), on the patch's own path from
+``u_power_update.previous[4]`` to ``u_weight_update.stage1_carry[4]``
+(run 22's base: -2.934 ns on 319); the base's worst is -1.314 ns. Hold
+misses at ss, tt and ff by up to 0.169 ns (5, 14 and 25 endpoints), worst
+from ``u_front_end.u_nco.next_phase[9]`` to ``start_phase[9]``, outside
+the patch, and shift setup by 0.545 ns on 7 endpoints from ``rst_core_n``
+to the new registers. Routing, antenna, DRC, LVS, clocks and electrical
+stay open with the base's items: the command lists 18,051 routing
+violations (the base 17,894), 3,538 DRC markers (3,252), 195 LVS shorts
+(177) and 1,176 antenna nets (1,183). ``make signoff-own-eco`` passes scan
+shift (7,487 flops), ``clk_dec`` insertion (2.942 ns), the pass-through
+stages and the four-state simulation. ``make handoff-eco`` wrote all 13
+views of ``pcc_eco``. The new registers' slack was read with OpenSTA on
+the sign-off SPEF and effective SDC of each corner and mode.
+
 Results on the run-22 base
 --------------------------
 

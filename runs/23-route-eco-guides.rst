@@ -229,3 +229,14 @@ The layout picture (``runs/pcc_routed_run23.png``) is of run 23's GDS. The
 congestion picture of run 22 stands for run 23, whose global routes are
 the same; the chain's congestion picture asked for a report that the
 stage of that name no longer writes, and was not made.
+
+ECO
+---
+
+The ECO ran on run 23's final database with its rerouted nets held to
+their pins (17 of 142) and three base gates resized on the reset's path to
+the new registers: 100 cells added (90 by the command's count), none
+moved, and SIGNOFF OPEN for ``pcc_eco`` with 23 checks passed. Setup at
+ss misses by 1.532 ns on the patch's own path (run 22: 2.934 ns), and the
+new registers' shift setup from ``rst_core_n`` by 0.545 ns (run 22:
+2.125 ns). Its figures are in the ECO note.

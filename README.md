@@ -23,7 +23,7 @@ routes the changed nets again. Since run 23 that stage works on the
 sign-off command's own parasitics, moves detoured repeaters back onto the
 line between driver and loads, and holds detoured nets, clock nets among
 them, to the box of their pins. Run 23 took the block to GDS and through
-the sign-off command, the own checks and the hand-off. The command's
+the sign-off command, the own checks, the hand-off and the ECO. The command's
 verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
 every check of the function, the netlist, placement, the power grid, IR
 drop and parasitics passes, every own check passes, and routing,
@@ -66,12 +66,11 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 23) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 23) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 23) |
-| ECO cells added and moved | at most 150 and 300 | 126 added (4 registers, 41 diodes; 85 by the command's count), 0 moved | `eco.rpt` (run 22) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 22) |
+| ECO cells added and moved | at most 150 and 300 | 100 added (4 registers, 10 diodes; 90 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 23) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 23) |
 
 The figures of run 23 come from the flow of commit `4927ce5` and the
-sign-off configuration of `1c503fc`; the ECO rows are run 22's until the
-ECO record says otherwise. The records of runs 22 and 23 in `runs/` list
+sign-off configuration of `1c503fc`. The records of runs 22 and 23 in `runs/` list
 them with the tool's own lines and the trials made beside them, and the
 ECO note has the ECO's.
 
@@ -88,7 +87,7 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 23, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 23's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 22's database: 126 cells added (4 registers, 41 antenna diodes), none moved, changed nets detail-routed; hold passes at every corner, and setup at ss misses by 2.934 ns through the patch's own gates (the base: 2.315 ns); the base's other open classes stand; `make signoff-own-eco` passes scan shift, pass-through and four-state and fails clk_dec insertion at 4.600 ns; `make handoff-eco` wrote all 13 views |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 23's database: 100 cells added (4 registers, 10 antenna diodes; 90 by the command's count), no base cell moved, 3 base gates resized, changed nets detail-routed; setup at ss misses by 1.532 ns through the patch's own gates (run 22's base: 2.934 ns; the base: 1.314 ns), hold misses by up to 0.169 ns as on the base; `make signoff-own-eco` passes scan shift, clk_dec insertion, pass-through and four-state; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
@@ -113,12 +112,12 @@ runs in CI from this commit on.
   repair them on their new parasitics (`make flow-route-eco2`) stopped in
   detailed routing with DRT-0218 (run 23's record). Shift mode misses setup
   by 0.224 ns on 3 endpoints from `rst_core_n`; recovery passes.
-- ECO timing. On run 22's base the patch's own path, from
-  `u_power_update.previous[5]` through 13 new gates to the weight
-  update's first stage, missed setup at ss by 2.934 ns in sign-off; the
-  base net `previous[5]` had been routed again 1,505 um long. The ECO
-  stage now holds such nets to their pins and may resize base gates on
-  the patch's paths; its results on run 23's base are in the ECO note.
+- ECO timing. On run 23's base the patch's own path, from
+  `u_power_update.previous[4]` through the patch's gates to the weight
+  update's first stage, misses setup at ss by 1.532 ns (run 22's base:
+  2.934 ns, where the base net `previous[5]` had been routed again 1,505
+  um long; the ECO stage now holds such nets to their pins). The new adapt
+  registers miss shift setup from `rst_core_n` by 0.545 ns.
 - Clocks. Port skew on clk_core is 0.941 ns at ss and 0.536 ns at tt (run
   23), and 61 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
   ns at every corner and its insertion (2.942 ns) passes.

@@ -30,20 +30,29 @@ proc net_pin_box {net} {
   return [list $x0 $y0 $x1 $y1]
 }
 
+# How far, in database units, the net's guides reach beyond the box of its pins; -1 for a net without
+# pins or guides
+proc net_guide_reach {net} {
+  set pins [net_pin_box $net]
+  set guides [$net getGuides]
+  if {![llength $pins] || ![llength $guides]} { return -1 }
+  lassign $pins x0 y0 x1 y1
+  set reach 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    set reach [expr {max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
+  }
+  return $reach
+}
+
 # layers: the routing layers that the new guides take, lowest first; met5 joins them only where the
 # global router had used it for this net, since over the macros it is the supply straps' layer
 proc hold_guides {net reach layers} {
   set guides [$net getGuides]
   if {![llength $guides]} { return 0 }
   set used_met5 [expr {"met5" in [lmap guide $guides {[$guide getLayer] getName}]}]
-  set pins [net_pin_box $net]
-  if {![llength $pins]} { return 0 }
-  lassign $pins x0 y0 x1 y1
-  set gx0 [lindex [lsort -integer [lmap g $guides {[$g getBox] xMin}]] 0]
-  set gy0 [lindex [lsort -integer [lmap g $guides {[$g getBox] yMin}]] 0]
-  set gx1 [lindex [lsort -integer -decreasing [lmap g $guides {[$g getBox] xMax}]] 0]
-  set gy1 [lindex [lsort -integer -decreasing [lmap g $guides {[$g getBox] yMax}]] 0]
-  if {max($x0 - $gx0, $gx1 - $x1, $y0 - $gy0, $gy1 - $y1) <= $reach} { return 0 }
+  if {[net_guide_reach $net] <= $reach} { return 0 }
+  lassign [net_pin_box $net] x0 y0 x1 y1
   set block [$net getBlock]
   set cell [guide_cell_size $block]
   set die [$block getDieArea]

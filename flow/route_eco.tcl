@@ -302,16 +302,7 @@ set guide_reach 50.0
 set path_detours 0
 dict for {name net} $path_nets {
   if {[dict exists $changed $name] || [$net isDoNotTouch]} continue
-  set pins [net_pin_box $net]
-  set guides [$net getGuides]
-  if {![llength $pins] || ![llength $guides]} continue
-  lassign $pins x0 y0 x1 y1
-  set reach 0
-  foreach guide $guides {
-    set box [$guide getBox]
-    set reach [expr {max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
-  }
-  if {$reach <= [dbu $guide_reach]} continue
+  if {[net_guide_reach $net] <= [dbu $guide_reach]} continue
   dict set changed $name $net
   incr path_detours
 }
@@ -322,16 +313,7 @@ puts "route_eco: $path_detours nets on failing setup paths with guides over $gui
 set clock_detours 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]]} continue
-  set pins [net_pin_box $net]
-  set guides [$net getGuides]
-  if {![llength $pins] || ![llength $guides]} continue
-  lassign $pins x0 y0 x1 y1
-  set reach 0
-  foreach guide $guides {
-    set box [$guide getBox]
-    set reach [expr {max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
-  }
-  if {$reach <= [dbu $guide_reach]} continue
+  if {[net_guide_reach $net] <= [dbu $guide_reach]} continue
   dict set changed [$net getName] $net
   incr clock_detours
 }

@@ -156,7 +156,11 @@ Run 23
 Run 23 is the flow of commit ``4927ce5``, from run 22's detailed routes
 (the ``reroute`` stage's script differs from run 22's only in a comment,
 commit ``3133e05``, so its stamp was rewritten to the new content's hash
-rather than routing again; ``droute`` then matched on its own).
+rather than routing again; ``droute`` then matched on its own). Commit
+``9a4e1da`` later moved the guide-reach measure into one procedure of
+``flow/guides.tcl`` with the same choices (checked on run 22's routes: 35
+clock nets over 50 um, as the stage found), which changes the stage's
+stamp: a build from it reruns from ``route_eco``.
 The route ECO stage took 3,202 s (its first round equals trial C: the same
 router counts pass for pass), finish 47 s and the GDS 10 s. ``make
 signoff-run``, ``make signoff-own``, ``make handoff`` and the ECO ran on

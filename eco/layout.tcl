@@ -685,6 +685,7 @@ if {$antenna_global} { add_diodes $violating }
 # wires of such a net are destroyed as well, and the router starts again.
 proc route_detailed {} {
   set unrouted {}
+  set rejected {}
   while {1} {
     utl::teeStringBegin
     set failed [catch {
@@ -692,6 +693,13 @@ proc route_detailed {} {
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} break
+    set released [release_rejected_guides $::block $text]
+    if {$released ne ""} {
+      if {[llength $rejected] >= 10} { error $message }
+      lappend rejected $released
+      puts "eco: DRT-0218 on $released, the global router's guides put back"
+      continue
+    }
     if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
       error $message
     }

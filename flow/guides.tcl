@@ -6,6 +6,8 @@
 # place of its wire guides, the box of its pins widened by one global-routing cell on each layer that it
 # may use, so that the detailed router keeps it within that box and settles its conflicts there. The
 # guides on the pins' own cells stay as the global router made them. Returns 1 if the guides changed.
+# The global router's guides of each held net are kept in held_guides, so that restore_guides can put
+# them back.
 
 proc guide_cell_size {block} {
   set grid [$block getGCellGrid]
@@ -62,6 +64,11 @@ proc hold_guides {net reach layers} {
   set by1 [expr {min([$die yMax], ($y1 / $cell + 2) * $cell)}]
   set box [odb::Rect]
   $box init $bx0 $by0 $bx1 $by1
+  dict set ::held_guides [$net getName] [lmap guide $guides {
+    set b [$guide getBox]
+    list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]
+  }]
   foreach guide $guides {
     if {![$guide isConnectedToTerm]} { odb::dbGuide_destroy $guide }
   }
@@ -76,4 +83,37 @@ proc hold_guides {net reach layers} {
     set previous $layer
   }
   return 1
+}
+
+# Puts back the global router's guides of a net that hold_guides held; returns 0 for a net that it did
+# not hold
+proc restore_guides {net} {
+  if {![info exists ::held_guides] || ![dict exists $::held_guides [$net getName]]} { return 0 }
+  set tech [[[$net getBlock] getDataBase] getTech]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach saved [dict get $::held_guides [$net getName]] {
+    lassign $saved layer via_layer x0 y0 x1 y1 congested term
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+    $guide setIsConnectedToTerm $term
+  }
+  dict unset ::held_guides [$net getName]
+  return 1
+}
+
+# HELD GUIDES THAT THE DETAILED ROUTER REJECTS
+# In run 23's second route ECO round the detailed router stopped before its first iteration with
+# DRT-0218 (guide not connected to the design) on net3257, held to the box of its pins across the south
+# macro row, where the first round had routed the same net within a held box. Given the router's output,
+# this procedure puts back the global router's guides of the net that DRT-0218 names and returns its
+# name, so that the router can start again; it returns "" where the output has no DRT-0218, and stops
+# with an error on a net that it did not hold.
+proc release_rejected_guides {block text} {
+  if {![regexp {DRT-0218\] Guide is not connected to design for net (\S+)} $text -> name]} { return "" }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+  if {$net eq "NULL"} { error "guides: DRT-0218 names $name, which is not in the block" }
+  if {![restore_guides $net]} { error "guides: DRT-0218 on $name, whose guides were not held" }
+  return [$net getName]
 }

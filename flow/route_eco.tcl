@@ -330,6 +330,7 @@ dict for {name net} $changed {
 puts "route_eco: $held nets routed again held to the box of their pins"
 set route_iterations 5
 set unrouted {}
+set rejected {}
 while {1} {
   utl::teeStringBegin
   set failed [catch {
@@ -337,6 +338,13 @@ while {1} {
   } message]
   set text [utl::teeStringEnd]
   if {!$failed} break
+  set released [release_rejected_guides $block $text]
+  if {$released ne ""} {
+    if {[llength $rejected] >= 10} { error $message }
+    lappend rejected $released
+    puts "route_eco: DRT-0218 on $released, the global router's guides put back"
+    continue
+  }
   if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
     error $message
   }

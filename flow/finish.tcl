@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_eco
+load_stage route_eco2
 read_corners
 set block [ord::get_db_block]
 

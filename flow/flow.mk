@@ -113,14 +113,12 @@ flow-route-eco: flow-droute
 	$(call route_eco_stage,droute,route_eco)
 
 # A second round on sign-off's parasitics of the first round's routes, for the hold misses that the first
-# round's clock reroute leaves (run 23's trial C). It is not part of the flow: in run 23 its detailed
-# route stopped with DRT-0218 (a guide not connected to the design) on a net held to the box of its pins
-# across the south macro row.
+# round's clock reroute leaves (run 23) and the setup paths that its new routes change
 flow-route-eco2: flow-route-eco
 	$(call route_eco_stage,route_eco,route_eco2)
 
-flow-finish: flow-route-eco
-	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_eco.odb,$(OPENROAD_RUN) flow/finish.tcl)
+flow-finish: flow-route-eco2
+	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_eco2.odb,$(OPENROAD_RUN) flow/finish.tcl)
 
 # The technology file names its LEFs relative to the DEF's folder, so both sit in FLOW_OUT
 SC_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
@@ -169,7 +167,7 @@ check-floorplan-selftest: flow-place
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 
 flow-times:
-	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco finish gds; do \
+	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco route_eco2 finish gds; do \
 	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
 	done; true
 

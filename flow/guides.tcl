@@ -117,3 +117,30 @@ proc release_rejected_guides {block text} {
   if {![restore_guides $net]} { error "guides: DRT-0218 on $name, whose guides were not held" }
   return [$net getName]
 }
+
+# 1 if the net's guides form one connected set in the plane (boxes that overlap or touch), else 0
+proc guides_connected {net} {
+  set boxes [lmap guide [$net getGuides] {
+    set b [$guide getBox]
+    list [$b xMin] [$b yMin] [$b xMax] [$b yMax]
+  }]
+  if {[llength $boxes] < 2} { return 1 }
+  set reached [list [lindex $boxes 0]]
+  set left [lrange $boxes 1 end]
+  set grown 1
+  while {$grown && [llength $left]} {
+    set grown 0
+    set rest {}
+    foreach box $left {
+      lassign $box x0 y0 x1 y1
+      set touches 0
+      foreach other $reached {
+        lassign $other u0 v0 u1 v1
+        if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} { set touches 1; break }
+      }
+      if {$touches} { lappend reached $box; set grown 1 } else { lappend rest $box }
+    }
+    set left $rest
+  }
+  return [expr {![llength $left]}]
+}

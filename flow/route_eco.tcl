@@ -330,15 +330,15 @@ dict for {name net} $changed {
 puts "route_eco: $held nets routed again held to the box of their pins"
 # In run 23's second round, 285 nets outside the changed set came to the detailed router without wires,
 # and one of them, net3257 (held in the first round), with no guides but those on its pins' own cells,
-# which lie 900 um apart; the router stopped with DRT-0218. Every unrouted net left with no guides beyond
-# its pins' cells is held to the box of its pins here.
+# which lie 900 um apart; the router stopped with DRT-0218. Every unrouted net whose guides do not join
+# its pins is held to the box of its pins here.
 set bare {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-  if {[llength [lmap guide [$net getGuides] {expr {[$guide isConnectedToTerm] ? [continue] : 1}}]]} continue
+  if {[guides_connected $net]} continue
   if {[hold_guides $net -1 {met1 met2 met3 met4}]} { lappend bare [$net getName] }
 }
-puts "route_eco: [llength $bare] unrouted nets without guides beyond their pins held to the box of their pins[expr {[llength $bare] ? " ([join $bare {, }])" : ""}]"
+puts "route_eco: [llength $bare] unrouted nets whose guides do not join their pins held to the box of their pins[expr {[llength $bare] ? " ([join $bare {, }])" : ""}]"
 set route_iterations 5
 set unrouted {}
 set rejected {}

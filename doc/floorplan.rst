@@ -338,7 +338,11 @@ their 840 and 260 um between pins need (run 22's record). Run 23's route
 ECO stage routes those two nets and 33 detoured ``clk_core`` nets again,
 held to the box of their pins: ``clk_dec`` insertion reads 2.942 ns, its
 port registers pass the 0.5 ns port skew, and the ``clk_core`` port
-registers lie up to 0.941 ns from their mean at ss (mean 5.830 ns).
+registers lie up to 0.941 ns from their mean at ss (mean 5.830 ns). Run
+24's second route ECO round routes no clock net again (none reaches
+50 um beyond its pins) and reads the same ``clk_dec`` insertion, 2.942 ns,
+with the ``clk_core`` port registers up to 0.943 ns from their mean at ss
+(mean 5.832 ns).
 
 Timing budgets
 --------------

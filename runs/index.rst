@@ -64,6 +64,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
         parasitics, repeaters       sign-off   (-1.127 / +2.011 ns
         straightened, detoured nets            after the tree)
         held to their pins
+24      second route ECO round,     GDS and    -1.352 ns extracted   -15.1 ns      +0.048 ns   2,373    3172  696,822
+        unjoined guides held        sign-off   (-1.127 / +2.011 ns
+                                               after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

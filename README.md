@@ -9,7 +9,7 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 23: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run23.png)
+![routed layout of run 24: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run24.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
@@ -22,14 +22,16 @@ ECO stage repairs setup and hold on the extracted detailed routes and
 routes the changed nets again. Since run 23 that stage works on the
 sign-off command's own parasitics, moves detoured repeaters back onto the
 line between driver and loads, and holds detoured nets, clock nets among
-them, to the box of their pins. Run 23 took the block to GDS and through
+them, to the box of their pins. Since run 24 a second round of that
+stage repairs the first round's routes on their own parasitics, which
+closes hold at every corner. Run 24 took the block to GDS and through
 the sign-off command, the own checks, the hand-off and the ECO. The command's
 verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
 every check of the function, the netlist, placement, the power grid, IR
 drop and parasitics passes, every own check passes, and routing,
-antennas, DRC, LVS, slack (setup at ss, hold at every corner), clocks and
+antennas, DRC, LVS, slack (setup at ss), clocks and
 electrical stay open, because global routing still overflows by 2,373
-cells and the detailed routes keep 17,894 violations (run 23). The ECO revision
+cells and the detailed routes keep 17,855 violations (run 24). The ECO revision
 `pcc_eco` is laid out on the base's routed database with its changed nets
 detail-routed, so it inherits every open item of that base (see
 Revisions).
@@ -42,35 +44,35 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 23) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 23) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 23) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 23) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 23) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 23) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 24) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 24) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 24) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 24) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 24) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 24) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 23) |
-| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 to 23 (open) |
-| setup WNS, extracted, func | 0 | -1.314 ns at ss (153 of 16,142 endpoints, TNS -56.1 ns); tt +1.995 ns, ff +3.373 ns; run 22: -2.315 ns (265) | signoff slack (run 23, open) |
-| hold WNS, extracted, func | 0 | -0.165 ns at ss (6 endpoints), -0.210 ns at tt (15), -0.147 ns at ff (26); run 22 passed: +0.179, +0.088, +0.033 ns | signoff slack (run 23, open) |
-| setup and recovery, shift, from `rst_core_n` | 0 | setup -0.224 ns (3 endpoints), recovery passes at ss; run 22: -0.385 ns (12) and -0.259 ns (231) | signoff slack (run 23, open) |
-| port skew | 0.5 ns | clk_core 0.941 ns at ss and 0.536 ns at tt, passes at ff; clk_dec passes at every corner; run 22: 1.102 and 0.584 ns | signoff clocks (run 23, open) |
-| clk_dec insertion delay | at most 3.5 ns | 2.942 ns extracted on the unfinished route; run 22: 4.595 ns | `check-insertion` (run 23) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 23) |
-| static IR drop | 3% per rail | 0.68% VDD, 0.66% VSS | signoff ir (run 23) |
-| router violations | 0 | 17,894 in the command's listing, 14,283 of them shorts (4,139 on met5); run 22: 13,384 | signoff routing (run 23, open) |
-| DRC | 0 | 3,252 markers in 18 rules; run 22: 2,619 | signoff drc (run 23, open) |
-| LVS | clean | 177 shorts, 705 wires at the SRAMs' inner met2; run 22: 172 and 246 | signoff lvs (run 23, open) |
-| antenna | 0 | 1,183 nets | signoff antenna (run 23, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 23) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 23) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 23) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 23) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 24) |
+| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 to 24 (open) |
+| setup WNS, extracted, func | 0 | -1.352 ns at ss (55 of 16,142 endpoints, TNS -15.1 ns); tt +1.965 ns, ff +3.345 ns; run 23: -1.314 ns (153, TNS -56.1 ns) | signoff slack (run 24, open) |
+| hold WNS, extracted, func and shift | 0 | +0.178 ns at ss, +0.084 ns at tt, +0.048 ns at ff; run 23: -0.165, -0.210, -0.147 ns | signoff slack (run 24) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup -0.213 ns (3 endpoints), recovery passes at ss; run 23: -0.224 ns (3) | signoff slack (run 24, open) |
+| port skew | 0.5 ns | clk_core 0.943 ns at ss and 0.538 ns at tt, passes at ff; clk_dec passes at every corner; run 23: 0.941 and 0.536 ns | signoff clocks (run 24, open) |
+| clk_dec insertion delay | at most 3.5 ns | 2.942 ns extracted on the unfinished route, as in run 23 | `check-insertion` (run 24) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 24) |
+| static IR drop | 3% per rail | 0.68% VDD, 0.66% VSS | signoff ir (run 24) |
+| router violations | 0 | 17,855 in the command's listing, 14,305 of them shorts (4,083 on met5); run 23: 17,894 | signoff routing (run 24, open) |
+| DRC | 0 | 3,172 markers in 17 rules; run 23: 3,252 | signoff drc (run 24, open) |
+| LVS | clean | 185 shorts, 697 wires at the SRAMs' inner met2; run 23: 177 and 705 | signoff lvs (run 24, open) |
+| antenna | 0 | 1,179 nets; run 23: 1,183 | signoff antenna (run 24, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 24) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 24) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 24) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 24) |
 | ECO cells added and moved | at most 150 and 300 | 100 added (4 registers, 10 diodes; 90 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 23) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 23) |
 
-The figures of run 23 come from the flow of commit `4927ce5` and the
-sign-off configuration of `1c503fc`. The records of runs 22 and 23 in `runs/` list
+The figures of run 24 come from the flow of commit `4eba8fb` and the
+sign-off configuration of `1c503fc`. The records of runs 22 to 24 in `runs/` list
 them with the tool's own lines and the trials made beside them, and the
 ECO note has the ECO's.
 
@@ -86,46 +88,50 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 23, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 23's database |
+| `pcc` | the base | SIGNOFF OPEN on run 24, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 24's database |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 23's database: 100 cells added (4 registers, 10 antenna diodes; 90 by the command's count), no base cell moved, 3 base gates resized, changed nets detail-routed; setup at ss misses by 1.532 ns through the patch's own gates (run 22's base: 2.934 ns; the base: 1.314 ns), hold misses by up to 0.169 ns as on the base; `make signoff-own-eco` passes scan shift, clk_dec insertion, pass-through and four-state; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
 - Routing. The three-row floorplan still overflows in global routing:
   2,097 cells after the first route and 2,373 after the second full route
-  (runs 21 to 23). Six detailed-routing iterations leave 16,324
-  violations. The route ECO stage holds the nets that it routes again, and
-  detoured clock nets, to the box of their pins, and the command's listing
-  is then 17,894 (run 23; 13,384 in run 22 without the held nets), in the
-  north street's east end at the corridor and the north-east corner, and
-  over V0 along the south street's west end, where west-edge inputs run
-  down the 60 um strip beside V0 to the write registers in the south
-  channel. DRC, LVS and antennas follow from them. Moving W1 further west,
-  or holding the corridor at 30% density, placed the units afresh and
-  overflowed more (run 19's trials).
-- Timing. Setup at ss misses by 1.314 ns on 153 endpoints (run 23; run
-  22: 2.315 ns on 265), worst from the input `ref_valid` to `ref_ready`,
-  whose capture clock arrives 1.02 ns before the arrival that the input
-  delay counts from. Hold misses at ss, tt and ff by up to 0.210 ns on the
-  weight update's `leak_off` paths, whose clock nets the route ECO stage
-  routes anew after its own hold repair; the second round that would
-  repair them on their new parasitics (`make flow-route-eco2`) stopped in
-  detailed routing with DRT-0218 (run 23's record). Shift mode misses setup
-  by 0.224 ns on 3 endpoints from `rst_core_n`; recovery passes.
+  (runs 21 to 24). Six detailed-routing iterations leave 16,324
+  violations. After the two route ECO rounds, which hold the nets that
+  they route again, and detoured clock nets, to the box of their pins,
+  the command's listing is 17,855 (run 24; 13,384 in run 22 without the
+  held nets). 4,353 of them lie in the 250 um square where the north
+  street meets the corridor, among engine 1's buffer registers, which
+  fill 65% to 84% of the rows there; others lie over V0 along the south
+  street's west end, where west-edge inputs run down the 60 um strip
+  beside V0 to the write registers in the south channel. DRC, LVS and
+  antennas follow from them. Moving W1 further west, or holding the
+  corridor at 30% density, placed the units afresh and overflowed more
+  (run 19's trials); a lower density held over the north-east square
+  alone is the next placement trial (run 24's record).
+- Timing. Setup at ss misses by 1.352 ns on 55 endpoints, TNS -15.1 ns
+  (run 24; run 23: 1.314 ns on 153, TNS -56.1 ns), worst from the input
+  `ref_valid` to `ref_ready`, whose logic cone stands 2,200 um from the
+  input at the south-east corner and whose capture clock arrives 1.02 ns
+  before the arrival that the input delay counts from; next engine 1's
+  far-read bits to the bin processor's row registers (-0.797 ns). Hold
+  passes at every corner since the second route ECO round (run 24).
+  Shift mode misses setup by 0.213 ns on 3 endpoints from `rst_core_n`;
+  recovery passes.
 - ECO timing. On run 23's base the patch's own path, from
   `u_power_update.previous[4]` through the patch's gates to the weight
   update's first stage, misses setup at ss by 1.532 ns (run 22's base:
   2.934 ns, where the base net `previous[5]` had been routed again 1,505
   um long; the ECO stage now holds such nets to their pins). The new adapt
   registers miss shift setup from `rst_core_n` by 0.545 ns.
-- Clocks. Port skew on clk_core is 0.941 ns at ss and 0.536 ns at tt (run
-  23), and 61 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
+- Clocks. Port skew on clk_core is 0.943 ns at ss and 0.538 ns at tt (run
+  24), and 58 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
   ns at every corner and its insertion (2.942 ns) passes.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 23), within the limits.
-- One whole `make signoff` in one command was not run: run 23's flow from
-  the route ECO stage on, sign-off, hand-off and ECO ran by their own
-  targets, on run 22's detailed routes.
+  draw (17 of 20) survive (signoff mutants, run 24), within the limits.
+- One whole `make signoff` in one command was not run: run 24's second
+  route ECO round and the stages after it, sign-off, hand-off and ECO ran
+  by their own targets, on run 23's first round and run 22's detailed
+  routes.
 
 ## Using it
 
@@ -145,7 +151,7 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make flow-reroute` | a second full global route of every net, in a process of its own |
 | `make flow-droute` | detailed routing and a fresh antenna check |
 | `make flow-route-eco` | sign-off's parasitics of the detailed routes (`signoff run --only parasitics`), repeaters moved back onto the line between driver and loads, long-wire buffers, setup repair by sizing and hold repair at ss, tt and ff, legalization of the changed cells alone, and detailed routing of their nets, with detoured nets held to the box of their pins |
-| `make flow-route-eco2` | the same round again on sign-off's parasitics of the first round's routes; not part of the flow, since in run 23 its detailed route stopped with DRT-0218 |
+| `make flow-route-eco2` | the same round again on sign-off's parasitics of the first round's routes, which the finish stage loads |
 | `make flow-final` | fill, final database and GDS after the above |
 | `make flow-routed-picture` | the routed layout picture from the GDS |
 | `make eco-bench`, `eco-function` | the ECO revision's bench, coverage and mutants on the patched copy of the RTL |

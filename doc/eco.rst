@@ -422,6 +422,61 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-24 base
+--------------------------
+
+``make eco-gds`` ran the stage on run 24's routed database (the base flow
+with its second route ECO round), then ``make signoff-run-eco``, ``make
+signoff-own-eco`` and ``make handoff-eco``.
+
+=============================== ==========================
+figure                          run 24 base
+=============================== ==========================
+cells added                     98, of them 4 registers
+                                and 10 antenna diodes (88
+                                by the command's count; at
+                                most 150)
+base gates resized              4, none moved (0 of
+                                205,994 base cells moved)
+dead gates removed              3
+nets routed again               143, 22 of them held to
+                                the box of their pins; no
+                                untouched net after
+                                DRT-1231
+detailed router runs            3, bounded at iteration 1
+                                (800, 690 and 719 s)
+antenna on the changed nets     0 on the global and on the
+                                detailed routes
+new registers' chain            ``scan_in_core[1]``
+new registers, sign-off         setup at ss +2.45 ns
+parasitics                      (func), -0.62 ns (shift,
+                                from ``rst_core_n``); hold
+                                at ff +0.31 ns, at tt
+                                +0.60 ns
+=============================== ==========================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics, the bench, gate-level simulation, coverage, mutants and
+the goals on cells added (88) and moved (0). Setup at ss misses by 1.356
+ns on 68 endpoints (TNS -22.1 ns), on the patch's path from
+``u_power_update.previous[5]`` to ``u_weight_update.stage1_carry[4]``; the
+base's worst is -1.352 ns (``ref_valid`` to ``ref_ready``, -1.354 ns
+here). Hold misses at tt by 0.010 ns (2 endpoints) and at ff by 0.024 ns
+(3), from ``u_weight_update.freeze_held`` through the patch's
+``eco_cell_52`` and ``eco_cell_53`` to the weight update's first stage,
+where the base passes hold at every corner; shift setup misses by
+0.623 ns on 7 endpoints from ``rst_core_n``, four of them the new
+registers. Routing, antenna, DRC, LVS, clocks and electrical stay open
+with the base's items: the command lists 18,123 routing violations (the
+base 17,855), 3,467 DRC markers (3,172), 213 LVS shorts (185) and 714
+SRAM-edge faults (697), and 1,171 antenna nets (1,179). ``make
+signoff-own-eco`` passes scan shift (7,487 flops), ``clk_dec`` insertion
+(2.942 ns), the pass-through stages and the four-state simulation. ``make
+handoff-eco`` wrote all 13 views of ``pcc_eco``. The new registers' slack
+was read with OpenSTA on the sign-off SPEF and effective SDC of each
+corner and mode.
+
 Results on the run-23 base
 --------------------------
 

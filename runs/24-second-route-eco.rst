@@ -144,8 +144,50 @@ north street meets the pass-through corridor. Read from run 23's listing
 and run 23's placement has 65% to 84% of the rows filled in the 50 um
 squares there (x = 2,250 to 2,450 um), against the placer's target of
 0.70 over the die and 50% in the street sections beside the middle row.
-The next placement run should hold that square to a lower density, as
-the street sections are, and be judged at global routing.
+
+Trial: the north-east square at half density
+--------------------------------------------
+
+One trial in this session ran the placement stage with one more partial
+blockage at the street sections' 50% density, over x = 2,240 to 2,473,
+y = 1,000 to 1,250 um (east of M1's halo, from 130 um below M1 to 120 um
+above its lower edge), then repair, detailed placement, the tree and the
+first global route, each with the flow's scripts and four threads, in a
+folder of its own; the flow's files were not changed.
+
+================================ =================== ===================
+figure, after the first global   run 24 (run 21's    trial
+route                            route)
+================================ =================== ===================
+row fill in the square's 50 um   65% to 84%          30% to 57% (80% in
+squares, after the tree                              the row above it)
+global routing overflow          2,097 (met4 1,578)  3,593 (met4 2,574)
+overflow in the 250 um squares   about 400           about 40
+east of x = 2,000 um, y = 1,000
+to 1,250 um
+overflow west of x = 750 um      about 1,290         about 2,620
+setup at ss after the tree       -1.127 ns (33       -1.522 ns (14
+(placement parasitics)           endpoints)          endpoints)
+================================ =================== ===================
+
+The square emptied and its overflow nearly went, but the placer laid the
+units out afresh, and the west end (the south street's west end, the
+strip beside V0 and the north street's west end) overflowed by twice as
+much. As with run 19's corridor trials, a density limit in one place moved
+the congestion rather than removing it; the trial is not taken into the
+flow.
+
+ECO
+---
+
+The ECO ran on run 24's final database: 98 cells added (88 by the
+command's count, 10 of them diodes), none moved, 4 base gates resized,
+143 nets routed again, 22 of them held to their pins, and SIGNOFF OPEN
+for ``pcc_eco`` with 23 checks passed. Setup at ss misses by 1.356 ns on
+68 endpoints (TNS -22.1 ns) on the patch's path from ``previous[5]``;
+hold misses at tt by 0.010 ns and at ff by 0.024 ns through two of the
+patch's gates, where the base passes; the new registers' shift setup from
+``rst_core_n`` misses by 0.623 ns. Its figures are in the ECO note.
 
 Own checks
 ----------

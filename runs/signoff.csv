@@ -16,16 +16,16 @@ pcc,timed_endpoints,34776
 pcc,wire_length_um,5.01971e+06
 pcc_eco,bench_block_cycles,8997
 pcc_eco,bench_latency_cycles,12
-pcc_eco,cell_area_um2,695212
+pcc_eco,cell_area_um2,697710
 pcc_eco,core_area_um2,3.80538e+06
 pcc_eco,die_area_um2,3.84795e+06
-pcc_eco,excepted_endpoints,2202
+pcc_eco,excepted_endpoints,2204
 pcc_eco,exceptions,6
-pcc_eco,hold_slack_ns,-0.169178
+pcc_eco,hold_slack_ns,-0.024161
 pcc_eco,max_delays_ns,5
 pcc_eco,period_ns,12.2
-pcc_eco,power_mw,152.594
-pcc_eco,setup_slack_ns,-1.53188
+pcc_eco,power_mw,152.657
+pcc_eco,setup_slack_ns,-1.35604
 pcc_eco,synth_cells,56235
-pcc_eco,timed_endpoints,34801
-pcc_eco,wire_length_um,5.03483e+06
+pcc_eco,timed_endpoints,34802
+pcc_eco,wire_length_um,5.0317e+06

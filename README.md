@@ -68,8 +68,8 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 24) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 24) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 24) |
-| ECO cells added and moved | at most 150 and 300 | 100 added (4 registers, 10 diodes; 90 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 23) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 23) |
+| ECO cells added and moved | at most 150 and 300 | 98 added (4 registers, 10 diodes; 88 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 24) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 24) |
 
 The figures of run 24 come from the flow of commit `4eba8fb` and the
 sign-off configuration of `1c503fc`. The records of runs 22 to 24 in `runs/` list
@@ -89,7 +89,7 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 24, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 24's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 23's database: 100 cells added (4 registers, 10 antenna diodes; 90 by the command's count), no base cell moved, 3 base gates resized, changed nets detail-routed; setup at ss misses by 1.532 ns through the patch's own gates (run 22's base: 2.934 ns; the base: 1.314 ns), hold misses by up to 0.169 ns as on the base; `make signoff-own-eco` passes scan shift, clk_dec insertion, pass-through and four-state; `make handoff-eco` wrote all 13 views |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 24's database: 98 cells added (4 registers, 10 antenna diodes; 88 by the command's count), no base cell moved, 4 base gates resized, changed nets detail-routed; setup at ss misses by 1.356 ns through the patch's gates (the base: 1.352 ns), hold misses by 0.024 ns at ff and 0.010 ns at tt through the patch (the base passes); `make signoff-own-eco` passes scan shift, clk_dec insertion, pass-through and four-state; `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
@@ -117,12 +117,13 @@ runs in CI from this commit on.
   passes at every corner since the second route ECO round (run 24).
   Shift mode misses setup by 0.213 ns on 3 endpoints from `rst_core_n`;
   recovery passes.
-- ECO timing. On run 23's base the patch's own path, from
-  `u_power_update.previous[4]` through the patch's gates to the weight
-  update's first stage, misses setup at ss by 1.532 ns (run 22's base:
-  2.934 ns, where the base net `previous[5]` had been routed again 1,505
-  um long; the ECO stage now holds such nets to their pins). The new adapt
-  registers miss shift setup from `rst_core_n` by 0.545 ns.
+- ECO timing. On run 24's base the patch's path from
+  `u_power_update.previous[5]` through the patch's gates to the weight
+  update's first stage misses setup at ss by 1.356 ns (the base's worst:
+  1.352 ns), and hold misses by 0.024 ns at ff and 0.010 ns at tt from
+  `u_weight_update.freeze_held` through two of the patch's gates, where
+  the base passes. The new adapt registers miss shift setup from
+  `rst_core_n` by 0.623 ns.
 - Clocks. Port skew on clk_core is 0.943 ns at ss and 0.538 ns at tt (run
   24), and 58 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
   ns at every corner and its insertion (2.942 ns) passes.

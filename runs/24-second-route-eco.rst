@@ -162,18 +162,18 @@ route                            route)
 row fill in the square's 50 um   65% to 84%          30% to 57% (80% in
 squares, after the tree                              the row above it)
 global routing overflow          2,097 (met4 1,578)  3,593 (met4 2,574)
-overflow in the 250 um squares   about 400           about 40
-east of x = 2,000 um, y = 1,000
-to 1,250 um
-overflow west of x = 750 um      about 1,290         about 2,620
+overflow listed at x = 2,000 to  234                 42
+2,500 um, y = 1,000 to 1,250 um
+overflow listed west of x = 750  1,383               3,289
+um
 setup at ss after the tree       -1.127 ns (33       -1.522 ns (14
 (placement parasitics)           endpoints)          endpoints)
 ================================ =================== ===================
 
 The square emptied and its overflow nearly went, but the placer laid the
 units out afresh, and the west end (the south street's west end, the
-strip beside V0 and the north street's west end) overflowed by twice as
-much. As with run 19's corridor trials, a density limit in one place moved
+strip beside V0 and the north street's west end) overflowed by more than
+twice as much (the congestion reports' cells, summed by 250 um square). As with run 19's corridor trials, a density limit in one place moved
 the congestion rather than removing it; the trial is not taken into the
 flow.
 

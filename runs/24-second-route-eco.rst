@@ -145,6 +145,17 @@ and run 23's placement has 65% to 84% of the rows filled in the 50 um
 squares there (x = 2,250 to 2,450 um), against the placer's target of
 0.70 over the die and 50% in the street sections beside the middle row.
 
+Trial: more detailed-routing passes
+-----------------------------------
+
+The router was run again on ``route_eco2.odb`` for five more passes at
+12 threads, in a folder of its own. Its counts were 18,631, 18,627 and
+18,644 after the first three (the stage had left 18,565), and the run was
+stopped there: on these global routes the router no longer converges, so
+more passes are not the way to close routing. ``signoff run --only
+routing`` on ``route_eco2.odb`` itself lists 17,855, as on the final
+database.
+
 Trial: the north-east square at half density
 --------------------------------------------
 

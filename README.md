@@ -103,8 +103,9 @@ runs in CI from this commit on.
   street meets the corridor, among engine 1's buffer registers, which
   fill 65% to 84% of the rows there; others lie over V0 along the south
   street's west end, where west-edge inputs run down the 60 um strip
-  beside V0 to the write registers in the south channel. DRC, LVS and
-  antennas follow from them. Moving W1 further west, or holding the
+  beside V0 to the write registers in the south channel. More router
+  passes do not lower it (run 24's record). DRC, LVS and antennas follow
+  from them. Moving W1 further west, or holding the
   corridor at 30% density, placed the units afresh and overflowed more
   (run 19's trials); a lower density held over the north-east square
   alone is the next placement trial (run 24's record).

@@ -209,7 +209,13 @@ follows:
 - On an ungated leaf, a ``mux2`` on each D input holds the register while the
   enable of ``u_config_parser.u_adapt_gate`` is low. With ``scan_en`` at 0 this
   is the clock gate's function, and the equivalence check proves clock gates as
-  enables. One new buffer takes the enable from its base driver.
+  enables. One new buffer takes the enable from its base driver and stands
+  beside the gate; each multiplexer stands beside its register, so that the
+  long wire to the registers is the enable's, driven by a buffer and given
+  repeaters by the new-net repair. Up to run 24 the multiplexers stood beside
+  the gate and drove that wire themselves, and the reset's 5 ns max_delay in
+  shift mode reached ``adapt[13]``'s D pin 0.623 ns late at ss, 1.39 ns of it
+  in the multiplexer and the two repeaters after it.
 - Every other cell is LOCKED while ``detailed_placement`` runs, and fill near
   the new cells is taken out for it. After routing, ``filler_placement`` fills
   the gaps, and a filler that lands exactly on a removed one's place takes back
@@ -224,6 +230,16 @@ follows:
   dont_touch net stops on ODB-0372. In a trial on run 22's base with
   ``ECO_DETAILED_ROUTE=0``, 25 base gates were free and four were resized,
   all on the reset's path to the new registers; one of them moved.
+- A hold path through the patch with less than 0.2 ns at ff on placement
+  parasitics gets a ``dlygate4sd3_1`` in front of the input pin of a new gate
+  on it: of those pins, the one with the most setup slack at ss through it,
+  and only if that is at least 1.5 ns. Only that branch is slowed, and no base
+  load sees a new cell. ``repair_timing -hold`` is not used, since it buffers
+  at the endpoint, on a base net. On run 24's base the estimate here gave
+  +0.096 ns through ``eco_cell_52`` and ``eco_cell_53`` from
+  ``u_weight_update.freeze_held``, and sign-off's extraction -0.024 ns; hence
+  the 0.2 ns margin. ``eco.rpt`` lists the delay cells and the worst hold
+  slack through the patch before and after.
 - ``global_route -start_incremental`` is started before the edits, wires of
   every net whose pins changed are destroyed, and ``-end_incremental`` routes
   them. Since run 23, a rerouted net whose guides reach more than 50 um beyond

@@ -323,9 +323,12 @@ puts [format "eco: new registers join %s after %s, %.1f um from the spot chosen 
   [$leaf getName] [$anchor getName] [microns $anchor_distance] $register_leaf]
 
 # HOLD MULTIPLEXERS
-# They stand beside the bus's clock gate, so that its enable, which the reset reaches under a 5 ns
-# max_delay, stays short. One buffer takes the enable from its base driver, which is a small gate and
-# must not see the multiplexers.
+# One buffer takes the enable from its base driver, which is a small gate and must not see the
+# multiplexers, and stands beside the bus's clock gate. Each multiplexer stands beside its register, so
+# that the long wire between the gate and the registers is the enable's, which a buffer drives and the
+# new-net repair below gives repeaters. Up to run 24 the multiplexers stood beside the gate and drove
+# that wire themselves: in shift mode the reset's 5 ns max_delay then reached adapt[13]'s D pin 0.623 ns
+# late at ss, 1.39 ns of it in the multiplexer and the two repeaters after it.
 if {$leaf_gate ne $bus_gate} {
   set enable [[$bus_gate findITerm GATE] getNet]
   eco_add_net eco_hold_enable
@@ -340,7 +343,7 @@ if {$leaf_gate ne $bus_gate} {
     eco_add_cell eco_hold_mux_$bit sky130_fd_sc_hd__mux2_1 \
       [list A0 [$output getName] A1 [$data getName] S eco_hold_enable X eco_hold_$bit]
     [$inst findITerm D] connect [eco_net eco_hold_$bit]
-    [lindex $added_cells end] setLocation {*}[$bus_gate getLocation]
+    [lindex $added_cells end] setLocation {*}[$inst getLocation]
   }
   puts "eco: hold multiplexers on [llength $new_registers] registers, enabled by [$enable getName]"
 }
@@ -591,6 +594,74 @@ puts "eco: $resized new cells resized"
 set base_resized [dict keys [dict filter $free_base script {inst master} {expr {[[$inst getMaster] getName] ne $master}}]]
 puts "eco: [llength $base_resized] base gates resized"
 if {$resized || [llength $base_resized]} { legalize [concat $added_cells $base_resized] }
+
+# HOLD REPAIR
+# A hold path through the patch gets a delay cell in front of the input pin of a new gate on it, the
+# one with the most setup slack through it, so that only that branch is slowed and no base load sees a
+# new cell. repair_timing -hold is not used: it buffers at the endpoint, on a base net. On run 24's base
+# the placement estimate here gave +0.096 ns at ff through eco_cell_52 and eco_cell_53 from
+# u_weight_update.freeze_held, and sign-off's extraction of the routes -0.024 ns, so the margin is 0.2 ns.
+set patch_hold_margin 0.2
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set hold_setup_floor 1.5                     ;# ns of setup at ss through the pin before a delay cell goes in
+set hold_cells {}
+proc hold_candidates {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL" || [lsearch -exact $::added_cells $inst] < 0 || [lsearch -exact $::hold_cells $inst] >= 0} continue
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+    lappend pins [list $pin $iterm]
+  }
+  return $pins
+}
+proc setup_through {pin} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+estimate_parasitics -placement
+set hold_path [patch_path min fast]
+set hold_placed [expr {$hold_path eq "" ? "none" : [format %.3f [get_property $hold_path slack]]}]
+puts "eco: worst hold slack through the patch after placement $hold_placed ns"
+set hold_skipped {}
+for {set round 0} {$round < 10} {incr round} {
+  set failing [find_timing_paths -path_delay min -corner fast -through [patch_pins] -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max $patch_hold_margin -sort_by_slack]
+  set best ""
+  foreach path $failing {
+    foreach candidate [hold_candidates $path] {
+      lassign $candidate pin iterm
+      set slack [setup_through $pin]
+      if {$slack >= $hold_setup_floor && ($best eq "" || $slack > [lindex $best 2])} { set best [list $pin $iterm $slack] }
+    }
+    if {$best ne ""} break
+    lappend hold_skipped [get_full_name [get_property $path endpoint]]
+  }
+  if {$best eq ""} break
+  lassign $best pin iterm slack
+  set name eco_hold_delay_[llength $hold_cells]
+  set source [$iterm getNet]
+  eco_add_net ${name}_out
+  eco_add_cell $name $hold_delay_cell [list A [$source getName] X ${name}_out]
+  $iterm disconnect
+  $iterm connect [eco_net ${name}_out]
+  set cell [lindex $added_cells end]
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  lappend hold_cells $cell
+  estimate_parasitics -placement
+  puts [format "eco: %s in front of %s, setup through it %.3f ns before and %.3f ns after" $name \
+    [get_full_name $pin] $slack [setup_through $pin]]
+}
+if {[llength $hold_cells]} { legalize $hold_cells }
+estimate_parasitics -placement
+set hold_path [patch_path min fast]
+set hold_repaired [expr {$hold_path eq "" ? "none" : [format %.3f [get_property $hold_path slack]]}]
+puts "eco: [llength $hold_cells] hold delay cells, worst hold slack through the patch $hold_repaired ns"
+if {[llength $hold_skipped]} { puts "eco: hold paths with no new gate input of enough setup slack: [lsort -unique $hold_skipped]" }
 
 check_placement -verbose
 
@@ -852,6 +923,7 @@ puts $report "cells removed as dead: [llength $removed_cells]"
 foreach name $removed_cells { puts $report "  $name" }
 puts $report "base gates resized on the patch's paths: [llength $base_resized]"
 foreach inst $base_resized { puts $report "  [$inst getName] [dict get $free_base $inst] to [[$inst getMaster] getName]" }
+puts $report "hold delay cells: [llength $hold_cells], worst hold slack through the patch at ff by placement estimate $hold_placed ns before and $hold_repaired ns after"
 puts $report "base cells moved: [llength $moved] of $base_count compared"
 foreach name $moved { puts $report "  $name" }
 puts $report "fill: [expr {[dict size $removed_fill] + $fill_restored}] removed, $fill_restored put back under their names, $fill_added placed as new"

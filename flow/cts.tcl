@@ -327,6 +327,153 @@ foreach entry $macro_clocks {
   puts $report $line
 }
 close $report
+
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival of all registers (the sign-off command's
+# at_mean_arrival, in constraints/interfaces.sdc), and the command holds the registers on port paths to
+# 0.5 ns of that mean. Most port registers are ungated, and the ungated registers' tree arrived ahead
+# of the mean, which the gated branches set: in run 24 fe_w2_write_data[6] was 0.943 ns early at ss (31
+# of 135 port registers beyond 0.5 ns), and the input ref_valid lost 1.02 ns of setup to ref_ready the
+# same way. Each leaf's early port registers get a clock buffer of their own, fed like the leaf, with
+# delay cells ahead of it until they see the mean at the slow corner.
+set port_skew_reach 0.25                   ;# ns early at the slow corner before a group is moved
+set port_skew_goal 0.10                    ;# ns early at which the delay cells stop
+proc clock_root_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc output_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+read_arrivals
+set register_arrivals {}
+set roots {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[regexp {dlclkp} [[$inst getMaster] getName]]} continue
+  set net [$clock getNet]
+  if {![dict exists $roots $net]} { dict set roots $net [clock_root_port $net] }
+  if {[dict get $roots $net] ne "clk_core"} continue
+  dict set register_arrivals $inst [arrival $clock]
+}
+set mean 0.0
+dict for {inst time} $register_arrivals { set mean [expr {$mean + $time}] }
+set mean [expr {$mean / [dict size $register_arrivals]}]
+
+# Registers on port paths: those reached from a data input through gates, and those that reach a data
+# output through gates. Clocks, resets and the static test controls are no port paths.
+proc port_path_registers {bterm registers} {
+  set found {}
+  set seen {}
+  set queue [list [$bterm getNet]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $registers $inst]} { dict set found $inst 1; continue }
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend queue [$other getNet] }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(clk_|rst_|scan_en$|test_mode$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach inst [port_path_registers $bterm $register_arrivals] { dict set port_registers $inst 1 }
+}
+set groups {}
+foreach inst [dict keys $port_registers] {
+  if {[dict get $register_arrivals $inst] < $mean - $port_skew_reach} {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+}
+set report [open $::env(FLOW_OUT)/cts_port_registers.rpt w]
+puts $report [format "mean arrival of %d clk_core registers at the slow corner %.3f ns; %d port registers, %d of them more than %.2f ns early in %d leaves" \
+  [dict size $register_arrivals] $mean [dict size $port_registers] \
+  [llength [concat {*}[dict values $groups]]] $port_skew_reach [dict size $groups]]
+set port_buffers 0
+dict for {leaf members} $groups {
+  set early 0.0
+  set x 0
+  set y 0
+  foreach inst $members {
+    set early [expr {$early + $mean - [dict get $register_arrivals $inst]}]
+    lassign [centre $inst] member_x member_y
+    incr x $member_x
+    incr y $member_y
+  }
+  set early [expr {$early / [llength $members]}]
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set driver [leaf_driver $leaf]
+  set target [expr {[output_arrival $driver] + $early - $port_skew_goal}]
+  # A buffer leaf is copied from its own input; behind a clock gate the new buffer hangs on the gate
+  if {[regexp {__clkbuf} [[$driver getMaster] getName]]} {
+    set source [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+  } else {
+    set source $leaf
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  }
+  set name clkbuf_port_$port_buffers
+  incr port_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach inst $members {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+  set delays 0
+  estimate_parasitics -placement
+  while {$delays < 8 && [output_arrival $buffer] < $target} {
+    set delay [odb::dbInst_create $block $delay_master ${name}_delay$delays]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set input [[$buffer findITerm A] getNet]
+    set delayed [odb::dbNet_create $block ${name}_delayed$delays]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $delayed
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $delayed
+    incr delays
+    estimate_parasitics -placement
+  }
+  set line [format "%s: %d registers from leaf %s, %.3f ns early on average, %d delay cells, buffer output %.3f ns against %.3f ns" \
+    $name [llength $members] [$leaf getName] $early $delays [output_arrival $buffer] $target]
+  puts "cts: $line"
+  puts $report $line
+}
+close $report
 global_connect
 
 # The tree's buffers are legalized before timing, and the port budgets are read again against the tree

@@ -108,11 +108,7 @@ set clock_min_routing_layer met3
 # nets straight over the macros, where only met5 remains and the detailed router crossed them on met5.
 # On run 19's tree database, 0.35, 0.25, 0.20 and 0.15 on met2 gave 6,274, 3,085, 2,097 and 1,919 cells of
 # overflow, and 0.20 left 27,779 detailed-routing violations after four passes against 31,086 (run 20).
-# met1 holds back the platform's 0.2 as well: with 0.45 the streets ran short of horizontal tracks, and the
-# router sent their nets over the macros on met5 with vertical stubs where no track exists. On run 24's
-# tree database, met1 at 0.20 gave 1,114 cells of overflow against 2,097 and 6.12 m of wire against
-# 6.83 m (run 25's record).
-set route_adjustments {met1 0.20 met2 0.20 met3 0.10 met4 0.10 met5 0.0}
+set route_adjustments {met1 0.45 met2 0.20 met3 0.10 met4 0.10 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_threads 14

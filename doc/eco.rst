@@ -438,6 +438,74 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-24 base, second script
+-----------------------------------------
+
+The stage as it now stands (multiplexers beside their registers, hold
+delay cells on the patch's own inputs; commit ``11b86ef``) ran on run 24's
+routed database with ``make eco-gds`` and the default ``ungated_middle``,
+then ``signoff run signoff/pcc_eco.toml`` on its database.
+
+=============================== ==========================
+figure                          run 24 base, second script
+=============================== ==========================
+cells added                     81 by the stage, of them 4
+                                registers, 3 antenna
+                                diodes and 1 hold delay
+                                cell (78 by the command's
+                                count; at most 150)
+base gates resized              4, none moved (0 of
+                                206,027 base cells moved)
+nets routed again               133, 15 of them held to
+                                the box of their pins
+detailed router runs            2, bounded at iteration 1
+                                (707 and 625 s)
+hold through the patch, ff,     +0.096 ns before the delay
+placement estimate              cell, +0.217 ns after
+=============================== ==========================
+
+The command gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks passed, the
+goals among them. Hold now passes at every corner in both modes (ss
++0.179, tt +0.079, ff +0.044 ns, the base's own paths); the first script
+missed by 0.024 ns at ff through ``eco_cell_52``. Setup at ss misses by
+1.354 ns on 68 endpoints, the base's ``ref_valid`` to ``ref_ready`` first.
+Shift setup still misses from ``rst_core_n`` to the new registers' D pins,
+by 0.356 ns on 7 endpoints (first script: 0.623 ns): the reset reaches the
+ADAPT gate's enable driver at 3.28 ns at ss, and of the 1.03 ns left before
+the D pin's 0.66 ns setup time, the enable's buffer and repeater take
+0.73 ns and the ``mux2``'s select input 0.71 ns. The command lists 18,123
+routing violations, 3,452 DRC markers, 218 LVS shorts, 714 SRAM-edge
+faults and 1,172 antenna nets, the base's own items.
+
+Two variants were run the same way and not taken:
+
+=========================================== ============== ================
+variant                                     shift setup,   cells added by
+                                            ss             the stage
+=========================================== ============== ================
+``a22o_1`` on the enable and its inverse in -0.375 ns      82
+place of each ``mux2``
+``ECO_REGISTER_LEAF=ungated_bus``           -0.335 ns      83 (4 hold delay
+(registers beside the parser)                              cells)
+=========================================== ============== ================
+
+With the registers beside the parser the enable's wire is short (buffer
+0.44 ns), but the ``mux2_1``'s select input takes 0.86 ns; with ``a22o_1``
+the inverter and the gate take 0.66 ns behind the long wire. Neither
+closes the path, and the a22o on the short wire, which would leave about
+0.1 ns, was not run. The ``ungated_bus`` run was stopped after its slack
+check; hold passed there too.
+
+The second script's database was overwritten by the variants' runs. A
+rerun of it was made while ``flow/settings.tcl`` held met1's routing
+adjustment at 0.20 for run 25, which the stage's global routing reads; that
+rerun added 147 cells (69 antenna diodes) and its detailed routes left 56
+nets open, so it is not counted, and its sign-off run was stopped. The
+``pcc_eco`` rows of ``runs/signoff.csv``, the own checks and the hand-off
+views therefore remain the first script's on run 24's base (below). The
+stage's input files, the base and the settings are again those of the
+counted run, but the stage was not run again in this state.
+
 Results on the run-24 base
 --------------------------
 

@@ -67,6 +67,10 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 24      second route ECO round,     GDS and    -1.352 ns extracted   -15.1 ns      +0.048 ns   2,373    3172  696,822
         unjoined guides held        sign-off   (-1.127 / +2.011 ns
                                                after the tree)
+25      met1 adjustment 0.20 and    detailed   -1.139 ns global-     -8.9 ns       not timed   407      not   not measured
+        port registers' own clock   route      route estimate                                           run
+        buffers (trial, taken                  after repair
+        back)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -24,7 +24,10 @@ sign-off command's own parasitics, moves detoured repeaters back onto the
 line between driver and loads, and holds detoured nets, clock nets among
 them, to the box of their pins. Since run 24 a second round of that
 stage repairs the first round's routes on their own parasitics, which
-closes hold at every corner. Run 24 took the block to GDS and through
+closes hold at every corner. Run 25 tried met1 at the platform's 0.2
+adjustment: the second global route overflowed by 407 cells instead of
+2,373, but the detailed router left 20,748 violations instead of 16,324,
+so the change was taken back (run 25's record). Run 24 took the block to GDS and through
 the sign-off command, the own checks, the hand-off and the ECO. The command's
 verdict for `pcc` is SIGNOFF OPEN with `signoff/pending` brought up to it:
 every check of the function, the netlist, placement, the power grid, IR
@@ -68,13 +71,16 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 24) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 24) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 24) |
-| ECO cells added and moved | at most 150 and 300 | 98 added (4 registers, 10 diodes; 88 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 24) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 24) |
+| ECO cells added and moved | at most 150 and 300 | 81 added by the stage (4 registers, 3 diodes, 1 hold delay cell; 78 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 24 base, second ECO script) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 24 base, second ECO script) |
 
 The figures of run 24 come from the flow of commit `4eba8fb` and the
 sign-off configuration of `1c503fc`. The records of runs 22 to 24 in `runs/` list
 them with the tool's own lines and the trials made beside them, and the
-ECO note has the ECO's.
+ECO note has the ECO's. The ECO figures marked "second ECO script" come
+from the ECO stage of commit `11b86ef` on run 24's base. Run 25 (met1's
+routing adjustment and the port registers' clocks) stopped after detailed
+routing and was taken back; its record gives its figures.
 
 ## RTL freeze
 
@@ -89,7 +95,7 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 24, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 24's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics and the bench) on run 24's database: 98 cells added (4 registers, 10 antenna diodes; 88 by the command's count), no base cell moved, 4 base gates resized, changed nets detail-routed; setup at ss misses by 1.356 ns through the patch's gates (the base: 1.352 ns), hold misses by 0.024 ns at ff and 0.010 ns at tt through the patch (the base passes); `make signoff-own-eco` passes scan shift, clk_dec insertion, pass-through and four-state; `make handoff-eco` wrote all 13 views |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 24's database with the ECO stage of commit `11b86ef`: 81 cells added by the stage (4 registers, 3 antenna diodes, 1 hold delay cell; 78 by the command's count), no base cell moved, 4 base gates resized, changed nets detail-routed; hold passes at every corner in both modes; setup at ss misses by 1.354 ns on the base's own worst path; shift setup misses by 0.356 ns from `rst_core_n` to the new registers' D pins. The own checks (all pass), the 13 hand-off views in `build/handoff/pcc_eco` and the `pcc_eco` rows of `runs/signoff.csv` are still those of the first ECO script on run 24's base (98 cells added, hold -0.024 ns at ff, shift -0.623 ns): the second script's database was not kept (see the ECO note) |
 
 ## What is open
 
@@ -108,7 +114,12 @@ runs in CI from this commit on.
   from them. Moving W1 further west, or holding the
   corridor at 30% density, placed the units afresh and overflowed more
   (run 19's trials); a lower density held over the north-east square
-  alone is the next placement trial (run 24's record).
+  alone is the next placement trial (run 24's record). Most of the
+  overflow is the streets' shortage of horizontal tracks, spilled over the
+  macros on met5; met1 at the platform's 0.2 adjustment took the second
+  route's overflow from 2,373 to 407 cells but moved the detailed router's
+  violations onto met1 (20,748 against 16,324, run 25's record), so an
+  adjustment between the two is the next routing trial.
 - Timing. Setup at ss misses by 1.352 ns on 55 endpoints, TNS -15.1 ns
   (run 24; run 23: 1.314 ns on 153, TNS -56.1 ns), worst from the input
   `ref_valid` to `ref_ready`, whose logic cone stands 2,200 um from the
@@ -117,14 +128,18 @@ runs in CI from this commit on.
   far-read bits to the bin processor's row registers (-0.797 ns). Hold
   passes at every corner since the second route ECO round (run 24).
   Shift mode misses setup by 0.213 ns on 3 endpoints from `rst_core_n`;
-  recovery passes.
-- ECO timing. On run 24's base the patch's path from
-  `u_power_update.previous[5]` through the patch's gates to the weight
-  update's first stage misses setup at ss by 1.356 ns (the base's worst:
-  1.352 ns), and hold misses by 0.024 ns at ff and 0.010 ns at tt from
-  `u_weight_update.freeze_held` through two of the patch's gates, where
-  the base passes. The new adapt registers miss shift setup from
-  `rst_core_n` by 0.623 ns.
+  recovery passes. The port registers' early clock is larger after
+  routing than the tree stage sees (run 25's record), so its fix belongs
+  in the route ECO stage.
+- ECO timing. With the second ECO script on run 24's base, hold passes at
+  every corner (the first script missed by 0.024 ns at ff through two of
+  the patch's gates), and setup at ss misses by 1.354 ns on the base's own
+  worst path. The new adapt registers miss shift setup from `rst_core_n`
+  by 0.356 ns (first script: 0.623 ns): the reset reaches the ADAPT gate's
+  enable at 3.28 ns, and the enable's buffering and each register's
+  `mux2` take 1.44 ns of the 1.03 ns left. Two variants (an `a22o` in
+  place of the `mux2`, registers beside the parser) gave -0.375 and
+  -0.335 ns (the ECO note).
 - Clocks. Port skew on clk_core is 0.943 ns at ss and 0.538 ns at tt (run
   24), and 58 clock pins exceed the 150 ps slew at tt; clk_dec meets 0.5
   ns at every corner and its insertion (2.942 ns) passes.

@@ -71,9 +71,10 @@ most four extra reference samples can be taken in those cycles, which the
 
 The reference may therefore lead its paired received sample by up to 448
 samples, enough for the window of block ``k+1`` (which ends at reference
-sample ``256k + 639 - D``) to be complete at ``t(k)``. A sender that is
-slower than that makes the window late: the window FFT waits for the missing
-samples and the status reports a late reference. Results are then exact, as
+sample ``256k + 639 - D``) to be complete at ``t(k)``. A window whose last
+sample is taken more than 266 cycles after ``t(k)`` (at the output latency of
+12 cycles) makes the window FFT wait for it, and the status reports a late
+reference. Results are then exact, as
 long as the forward chain still ends before the next boundary; otherwise the
 status reports an overrun. No reference sample is skipped or repeated when D
 changes: the window simply moves. D may change by at most 256 at one
@@ -81,17 +82,21 @@ boundary.
 
 A sample with tag high is a configuration word. It does not count as a
 sample, and ``ref_ready`` stays high after it, so a packet's words pass in
-consecutive cycles.
+consecutive cycles. Idle cycles (``ref_valid`` low) between a packet's words
+are allowed.
 
 Output stream
 -------------
 
 For each block ``k`` the block sends 256 error samples ``e(k)`` (tag low),
-in order, in consecutive cycles, then a status packet of four words (tag
-high), in consecutive cycles. The first error sample leaves within 3,500
-cycles of ``t(k)`` (it is designed for about 10). The output of block ``k+1``
-never starts before the last status word of block ``k`` has left.
-``out_data`` and ``out_tag`` are only meaningful with ``out_valid``.
+in order, in consecutive cycles, then, from the next cycle, a status packet
+of four words (tag high), in consecutive cycles. The first error sample
+leaves within 3,500 cycles of ``t(k)`` (it is designed for about 10). The
+output of block ``k+1`` never starts before the last status word of block
+``k`` has left. ``out_data`` and ``out_tag`` are only meaningful with
+``out_valid``. Blocks closer than 269 cycles apart (all of them overruns)
+can lose whole frames, samples and status together. A frame is never cut or
+reordered, and the block number in status word 0 shows the gap.
 
 Status packet
 -------------
@@ -119,7 +124,9 @@ The exponents are those in force at ``t(k)``. The flags of block ``k``
 report the period from ``t(k-1)`` to ``t(k)``: an overrun means a chain
 was stopped at ``t(k)``; a late reference means the window FFT started in that
 period had to wait; a dropped packet means a configuration packet was dropped
-in that period; frozen means FREEZE was set in that period. Busy cycles count
+in cycles ``t(k-1)`` to ``t(k)-1``, so a drop before ``t(0)`` is not
+reported; frozen means FREEZE as applied at ``t(k-1)``, which ruled pass C in
+that period. Busy cycles count
 from ``t(k-1)`` to the end of the later chain of that period, saturated at
 65,535; after an overrun it reads 65,535. Block 0 reports zero flags and busy
 cycles.
@@ -141,8 +148,10 @@ write    [19:16]    register address
 write    [15:0]     value
 ======== ========== ==============================================
 
-A packet is dropped, and flagged in the next status, if its header is
-wrong, if a reference sample (tag low) arrives before its last word, if a
+A packet is dropped, and flagged in the status of the block whose period
+holds the drop (Status packet), if its header is wrong, if a write word has
+any of bits 31:20 set, if a reference sample (tag low) arrives before its
+last word, if a
 write names an unknown address or a value that the register table refuses,
 or if the staging buffer cannot hold its writes. Words of a dropped packet
 change nothing. After a dropped packet the next tagged word is taken as a
@@ -152,7 +161,9 @@ A complete packet's writes go into a staging buffer of four entries. At
 each block boundary ``t(k)`` every staged write is applied, in arrival
 order (a later write to the same register wins), and the buffer empties. A
 packet whose last word is taken in the cycle ``t(k)`` itself, or later,
-applies at ``t(k+1)``. The applied values rule all processing that starts
+applies at ``t(k+1)``. Room is counted in the buffer that the packet joins,
+so a packet whose last word is taken at ``t(k)`` or later does not count the
+writes applied at ``t(k)``. The applied values rule all processing that starts
 after ``t(k)``: the subtractor's read-out of block ``k``, the window FFT and
 pass A of block ``k+1``, and passes B and C of block ``k``.
 
@@ -236,11 +247,12 @@ Core reset
   Clears every control register, the configuration registers to their reset
   values, the counters, the staging buffer and the output. After release a
   sweep of 512 cycles clears all eight SRAMs (and presets P to full scale,
-  ``16'hFFFF``). ``ref_ready`` stays low and no received sample is taken
-  until the sweep has ended; the first cycle with ``ref_ready`` high is also
-  the first in which a received sample is taken. Both streams then start
-  together: the memory controller restarts the reference at the sample that
-  its coarse delay pairs with the first received sample. The core reset
+  ``16'hFFFF``). ``ref_ready`` stays low and no received sample is taken until
+  the sweep has ended; the first cycle with ``ref_ready`` high is also the
+  first in which a received sample is taken. ``ref_ready`` rises at the 516th
+  rising edge of ``clk_core`` that sees ``rst_core_n`` high. Both streams then
+  start together: the memory controller restarts the reference at the sample
+  that its coarse delay pairs with the first received sample. The core reset
   leaves the pass-through alone.
 
 Decoder reset

@@ -311,7 +311,7 @@ and write one address in the same cycle.
 macro  contents                     port 0 (read/write)            port 1 (read)
 ====== ============================ ============================== ===================
 V0, V1 reference window, 1,024      front end writes               engine 0 reads
-W0     forward array                engine 0, pass A writes        engine 0, subtractor
+W0     forward array                engine 0, pass A writes        engine 0, pass A, subtractor
 W1     gradient array               engine 1, subtractor, pass B   engine 1, pass B, C
 W2     received block, 2 x 256      front end writes               subtractor reads
 R      X' and ``eR``                pass A writes, pass B reads    unused
@@ -345,11 +345,8 @@ SRAMs at random, so leaving test mode needs a core reset.
 Floorplan
 ---------
 
-The macros stand in four columns of two, turned so that their long pin
-edges face east and west: V0 over V1, W0 over W2, R over W1, M0 over M1.
-Port 0 faces west on every macro but W1, whose port 0 faces east toward
-engine 1. The strips between them hold, west to east, the front end and
-parser (A), engine 0 and the NCO (B), the bin processor, subtractor and
-scheduler (C), engine 1 and the weight read-modify-write (D), and the framer
-and pass-through (E). The derivation of the outline is in
-doc/floorplan.rst.
+The macros stand unrotated (R0) in three rows, each with port 0 on its
+south edge: R, M0 and M1 along the north edge, W0 and W1 in the middle row,
+and V0, V1 and W2 along the south edge, above a channel of placement rows.
+The pass-through corridor runs along the east end. The derivation is in the
+floorplan note (Floorplan, clocking and budgets: Macro rows).

@@ -240,9 +240,11 @@ foreach band $gap_bands { puts "floorplan: band at the [lindex $band 1] edge of 
 
 # CHANNEL
 # Global placement keeps to the channel rows next to the south row, where the write-side drivers go;
-# the rows below stay free for the front end's write buses and the repair buffers
+# the rows below stay free for the front end's write buses and the repair buffers. The blockage ends on
+# a row edge, channel_rows whole rows under the top row below the halo, so that no open row is cut.
 set channel_x1 $corridor_x0
-set channel_y1 [expr {$south_y - $macro_halo - $channel_rows * $row_height}]
+set channel_top [expr {$core_y0 + floor(($south_y - $macro_halo - $core_y0) / $row_height + 1e-6) * $row_height}]
+set channel_y1 [expr {$channel_top - $channel_rows * $row_height}]
 set blockage [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $channel_x1] [dbu $channel_y1]]
 $blockage setSoft
 

@@ -161,7 +161,10 @@ check-floorplan-selftest: flow-place
 	  --db $(FLOW_OUT)/place.odb,^FAIL settings: core .* utilization at freeze)
 	$(call floorplan_layout_case,floorplan_macro_wrong_row,^FAIL rows: middle row .* holds u_sram_w0 u_sram_v1)
 	$(call floorplan_layout_case,floorplan_gap_narrowed,^FAIL gap: u_sram_m0 east to u_sram_m1 west 50)
-	$(call floorplan_layout_case,floorplan_channel_blocked,^FAIL channel: .* under u_sram_v0. 0 beside the halo)
+	$(call floorplan_layout_case,floorplan_channel_blocked,^FAIL channel: .* under u_sram_v0. 0 of 3 beside the halo)
+	$(call floorplan_layout_case,floorplan_channel_third_row_blocked,^FAIL channel: .* under u_sram_v0. 2 of 3 beside the halo)
+	$(call must_fail,floorplan_channel_rows_one,$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_channel_rows_one.tcl \
+	  --db $(FLOW_OUT)/place.odb,^FAIL settings: 1 channel rows)
 	$(call floorplan_layout_case,floorplan_band_blocked,^FAIL band: u_sram_w1 west edge)
 
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times

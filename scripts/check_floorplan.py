@@ -23,7 +23,7 @@ MACRO_ORIENT = 'R0'
 MACRO_GAP = 60.0                           # between facing short edges, and beside an outer used one
 MIN_STREET = 110.0                         # about 124 um each, halos included
 MIN_CHANNEL = 45.0
-CHANNEL_OPEN_ROWS = 2                      # placement region beside the south row's write ports
+CHANNEL_ROWS = (2, 3)                      # placement rows beside the south row's write ports, fewest and most
 MAX_HALO = 5.0                             # leaves two bands of about 25 um in a 60 um gap
 MIN_BAND = 20.0                            # open row beside the halo at a used pin's height
 PIN_SIDES = {
@@ -123,6 +123,10 @@ channel = setting_number('south_channel')
 halo_um = setting_number('macro_halo')
 verdict(macro_gap >= MACRO_GAP and channel >= MIN_CHANNEL and 0 < halo_um <= MAX_HALO,
         f'settings: gap {macro_gap} um, channel {channel} um, halo {halo_um} um')
+channel_rows = setting_number('channel_rows')
+verdict(channel_rows == int(channel_rows) and CHANNEL_ROWS[0] <= channel_rows <= CHANNEL_ROWS[1],
+        f'settings: {channel_rows:g} channel rows open to placement')
+channel_rows = int(channel_rows)
 for side, patterns in PIN_SIDES.items():
     listed = setting_words(f'[dict get $pin_sides {side}]')
     verdict(sorted(listed) == sorted(patterns), f'settings: {side} pins {" ".join(listed)}')
@@ -346,10 +350,11 @@ for name in south:
     box = boxes[name]
     slots = math.floor((box[1] - halo - core[1]) / row_height)
     under = sorted({row[1] for row in rows if row[0] <= box[0] and row[2] >= box[2] and row[3] <= box[1] - halo})
-    top = under[-CHANNEL_OPEN_ROWS:]
+    top = under[-channel_rows:]
     free = [y for y in top if not any(overlap((box[0], y, box[2], y + row_height), b) for b in hard + soft)]
-    verdict(len(under) == slots and len(free) == CHANNEL_OPEN_ROWS,
-            f'channel: {len(under)} rows of {slots} under {name}, {len(free)} beside the halo open to placement')
+    verdict(len(under) == slots and len(free) == channel_rows,
+            f'channel: {len(under)} rows of {slots} under {name}, {len(free)} of {channel_rows} beside the halo open '
+            f'to placement')
 
 # PINS
 misplaced = []

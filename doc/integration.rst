@@ -104,6 +104,7 @@ ports                                           clock    dir   max delay        
                                                                4.0 ns otherwise
 ``scan_in_dec``, ``scan_out_dec``               clk_dec  both  20 ns in shift,   0 ns
                                                                4.0 ns otherwise
+``scan_en``                                     clk_core in    20 ns in shift    0 ns
 ``rst_core_n``, ``rst_dec_n``                   none     in    5 ns from the     none
                                                                pin
 =============================================== ======== ===== ================= =====
@@ -179,19 +180,27 @@ The block has full scan with 17 chains, ``scan_in_core[i]`` to
 edge). Lockup latches join chain segments on different clock gates. Shift
 runs both clocks at 20 MHz.
 
-============ ========= ============= ==============================================
-mode         scan_en   test_mode     use
-============ ========= ============= ==============================================
-functional   0         0             resets through their synchronizers
-shift        1         1             scan load and unload, resets bypassed
-============ ========= ============= ==============================================
+============ ================= ============= ======================================
+mode         scan_en           test_mode     use
+============ ================= ============= ======================================
+functional   0                 0             resets through their synchronizers
+shift        1, 0 for capture  1             scan load, capture and unload, resets
+                                             bypassed
+============ ================= ============= ======================================
 
-- ``scan_en`` and ``test_mode`` are static. The tester sets them before each
-  mode and holds them throughout it, and the chip must not switch them
-  during operation.
+- ``test_mode`` is static. The tester sets it before each mode and holds it
+  throughout it, and the chip must not switch it during operation.
+- ``scan_en`` is held low in functional operation. In scan test the tester
+  drives it low for each capture and high again for the next load and
+  unload, each change within its budget above: 0 to 20 ns after the mean
+  port-register arrival of ``clk_core``. The shift mode times the two clocks
+  together, in phase at their pins, so this budget times the paths from
+  ``scan_en`` to the registers and clock gates of both domains, for setup
+  and hold.
 - ``scan_en`` also drives the test enable of every clock gate, so capture
   still exercises the functional enables. Capture is not constrained as a
-  mode of its own.
+  mode of its own; the shift mode times the paths with ``scan_en`` low at
+  the shift clocks.
 - Shift writes the SRAMs at random, so the core must be reset after scan
   test.
 - The flow lists every chain in shift order in ``build/flow/scan_chains.txt``

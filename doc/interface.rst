@@ -34,7 +34,7 @@ port                  dir   width clock      edge  notes
 ``scan_out_core``     out   16    clk_core   west
 ``scan_in_dec``       in    1     clk_dec    north scan chain 16
 ``scan_out_dec``      out   1     clk_dec    north
-``scan_en``           in    1     static     west  shift enable
+``scan_en``           in    1     both       west  shift enable, 0 for capture
 ``test_mode``         in    1     static     west  1 in scan test, bypasses reset synchronizers
 ===================== ===== ===== ========== ===== ==========================================
 

@@ -13,7 +13,8 @@ KLAYOUT ?= klayout
 FLOW_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(FLOW_DESIGN)"))["top"])' 2>/dev/null)
 FLOW_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_OUT)/views.stamp $(FLOW_OUT)/tools.txt
-FLOW_SDC = constraints/clocks.sdc constraints/interfaces.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+# The stages read flow.sdc, which sources these two; the sign-off modes' func.sdc and shift.sdc are no stage's input
+FLOW_SDC = constraints/clocks.sdc constraints/interfaces.sdc constraints/flow.sdc
 FLOW_VERSIONS = $(FLOW_OUT)/tools.txt
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 OPENROAD_RUN = FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit

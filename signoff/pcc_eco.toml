@@ -82,6 +82,15 @@ output_ns = [0.0, 5.2]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
+# SCAN ENABLE
+# The tester switches it between load, capture and unload, so it keeps the scan ports' budget in shift
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 # MACROS
 # The flow's copy of the abstract gives every input an antenna gate area, which the kit's LEF lacks
 [[macro]]
@@ -121,8 +130,14 @@ reason = "test_mode bypasses both reset synchronizers, and the tester holds the 
 
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls that the tester sets before each mode and holds throughout it"
+from = ["test_mode"]
+reason = "test control that the tester sets before each mode and holds throughout it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan enable, held low in functional operation; the shift mode times it as an input against clk_core, with clk_dec timed together"
 
 # POWER
 # Supply enters at both ends of every met5 strap, on the west and east die edges. The source list is

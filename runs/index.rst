@@ -71,6 +71,10 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
         port registers' own clock   route      route estimate                                           run
         buffers (trial, taken                  after repair
         back)
+26      channel's third row open,   detailed   -3.629 ns extracted   -254.4 ns     -0.298 ns   1,525    not   not measured
+        scan_en timed in shift;     route      before the route                                         run
+        rebuilt from synthesis                 ECO
+        (route ECO not finished)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

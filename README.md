@@ -11,7 +11,13 @@ bus to the LDPC decoder on its own 96 MHz clock.
 
 ![routed layout of run 24: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run24.png)
 
-The design is **not signed off**, in either revision. The RTL is final for
+The design is **not signed off**, in either revision. Since commit
+`9eddc03` the floorplan opens all three channel rows under the south
+macros (the blockage cut the third before), and since `323152e` the shift
+mode times `scan_en` (it was held at 1). Both change what sign-off sees,
+so run 26 rebuilds the block from synthesis with them; it had not reached
+sign-off when this landed (see What is open), and the figures below are
+run 24's, from the flow before them. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
 rows inside the fixed outline (run 13), with W1 150 um short of the middle
 row's east end since run 17 and the main met4 straps every 80 um since
@@ -55,9 +61,11 @@ paths rest on the macro's typical-only timing view and are estimates.
 | die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 24) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
 | utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 24) |
-| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route | runs 21 to 24 (open) |
+| global routing overflow after the tree | none | 2,097 after the first route, 2,373 after the second full route; run 26 (three channel rows open): 3,307 and 1,525 | runs 21 to 24, run 26's stage logs (open) |
+| channel rows open to placement under the south row | three (`channel_rows`) | 3 of 3 under V0, V1 and W2; 2 of 3 before commit `9eddc03` | `check-floorplan` (run 26) |
 | setup WNS, extracted, func | 0 | -1.352 ns at ss (55 of 16,142 endpoints, TNS -15.1 ns); tt +1.965 ns, ff +3.345 ns; run 23: -1.314 ns (153, TNS -56.1 ns) | signoff slack (run 24, open) |
 | hold WNS, extracted, func and shift | 0 | +0.178 ns at ss, +0.084 ns at tt, +0.048 ns at ff; run 23: -0.165, -0.210, -0.147 ns | signoff slack (run 24) |
+| `scan_en` paths, shift | setup and hold at every corner | not yet signed off; trial on run 26's detailed routes before the route ECO, on the command's SPEF: hold +0.37, +0.14 and +0.06 ns at ss, tt and ff to `clk_core` registers, at least +2.56 ns to `clk_dec` registers, setup at least +16.96 ns | run 26's record (trial) |
 | setup and recovery, shift, from `rst_core_n` | 0 | setup -0.213 ns (3 endpoints), recovery passes at ss; run 23: -0.224 ns (3) | signoff slack (run 24, open) |
 | port skew | 0.5 ns | clk_core 0.943 ns at ss and 0.538 ns at tt, passes at ff; clk_dec passes at every corner; run 23: 0.941 and 0.536 ns | signoff clocks (run 24, open) |
 | clk_dec insertion delay | at most 3.5 ns | 2.942 ns extracted on the unfinished route, as in run 23 | `check-insertion` (run 24) |
@@ -99,6 +107,19 @@ runs in CI from this commit on.
 
 ## What is open
 
+- Sign-off of run 26. The floorplan's third channel row and the shift
+  mode's timing of `scan_en` need both revisions laid out and signed off
+  again: run 26 (the base from synthesis), then the ECO on its final
+  database, `make signoff-run`, `signoff-run-eco`, the own checks and both
+  hand-offs. Run 26 was in its first route ECO round when this landed (run
+  26's record), so no figure of the tables comes from the committed
+  floorplan or the committed shift SDC yet, and the hand-off views and the
+  `pcc_eco` results stand to be made again. With `scan_en` free the shift
+  mode also times the capture paths at the shift clocks (24,087 endpoints
+  against 16,167), and on run 26's detailed routes its worst hold paths
+  were the functional mode's; before the route ECO it also missed recovery
+  from `rst_core_n` by 1.326 ns at ss (441 endpoints), which passed at ss
+  after run 24's route ECO rounds.
 - Routing. The three-row floorplan still overflows in global routing:
   2,097 cells after the first route and 2,373 after the second full route
   (runs 21 to 24). Six detailed-routing iterations leave 16,324

@@ -438,6 +438,36 @@ changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
 
+Results on the run-26 base
+--------------------------
+
+``make eco-gds`` ran the stage of commit ``c1d7bf4`` on run 26's routed
+database (3,063 s, three router runs bounded at iteration 1: 1,051, 824
+and 875 s)::
+
+    eco: 58 cells added, 3 dead gates removed
+    eco: worst setup slack through the patch after placement -1.249 ns
+    eco: 5 base gates resized
+    eco: 0 hold delay cells, worst hold slack through the patch 0.251 ns
+    eco: 135 nets routed again
+    eco: 20 of 135 rerouted nets held to the box of their pins
+    eco: 0 antenna violations on the global routes of the changed nets
+    eco: round 0, 2 antenna violations on the changed nets
+    eco: round 1, 1 antenna violations on the changed nets
+    eco: round 2, 1 antenna violations on the changed nets
+
+After round 2, the last, the stage still put a diode on the violating net
+(``u_power_update.previous[6]``) and routed it again globally, and no
+router run followed. The database then held 17 changed nets without
+wires, among them ``previous[6]``, ``previous[7]``, ``previous[8]``,
+``previous[11]``, ``power_sum[9]``, six of the patch's own nets and a
+leaf net of the clock gate ``g_stage_gate[1]``. ``make signoff-run-eco``
+failed parasitics on them at every corner (``17 of 65809 loaded nets
+have no or partial parasitics``), and ``make handoff-eco`` stopped on the
+same nets; the run was stopped after those checks. The stage now adds no
+diode in its last round, and a violation found there stays in
+``eco_antennas.rpt`` and in ``eco.rpt``.
+
 Results on the run-24 base, second script
 -----------------------------------------
 

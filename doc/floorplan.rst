@@ -342,7 +342,9 @@ registers lie up to 0.941 ns from their mean at ss (mean 5.830 ns). Run
 24's second route ECO round routes no clock net again (none reaches
 50 um beyond its pins) and reads the same ``clk_dec`` insertion, 2.942 ns,
 with the ``clk_core`` port registers up to 0.943 ns from their mean at ss
-(mean 5.832 ns).
+(mean 5.832 ns). Run 26, rebuilt from synthesis with the channel's third
+row open, reads 2.895 ns of ``clk_dec`` insertion, with the ``clk_core``
+port registers up to 0.923 ns from their mean at ss (mean 5.514 ns).
 
 Timing budgets
 --------------

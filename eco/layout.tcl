@@ -798,6 +798,11 @@ if {$detailed_route_enabled} {
     set antenna_detailed [llength $violating]
     puts "eco: round $round, $antenna_detailed antenna violations on the changed nets"
     if {!$antenna_detailed} break
+    # Diodes go in only where a router run follows. On run 26's base the last round added them anyway, and
+    # after its incremental global route 17 changed nets, the diode's among them, had no wires, which no
+    # router then put back, so sign-off found them without parasitics. A violation of the last round
+    # stays listed instead
+    if {$round == $antenna_rounds - 1} break
     add_diodes $violating
   }
 }

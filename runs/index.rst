@@ -71,10 +71,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
         port registers' own clock   route      route estimate                                           run
         buffers (trial, taken                  after repair
         back)
-26      channel's third row open,   detailed   -3.629 ns extracted   -254.4 ns     -0.298 ns   1,525    not   not measured
-        scan_en timed in shift;     route      before the route                                         run
-        rebuilt from synthesis                 ECO
-        (route ECO not finished)
+26      channel's third row open,   GDS and    -2.125 ns extracted   -14.6 ns      -0.032 ns   1,525    2611  695,429
+        scan_en timed in shift;     sign-off   (-1.169 / +1.224 ns
+        rebuilt from synthesis                 after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -441,32 +441,74 @@ clocks and DRC fail with the base's own open items, which stand under
 Results on the run-26 base
 --------------------------
 
-``make eco-gds`` ran the stage of commit ``c1d7bf4`` on run 26's routed
-database (3,063 s, three router runs bounded at iteration 1: 1,051, 824
-and 875 s)::
-
-    eco: 58 cells added, 3 dead gates removed
-    eco: worst setup slack through the patch after placement -1.249 ns
-    eco: 5 base gates resized
-    eco: 0 hold delay cells, worst hold slack through the patch 0.251 ns
-    eco: 135 nets routed again
-    eco: 20 of 135 rerouted nets held to the box of their pins
-    eco: 0 antenna violations on the global routes of the changed nets
-    eco: round 0, 2 antenna violations on the changed nets
-    eco: round 1, 1 antenna violations on the changed nets
-    eco: round 2, 1 antenna violations on the changed nets
-
-After round 2, the last, the stage still put a diode on the violating net
-(``u_power_update.previous[6]``) and routed it again globally, and no
-router run followed. The database then held 17 changed nets without
+``make eco-gds`` first ran the stage of commit ``c1d7bf4`` on run 26's
+routed database (3,063 s, three router runs bounded at iteration 1). Its
+antenna rounds found 2, 1 and 1 violations on the changed nets, and after
+round 2, the last, the stage still put a diode on the violating net
+(``u_power_update.previous[6]``) and routed it again globally, with no
+router run after it. The database then held 17 changed nets without
 wires, among them ``previous[6]``, ``previous[7]``, ``previous[8]``,
-``previous[11]``, ``power_sum[9]``, six of the patch's own nets and a
-leaf net of the clock gate ``g_stage_gate[1]``. ``make signoff-run-eco``
-failed parasitics on them at every corner (``17 of 65809 loaded nets
-have no or partial parasitics``), and ``make handoff-eco`` stopped on the
-same nets; the run was stopped after those checks. The stage now adds no
-diode in its last round, and a violation found there stays in
-``eco_antennas.rpt`` and in ``eco.rpt``.
+``previous[11]``, ``power_sum[9]``, six of the patch's own nets and a leaf
+net of the clock gate ``g_stage_gate[1]``. ``make signoff-run-eco`` failed
+parasitics on them at every corner (``17 of 65809 loaded nets have no or
+partial parasitics``) and was stopped; ``make handoff-eco`` stopped on the
+same nets. The stage now adds no diode in its last round (commit
+``d7b1ddf``), and a violation found there stays in ``eco_antennas.rpt``
+and ``eco.rpt``.
+
+The stage of commit ``d7b1ddf`` then ran on the same base (3,058 s, router
+runs of 908, 914 and 932 s), and no signal net of its database is without
+wires:
+
+=============================== ==========================
+figure                          run 26 base
+=============================== ==========================
+cells added                     90 by the stage, of them 4
+                                registers, 16 buffers on
+                                the new nets and 11
+                                antenna diodes (79
+                                by the command's count; at
+                                most 150)
+base gates resized              5, and 3 of them moved
+                                (``_88260_``,
+                                ``load_slew4115``,
+                                ``rebuffer5251``; 3 of
+                                206,016 base cells)
+dead gates removed              3
+nets routed again               135, 20 of them held to
+                                the box of their pins
+antenna on the changed nets     0 on the global routes, 1
+                                on the detailed routes
+                                (``previous[6]``, left by
+                                the last round)
+new registers' chain            ``scan_in_core[2]``
+hold through the patch, ff,     +0.251 ns, no delay cell
+placement estimate
+=============================== ==========================
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks passed, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench, gate-level simulation, coverage, mutants and the goals on cells added (79) and moved (3). Setup at ss misses by
+2.124 ns on 99 endpoints (TNS -68.1 ns): the base's ``ref_valid`` to
+``ref_ready`` first, then the patch's paths from ``previous[6]`` to the
+weight update's first stage (-2.057 ns at ``stage1_sum[5]``), where
+``previous[6]``'s register drives 263 fF with a slew of 2.04 ns at ss, on
+the net that the last antenna round left with a violation. Hold misses at tt by
+0.052 ns (5 endpoints) from ``u_weight_update.freeze_held`` through the
+patch to ``stage1_sum[23]``, where the stage's placement estimate at ff
+read +0.251 ns, and at ff by 0.034 ns on the base's own
+``m0_p0_read_data[4]`` to ``previous[12]`` (5 endpoints, four of them
+the patch's). Shift setup
+misses by 0.640 ns on 4 endpoints, ``rst_core_n`` to the new adapt
+registers' D pins: the reset reaches the ADAPT gate's enable at 3.61 ns
+at ss, and the enable's buffer and repeater (0.74 ns) and the ``mux2``
+(0.63 ns) come after it. Shift port skew reads 1.530 ns at ss over 7,219
+``scan_en`` registers, as on the base. The command lists 16,428 routing
+violations (the base 15,168), 2,816 DRC markers in 18 rules (2,611 in 17), 213 LVS shorts (191) and 636
+SRAM-edge faults (635), and 1,271 antenna nets (1,275).
+``make signoff-own-eco`` passed: scan shift through 17 chains and 7,487
+flops, the pass-through stages, the four-state simulation, and ``clk_dec``
+insertion (2.896 ns), which was run by itself once the sign-off run had
+written the SPEF that it reads. ``make handoff-eco`` wrote all 13 views
+of ``pcc_eco``.
 
 Results on the run-24 base, second script
 -----------------------------------------

@@ -305,5 +305,17 @@ changed nets without wires: its last antenna round put a diode on
 router run followed. ``make signoff-run-eco`` failed parasitics on them
 (``17 of 65809 loaded nets have no or partial parasitics``) and was
 stopped after that check; ``make handoff-eco`` stopped on the same nets.
-The stage now adds no diode in its last round (the ECO note, results on
-the run-26 base), and the layout was run again.
+Commit ``d7b1ddf`` makes the last round add no diode, and the layout ran
+again (3,058 s; 90 cells added, 3 base cells moved, 135 nets routed
+again, one changed net left with an antenna violation). On it::
+
+    SIGNOFF OPEN pcc_eco (not signed off): 23 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``pcc_eco`` misses setup at ss by 2.124 ns (99 endpoints, TNS -68.1 ns;
+the patch's own worst -2.057 ns, from ``previous[6]``), hold by 0.052 ns
+at tt through the patch and 0.034 ns at ff on the base's path, and shift
+setup by 0.640 ns from ``rst_core_n`` to the new registers; its shift
+mode passes every ``scan_en`` path, as the base's does. The ECO note
+(results on the run-26 base) gives the figures. ``make signoff-own-eco``
+passed and ``make handoff-eco`` wrote its 13 views.

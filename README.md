@@ -77,14 +77,14 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 26) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 26) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 26) |
-| ECO cells added and moved | at most 150 and 300 | 81 added by the stage (4 registers, 3 diodes, 1 hold delay cell; 78 by the command's count), 0 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 24 base, second ECO script) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 24 base, second ECO script) |
+| ECO cells added and moved | at most 150 and 300 | 90 added by the stage (4 registers, 11 diodes; 79 by the command's count), 3 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 26 base) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 26 base) |
 
 The figures of run 26 come from the flow and the sign-off configuration
 of commit `323152e`. The records of runs 22 to 26 in `runs/` list them
 with the tool's own lines and the trials made beside them, and the ECO
-note has the ECO's. The ECO figures marked "run 24 base" come from the
-ECO stage of commit `11b86ef` on run 24's base. Run 25 (met1's routing
+note has the ECO's. The ECO figures come from the ECO stage of commit
+`d7b1ddf` on run 26's base. Run 25 (met1's routing
 adjustment and the port registers' clocks) stopped after detailed routing
 and was taken back; its record gives its figures.
 
@@ -101,19 +101,24 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 26, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 26's database |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | not signed off on run 26's base (see What is open). On run 24's base, with the ECO stage of commit `11b86ef`, SIGNOFF OPEN with 23 checks passed, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals (81 cells added by the stage, 78 by the command's count, none of the base moved) |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 26's database with the ECO stage of commit `d7b1ddf`: 90 cells added by the stage (4 registers, 11 antenna diodes; 79 by the command's count), 3 base gates moved by resizing, changed nets detail-routed; setup at ss misses by 2.124 ns, hold by 0.052 ns at tt and 0.034 ns at ff, shift setup by 0.640 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
-- ECO revision on run 26's base. The ECO stage's first layout on run 26's final
-  database left 17 changed nets without wires: its last antenna round put
-  in a diode and routed the nets again globally, and no router run
-  followed, so `signoff run` of `pcc_eco` failed parasitics on them (the
-  run was stopped after that check). Since the commit of this text the
-  last round adds no diode. The layout was being run again when this
-  landed; sign-off of `pcc_eco`, its own checks and its hand-off views on
-  run 26's base were not run, and the `pcc_eco` rows of `runs/signoff.csv`
-  and `signoff/pending` are still those of run 24's base.
+- ECO timing on run 26's base. Setup at ss misses by 2.124 ns on 99
+  endpoints (TNS -68.1 ns): the base's `ref_valid` path first, then the
+  patch's paths from `u_power_update.previous[6]`, whose register drives
+  263 fF with a 2.04 ns slew at ss (-2.057 ns), on the net that the
+  stage's last antenna round left with a violation. Hold misses at tt by 0.052 ns
+  from `freeze_held` through the patch to `stage1_sum[23]` (the stage's
+  placement estimate at ff read +0.251 ns, so it put in no delay cell),
+  and at ff by 0.034 ns on the base's own path. The new adapt registers
+  miss shift setup from `rst_core_n` by 0.640 ns: the reset reaches the
+  ADAPT gate's enable at 3.61 ns at ss, and the enable's buffering and
+  each register's `mux2` take 1.37 ns. Two variants on run 24's base (an
+  `a22o` in place of the `mux2`, registers beside the parser) gave -0.375
+  and -0.335 ns (the ECO note). One changed net (`previous[6]`) breaks an
+  antenna rule, left by the stage's last antenna round.
 - Routing. The three-row floorplan still overflows in global routing:
   3,307 cells after the first route and 1,525 after the second full route
   (run 26; run 24 with two channel rows open: 2,097 and 2,373). Six

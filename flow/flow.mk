@@ -166,6 +166,8 @@ check-floorplan-selftest: flow-place
 	$(call floorplan_layout_case,floorplan_channel_third_row_blocked,^FAIL channel: .* under u_sram_v0. 2 of 3 beside the halo)
 	$(call must_fail,floorplan_channel_rows_one,$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_channel_rows_one.tcl \
 	  --db $(FLOW_OUT)/place.odb,^FAIL settings: 1 channel rows)
+	$(call must_fail,floorplan_channel_rows_two,$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_channel_rows_two.tcl \
+	  --db $(FLOW_OUT)/place.odb,^FAIL settings: 2 channel rows)
 	$(call floorplan_layout_case,floorplan_band_blocked,^FAIL band: u_sram_w1 west edge)
 
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times

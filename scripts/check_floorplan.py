@@ -23,7 +23,7 @@ MACRO_ORIENT = 'R0'
 MACRO_GAP = 60.0                           # between facing short edges, and beside an outer used one
 MIN_STREET = 110.0                         # about 124 um each, halos included
 MIN_CHANNEL = 45.0
-CHANNEL_ROWS = (2, 3)                      # placement rows beside the south row's write ports, fewest and most
+CHANNEL_ROWS = 3                           # placement rows beside the south row's write ports (floorplan note)
 MAX_HALO = 5.0                             # leaves two bands of about 25 um in a 60 um gap
 MIN_BAND = 20.0                            # open row beside the halo at a used pin's height
 PIN_SIDES = {
@@ -124,7 +124,7 @@ halo_um = setting_number('macro_halo')
 verdict(macro_gap >= MACRO_GAP and channel >= MIN_CHANNEL and 0 < halo_um <= MAX_HALO,
         f'settings: gap {macro_gap} um, channel {channel} um, halo {halo_um} um')
 channel_rows = setting_number('channel_rows')
-verdict(channel_rows == int(channel_rows) and CHANNEL_ROWS[0] <= channel_rows <= CHANNEL_ROWS[1],
+verdict(channel_rows == CHANNEL_ROWS,
         f'settings: {channel_rows:g} channel rows open to placement')
 channel_rows = int(channel_rows)
 for side, patterns in PIN_SIDES.items():

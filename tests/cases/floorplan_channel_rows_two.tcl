@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set channel_rows 2

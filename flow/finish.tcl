@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_eco2
+load_stage route_final
 read_corners
 set block [ord::get_db_block]
 

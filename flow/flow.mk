@@ -40,7 +40,7 @@ define flow_stage
 endef
 
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
-.PHONY: flow-cts flow-route flow-route-repair flow-reroute flow-droute flow-route-eco flow-route-eco2 flow-finish flow-gds flow-final
+.PHONY: flow-cts flow-route flow-route-repair flow-reroute flow-droute flow-route-eco flow-route-eco2 flow-route-final flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
 
 # TOOLS
@@ -118,8 +118,15 @@ flow-route-eco: flow-droute
 flow-route-eco2: flow-route-eco
 	$(call route_eco_stage,route_eco,route_eco2)
 
-flow-finish: flow-route-eco2
-	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_eco2.odb,$(OPENROAD_RUN) flow/finish.tcl)
+# Hold on sign-off's parasitics of the routes handed on: extraction, hold repair and routing again, in rounds
+# until an extraction shows no hold miss (flow/route_final.tcl)
+flow-route-final: flow-route-eco2
+	$(call flow_stage,route_final,flow/route_final.tcl flow/closure.tcl flow/guides.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+	  signoff/pcc.toml signoff/pcc.limits.toml $(FLOW_OUT)/route_eco2.odb,\
+	  ROUTE_FINAL_IN=route_eco2 SIGNOFF=$(SIGNOFF) FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/route_final.tcl)
+
+flow-finish: flow-route-final
+	$(call flow_stage,finish,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route_final.odb,$(OPENROAD_RUN) flow/finish.tcl)
 
 # The technology file names its LEFs relative to the DEF's folder, so both sit in FLOW_OUT
 SC_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
@@ -173,7 +180,7 @@ check-floorplan-selftest: flow-place
 flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
 
 flow-times:
-	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco route_eco2 finish gds; do \
+	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco route_eco2 route_final finish gds; do \
 	  test -f $(FLOW_OUT)/$$stage.seconds && echo "flow: $$stage took $$(cat $(FLOW_OUT)/$$stage.seconds) s"; \
 	done; true
 

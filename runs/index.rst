@@ -74,6 +74,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 26      channel's third row open,   GDS and    -2.125 ns extracted   -14.6 ns      -0.032 ns   1,525    2611  695,429
         scan_en timed in shift;     sign-off   (-1.169 / +1.224 ns
         rebuilt from synthesis                 after the tree)
+27      route_final: hold decided   GDS and    -2.125 ns extracted   -14.7 ns      +0.049 ns   1,525    2525  695,461
+        on sign-off's parasitics    sign-off   (-1.169 / +1.224 ns
+        of the final routes                    after the tree)
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,7 +9,7 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 26: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run26.png)
+![routed layout of run 27: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run27.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
@@ -30,16 +30,19 @@ overflowed by 407 cells instead of 2,373, but the detailed router left
 25's record). Since commit `9eddc03` the floorplan opens all three
 channel rows under the south macros (the blockage cut the third before),
 and since `323152e` the shift mode times `scan_en` as an input (it was
-held at 1). Run 26 rebuilt the block from synthesis with both and took it
-to GDS and through the sign-off command, the own checks and the hand-off.
-The command's verdict for `pcc` is SIGNOFF OPEN with `signoff/pending`
-brought up to it: every check of the function, the netlist, placement,
-the power grid, IR drop and parasitics passes, every own check passes, and
-routing, antennas, DRC, LVS, slack (setup at ss, and hold on one endpoint
-at tt and ff), clocks and electrical stay open, because global routing
-still overflows by 1,525 cells and the detailed routes keep 15,168
-violations (run 26). Every `scan_en` path meets setup and hold at every
-corner in shift. The ECO revision `pcc_eco` is laid out on the base's
+held at 1). Run 26 rebuilt the block from synthesis with both. Since
+commit `533249f` a last stage, `route_final`, decides hold on the sign-off
+command's own extraction of the routes that the flow hands on, in rounds
+of extraction, repair and routing until an extraction shows no miss; run
+27 is run 26 with that stage, taken to GDS and through the sign-off
+command, the own checks and the hand-off. The command's verdict for `pcc`
+is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
+the function, the netlist, placement, the power grid, IR drop and
+parasitics passes, hold passes at every corner in both modes, every own
+check passes, and routing, antennas, DRC, LVS, slack (setup at ss),
+clocks and electrical stay open, because global routing still overflows
+by 1,525 cells and the detailed routes keep 14,693 violations (run 27).
+Every `scan_en` path meets setup and hold at every corner in shift. The ECO revision `pcc_eco` is laid out on the base's
 routed database with its changed nets detail-routed, so it inherits every
 open item of that base (see Revisions).
 
@@ -51,32 +54,32 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 26) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 26) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 26) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 26) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 26) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 26) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 27) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 27) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 27) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 27) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 27) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 27) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 26) |
-| global routing overflow after the tree | none | 3,307 after the first route, 1,525 after the second full route; run 24 (two channel rows open): 2,097 and 2,373 | run 26's stage logs (open) |
-| channel rows open to placement under the south row | three (`channel_rows`) | 3 of 3 under V0, V1 and W2; 2 of 3 before commit `9eddc03` | `check-floorplan` (run 26) |
-| setup WNS, extracted, func | 0 | -2.125 ns at ss (47 of 16,169 endpoints, TNS -14.6 ns); tt +1.626 ns, ff +3.186 ns; run 24: -1.352 ns (55, TNS -15.1 ns) | signoff slack (run 26, open) |
-| hold WNS, extracted, func and shift | 0 | +0.032 ns at ss, -0.009 ns at tt, -0.032 ns at ff, one endpoint (`m0_p0_read_data[4]` to `u_power_update.previous[12]`) in both modes; run 24: +0.178, +0.084, +0.048 ns | signoff slack (run 26, open) |
-| `scan_en` paths, shift | setup and hold at every corner | pass: shift setup passes at every corner and its one hold miss is not a `scan_en` path; own STA on the command's SPEF: hold +0.68, +0.41 and +0.28 ns at ss, tt and ff to `clk_core` registers, at least +2.76 ns to `clk_dec` registers, setup at least +17.64 ns | signoff slack (run 26); run 26's record (own STA) |
-| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.137 ns and recovery +0.249 ns at ss; run 24: setup -0.213 ns (3) | signoff slack (run 26) |
-| port skew | 0.5 ns (1.5 ns in shift) | clk_core 0.923 ns at ss and 0.512 ns at tt, passes at ff; in shift 1.528 ns at ss over the 7,215 `scan_en` registers; clk_dec passes at every corner; run 24: 0.943 and 0.538 ns | signoff clocks (run 26, open) |
-| clk_dec insertion delay | at most 3.5 ns | 2.895 ns extracted on the unfinished route; run 24: 2.942 ns | `check-insertion` (run 26) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 26) |
-| static IR drop | 3% per rail | 0.68% VDD, 0.64% VSS | signoff ir (run 26) |
-| router violations | 0 | 15,168 in the command's listing, 12,031 of them shorts (2,774 on met5); run 24: 17,855 | signoff routing (run 26, open) |
-| DRC | 0 | 2,611 markers in 17 rules; run 24: 3,172 | signoff drc (run 26, open) |
-| LVS | clean | 191 shorts, 635 wires at the SRAMs' inner met2; run 24: 185 and 697 | signoff lvs (run 26, open) |
-| antenna | 0 | 1,275 nets; run 24: 1,179 | signoff antenna (run 26, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 26) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 26) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 26) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 26) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 27) |
+| global routing overflow after the tree | none | 3,307 after the first route, 1,525 after the second full route; run 24 (two channel rows open): 2,097 and 2,373 | run 26's stage logs, kept by run 27 (open) |
+| channel rows open to placement under the south row | three (`channel_rows`, held to 3 by the check since commit `a7eec9d`) | 3 of 3 under V0, V1 and W2; 2 of 3 before commit `9eddc03` | `check-floorplan` (run 26's placement) |
+| setup WNS, extracted, func | 0 | -2.125 ns at ss (48 of 16,169 endpoints, TNS -14.7 ns); tt +1.626 ns, ff +3.186 ns; run 24: -1.352 ns (55, TNS -15.1 ns) | signoff slack (run 27, open) |
+| hold WNS, extracted, func and shift | 0 | +0.124 ns at ss, +0.056 ns at tt, +0.049 ns at ff in both modes; run 26: -0.009 ns at tt and -0.032 ns at ff on one endpoint | signoff slack (run 27) |
+| `scan_en` paths, shift | setup and hold at every corner | pass: shift setup and hold pass at every corner (run 27); own STA on run 26's SPEF: hold +0.68, +0.41 and +0.28 ns at ss, tt and ff to `clk_core` registers, at least +2.76 ns to `clk_dec` registers, setup at least +17.64 ns | signoff slack (run 27); run 26's record (own STA) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.138 ns and recovery +0.249 ns at ss; run 24: setup -0.213 ns (3) | signoff slack (run 27) |
+| port skew | 0.5 ns (1.5 ns in shift) | clk_core 0.924 ns at ss and 0.513 ns at tt, passes at ff; in shift 1.534 ns at ss over the 7,215 `scan_en` registers; clk_dec passes at every corner; run 24: 0.943 and 0.538 ns | signoff clocks (run 27, open) |
+| clk_dec insertion delay | at most 3.5 ns | 2.896 ns extracted on the unfinished route; run 24: 2.942 ns | `check-insertion` (run 27) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 27) |
+| static IR drop | 3% per rail | 0.68% VDD, 0.64% VSS | signoff ir (run 27) |
+| router violations | 0 | 14,693 in the command's listing (run 26: 15,168; run 24: 17,855) | signoff routing (run 27, open) |
+| DRC | 0 | 2,525 markers in 16 rules; run 26: 2,611 | signoff drc (run 27, open) |
+| LVS | clean | 183 shorts, 635 wires at the SRAMs' inner met2; run 26: 191 and 635 | signoff lvs (run 27, open) |
+| antenna | 0 | 1,274 nets; run 24: 1,179 | signoff antenna (run 27, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 27) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 27) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 27) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 27) |
 | ECO cells added and moved | at most 150 and 300 | 90 added by the stage (4 registers, 11 diodes; 79 by the command's count), 3 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 26 base) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 26 base) |
 
@@ -100,7 +103,7 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 26, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 26's database |
+| `pcc` | the base | SIGNOFF OPEN on run 27, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 27's database and `make handoff-selftest` passed |
 | `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 26's database with the ECO stage of commit `d7b1ddf`: 90 cells added by the stage (4 registers, 11 antenna diodes; 79 by the command's count), 3 base gates moved by resizing, changed nets detail-routed; setup at ss misses by 2.124 ns, hold by 0.052 ns at tt and 0.034 ns at ff, shift setup by 0.640 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
 
 ## What is open
@@ -121,55 +124,53 @@ runs in CI from this commit on.
   antenna rule, left by the stage's last antenna round.
 - Routing. The three-row floorplan still overflows in global routing:
   3,307 cells after the first route and 1,525 after the second full route
-  (run 26; run 24 with two channel rows open: 2,097 and 2,373). Six
-  detailed-routing iterations leave 12,603 violations. After the two
-  route ECO rounds, which hold the nets that they route again, and
-  detoured clock nets, to the box of their pins, the command's listing is
-  15,168 (run 26). 4,151 of them lie in the 250 um square where the north
-  street meets the corridor, among engine 1's buffer registers; others lie
-  over V0 along the south street's west end, where west-edge inputs run
-  down the 60 um strip beside V0 to the write registers in the south
-  channel. More router passes do not lower it (run 24's record). DRC, LVS
-  and antennas follow from them. Moving W1 further west, or holding the
-  corridor at 30% density, placed the units afresh and overflowed more
-  (run 19's trials); a lower density held over the north-east square
-  alone is the next placement trial (run 24's record). Most of the
-  overflow is the streets' shortage of horizontal tracks, spilled over the
-  macros on met5; met1 at the platform's 0.2 adjustment took the second
-  route's overflow from 2,373 to 407 cells but moved the detailed router's
-  violations onto met1 (20,748 against 16,324, run 25's record), so an
-  adjustment between the two is the next routing trial.
-- Timing. Setup at ss misses by 2.125 ns on 47 endpoints, TNS -14.6 ns
-  (run 26; run 24: 1.352 ns on 55, TNS -15.1 ns), worst from the input
-  `ref_valid` to `ref_ready`, whose logic cone stands 2,200 um from the
-  input at the south-east corner and whose capture clock arrives 1.14 ns
-  before the arrival that the input delay counts from; next
-  `power_sum_row[8]` to `u_power_update.stage1_power[30]` (-1.456 ns). The
+  (run 26's stages, kept by run 27; run 24 with two channel rows open:
+  2,097 and 2,373). Six detailed-routing iterations leave 12,603
+  violations. After the two route ECO rounds, which hold the nets that
+  they route again, and detoured clock nets, to the box of their pins,
+  and the route_final stage, the command's listing is 14,693 (run 27;
+  run 26: 15,168). Most lie in the 250 um square where the north street
+  meets the corridor, among engine 1's buffer registers (4,151 of run 26's
+  15,168); others lie over V0 along the south street's west end, where
+  west-edge inputs run down the 60 um strip beside V0 to the write
+  registers in the south channel. More router passes do not lower it (run
+  24's record). DRC, LVS and antennas follow from them. Moving W1 further
+  west, or holding the corridor at 30% density, placed the units afresh
+  and overflowed more (run 19's trials); a lower density held over the
+  north-east square alone is the next placement trial (run 24's record).
+  Most of the overflow is the streets' shortage of horizontal tracks,
+  spilled over the macros on met5; met1 at the platform's 0.2 adjustment
+  took the second route's overflow from 2,373 to 407 cells but moved the
+  detailed router's violations onto met1 (20,748 against 16,324, run 25's
+  record), so an adjustment between the two is the next routing trial.
+- Timing. Setup at ss misses by 2.125 ns on 48 endpoints, TNS -14.7 ns
+  (run 27), worse than run 24's 1.352 ns on 55 (TNS -15.1 ns). The worst
+  path runs from the input `ref_valid` to `ref_ready`, whose logic cone
+  stands 2,200 um from the input at the south-east corner and whose
+  capture clock arrives 1.14 ns before the arrival that the input delay
+  counts from (run 24: 1.02 ns); next `power_sum_row[8]` to
+  `u_power_update.stage1_power[30]` (-1.457 ns, with 1.07 ns of clock skew
+  against it; run 24's second group was at -0.797 ns). Both come from the
+  placement and the clock tree of run 26's rebuild from synthesis, which
+  the stages after detailed routing do not change (run 27's record). The
   port registers' early clock is larger after routing than the tree stage
-  sees (run 25's record), so its fix belongs in the route ECO stage.
-- Hold on one endpoint. `m0_p0_read_data[4]` to `u_power_update.previous[12]`
-  misses by 0.009 ns at tt and 0.032 ns at ff, in both modes (run 26). The
-  first route ECO round made the path's hold cell `hold5501` a `buf_2`,
-  since it sat on a failing setup path, and neither round's hold repair
-  saw the miss: the second round's own timing, with placement estimates
-  on the nets that it changed, read +0.050 ns at ff, its margin. A hold
-  repair on sign-off's parasitics of the second round's routes, as a
-  third scripted round or as a step of the ECO layout, was not run.
-- Shift mode. Setup, recovery and every `scan_en` path pass at every
-  corner (run 26). Port skew in shift misses: with `scan_en` an input,
-  its 7,215 registers count as `clk_core` port registers, and seven lie
-  up to 1.528 ns from their mean arrival at ss against the 1.5 ns limit,
-  the spread of the whole `clk_core` tree.
-- Clocks. Port skew on clk_core is 0.923 ns at ss and 0.512 ns at tt in
-  func (run 26), and 65 clock pins exceed the 150 ps slew at tt (396 ps at
+  sees (run 25's record); a route stage that gives early port registers
+  delay on their clock was not written.
+- Shift mode. Setup, recovery, hold and every `scan_en` path pass at
+  every corner (run 27). Port skew in shift misses: with `scan_en` an
+  input, its 7,215 registers count as `clk_core` port registers, and seven
+  lie up to 1.534 ns from their mean arrival at ss against the 1.5 ns
+  limit, the spread of the whole `clk_core` tree.
+- Clocks. Port skew on clk_core is 0.924 ns at ss and 0.513 ns at tt in
+  func (run 27), and 63 clock pins exceed the 150 ps slew at tt (396 ps at
   `exp_x[2]`); clk_dec meets 0.5 ns at every corner and its insertion
-  (2.895 ns) passes.
+  (2.896 ns) passes.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 26), within the limits.
-- One whole `make signoff` in one command was not run: run 26 ran by
-  `make flow-final` from synthesis over two sessions (the first route ECO
-  round was stopped at the end of one and run again in the next), and its
-  sign-off, hand-off and ECO by their own targets.
+  draw (17 of 20) survive (signoff mutants, run 27), within the limits.
+- One whole `make signoff` in one command was not run: run 27 ran by
+  `make flow-final` from the stamps of run 26 (synthesis to the second
+  route ECO round, run over two sessions), and its sign-off, hand-off and
+  ECO by their own targets.
 
 ## Using it
 
@@ -189,7 +190,8 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make flow-reroute` | a second full global route of every net, in a process of its own |
 | `make flow-droute` | detailed routing and a fresh antenna check |
 | `make flow-route-eco` | sign-off's parasitics of the detailed routes (`signoff run --only parasitics`), repeaters moved back onto the line between driver and loads, long-wire buffers, setup repair by sizing and hold repair at ss, tt and ff, legalization of the changed cells alone, and detailed routing of their nets, with detoured nets held to the box of their pins |
-| `make flow-route-eco2` | the same round again on sign-off's parasitics of the first round's routes, which the finish stage loads |
+| `make flow-route-eco2` | the same round again on sign-off's parasitics of the first round's routes |
+| `make flow-route-final` | hold at ss, tt and ff on sign-off's parasitics of the routes handed on: extraction, hold repair and routing again in rounds until an extraction shows no miss; the finish stage loads its database |
 | `make flow-final` | fill, final database and GDS after the above |
 | `make flow-routed-picture` | the routed layout picture from the GDS |
 | `make eco-bench`, `eco-function` | the ECO revision's bench, coverage and mutants on the patched copy of the RTL |

@@ -5,6 +5,8 @@ ECO_PATCHES = eco/pcc_eco.patch
 ECO_CONFIG = signoff/pcc_eco.toml
 ECO_DESIGN = design_eco.json
 ECO_CORES = 4
+# The layout's own thread count, as the base flow's routing stages; its router runs take the longest
+ECO_LAYOUT_THREADS = 14
 ECO_BASE_FLOW ?= build/flow
 ECO_FLOW = $(ECO_OUT)/flow
 ECO_SIGNOFF_OUT = build/signoff/pcc_eco
@@ -65,7 +67,8 @@ eco-points: eco-synth
 # LAYOUT
 # The stage edits the base's routed database and writes its own FLOW_OUT. It reruns when the content
 # of any input changes, as the base flow's stages do.
-ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/guides.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
+ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/guides.tcl flow/closure.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
+  signoff/pcc_eco.toml signoff/pcc_eco.limits.toml \
   $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
   $(ECO_OUT)/synth/patched/cells.json $(ECO_OUT)/points/report.json
 
@@ -74,8 +77,8 @@ eco-layout: eco-points
 	$(call flow_stage,layout,$(ECO_LAYOUT_INPUTS),\
 	  FLOW_OUT=$(ECO_FLOW) ECO_BASE_FLOW=$(ECO_BASE_FLOW) ECO_SYNTH=$(ECO_OUT)/synth/patched ECO_POINTS=$(ECO_OUT)/points \
 	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REGISTER_LEAF=$(ECO_REGISTER_LEAF) \
-	  PYTHON=$(PYTHON) \
-	  $(OPENROAD) -no_splash -no_init -threads $(ECO_CORES) -exit eco/layout.tcl)
+	  PYTHON=$(PYTHON) SIGNOFF=$(SIGNOFF) \
+	  $(OPENROAD) -no_splash -no_init -threads $(ECO_LAYOUT_THREADS) -exit eco/layout.tcl)
 
 # The same stream-out as the base's flow-gds, with the base's SRAM abstract
 eco-gds: FLOW_OUT = $(ECO_FLOW)

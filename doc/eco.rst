@@ -239,7 +239,9 @@ follows:
   +0.096 ns through ``eco_cell_52`` and ``eco_cell_53`` from
   ``u_weight_update.freeze_held``, and sign-off's extraction -0.024 ns; hence
   the 0.2 ns margin. ``eco.rpt`` lists the delay cells and the worst hold
-  slack through the patch before and after.
+  slack through the patch before and after. This repair works on placement
+  estimates at ff; the closing rounds (below) decide hold at ss, tt and ff
+  on sign-off's parasitics of the routes.
 - ``global_route -start_incremental`` is started before the edits, wires of
   every net whose pins changed are destroyed, and ``-end_incremental`` routes
   them. Since run 23, a rerouted net whose guides reach more than 50 um beyond
@@ -251,9 +253,34 @@ follows:
   a rule gets a ``diode_2`` beside each of its loads and is routed again.
   ``repair_antennas`` is not used, because it works on every net of the block
   and on the run-12 base would add diodes to 1,604 base nets.
-- ``detailed_route`` (bounded by ``ECO_ROUTE_ITERATIONS``, default 1), a new
-  antenna check and up to three rounds of diodes and routing follow, then fill,
-  ``global_connect`` and the outputs.
+- ``detailed_route`` (bounded by ``ECO_ROUTE_ITERATIONS``, default 1) and a
+  fresh antenna check of every changed net follow. A changed net that breaks a
+  rule gets a diode beside each of its loads, and the router runs again with a
+  fresh check after it, up to three router runs. No diode goes in without a
+  router run after it; a violation left after the third run stays listed in
+  ``eco.rpt``. Since every router run covers the whole die and routes the
+  changed nets near the base's markers again, a long changed net that met the
+  rules on one run can break one on the next; a changed net whose pins span
+  more than 300 um (half perimeter) therefore gets its diodes before the
+  first run.
+- Closing rounds decide the patch's timing on sign-off's parasitics of the
+  ECO's routes (``flow/closure.tcl``, shared with the base flow's
+  ``route_final`` stage). Each round writes the database without fill into
+  ``build/eco/flow/closure/roundN``, has ``signoff run
+  signoff/pcc_eco.toml --only parasitics`` extract it, and times the paths
+  through the new cells: setup at ss, and hold at ss, tt and ff. A setup miss
+  through the patch lets the new cells, the base gates on the failing paths
+  and the registers that start them change size (``repair_timing`` by sizing
+  and pin swaps); a register whose output net the ECO routed again and whose
+  output slew passes the SDC's 1.0 ns takes the strongest drive of its
+  function. A hold miss through the patch gets a ``dlygate4sd3_1`` in
+  front of a new gate's input, chosen as in the first hold repair but on the
+  extraction. The changed cells are legalized, their nets routed again as
+  above, and the next round extracts the new routes. The rounds end on one
+  that finds nothing to repair, on one whose setup repair gained nothing and
+  which misses no hold, or after one repair, and ``eco.rpt`` lists each
+  round. The timing in ``eco.rpt`` is that of the last round's extraction.
+- Fill, ``global_connect`` and the outputs follow.
 
 ``ECO_DETAILED_ROUTE=0`` stops after global routing, for work on the patch
 alone.
@@ -437,6 +464,78 @@ sdc and power. Parasitics, LVS and routing fail on 126 open nets, the
 changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
+
+Results on the run-27 base
+--------------------------
+
+The stage of commit ``773c7f9`` ran on run 27's routed database with
+``make eco-gds`` (2,172 s on 14 threads; four router runs of 322, 316, 314
+and 288 s). The synthesis and patch points of the same session were kept
+(``make -o eco-points -o eco-synth -o eco-sources eco-gds``); the patch and
+its inputs were unchanged.
+
+=============================== ==========================
+figure                          run 27 base
+=============================== ==========================
+cells added                     165 by the stage, of them 4
+                                registers, 16 buffers on
+                                the new nets, 2 hold delay
+                                cells and 84 antenna diodes
+                                (81 by the command's
+                                count; at most 150)
+base gates resized              5 on placement estimates,
+                                59 cells in the closing
+                                round; 21 of 205,799 base
+                                cells moved
+nets routed again               252, 34 of them held to
+                                the box of their pins
+antenna on the changed nets     0 on the global routes;
+                                diodes before the first
+                                router run on the 16 nets
+                                whose pins span over
+                                300 um; 4, 0, 1 and 0
+                                violations after the four
+                                router runs
+closing round 0                 setup through the patch
+                                -4.734 ns at ss, 4
+                                endpoints through the patch
+                                miss hold (worst -0.060 ns
+                                at tt)
+closing round 0 repair          59 cells resized, 2 hold
+                                delay cells, 146 nets
+                                routed again
+closing round 1                 setup through the patch
+                                -2.962 ns at ss, no hold
+                                miss at ss, tt or ff
+=============================== ==========================
+
+The patch's worst setup path starts at ``u_power_update.previous[11]``,
+whose register (``sdfxtp_1``) drives 450 fF with a 6.57 ns slew at ss
+after the ECO routed its net again (113 fF on the base). The rule that
+gives such a register the strongest drive of its function changed no
+register in this run; the log shows no such change, and why it did not
+apply was not found in this session.
+
+``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
+passed, among them equivalence with the changed RTL, the frozen base and
+tree, parasitics, the bench, gate-level simulation, coverage, mutants (27
+of 30 and 17 of 20) and the goals on cells added (81) and moved (21).
+Hold passes at every corner in both modes (+0.119, +0.054 and +0.049 ns
+at ss, tt and ff). Setup at ss misses by 2.962 ns on 112 endpoints (TNS
+-123.1 ns), from ``previous[11]`` through the patch to ``stage1_sum[5]``;
+shift setup misses by 0.585 ns on 4 endpoints, ``rst_core_n`` to the new
+adapt registers' D pins. Of the command's 1,269 antenna nets, one is not
+among the base's 1,274: ``u_config_parser.g_staged[0].entry[1]``, a base
+net that no new cell touches, which the ECO's router runs over the whole
+die routed again; no changed net is listed. The command lists 15,904
+routing violations (the base 14,693), 2,673 DRC markers in 15 rules
+(2,525 in 16), 233 LVS shorts (183) and 633 SRAM-edge faults (635), and
+1,774 pins over the slew limit at ss (1,630), the worst on nets that the
+ECO routed again (``g_staged[3].entry[15]`` drives 684 fF). ``make
+signoff-own-eco`` passed: scan shift through 17 chains and 7,487 flops,
+the pass-through stages, the four-state simulation, and ``clk_dec``
+insertion (2.896 ns), run by itself once the sign-off run had written
+its SPEF. ``make handoff-eco`` wrote all 13 views of ``pcc_eco``.
 
 Results on the run-26 base
 --------------------------
@@ -932,11 +1031,14 @@ all 13 views of ``pcc_eco`` from the ECO's final database.
 Open items
 ----------
 
-- In the shift mode at ss, the new ``adapt`` registers miss setup by up to
-  2.552 ns from ``rst_core_n`` on run 19's base, as base paths from that
-  port do (-1.131 ns at the front end's window clock gate). The sign-off slack of ``pcc_eco`` is dominated by the
-  base's own misses, so the patch's paths are not yet judged on a clean
-  base.
+- On run 27's base the patch misses setup at ss by 2.962 ns, from
+  ``previous[11]``, whose net the ECO routed again to 450 fF, and the new
+  ``adapt`` registers miss shift setup from ``rst_core_n`` by 0.585 ns
+  (results on the run-27 base). The closing round's register rule changed
+  no register, for a reason not found.
+- Each router run covers the whole die and routes base nets near the
+  base's markers again; on run 27's base one such base net
+  (``g_staged[0].entry[1]``) came to break an antenna rule.
 - The ECO's detailed routing runs over the whole die and, on a base whose
   route is unfinished, spends its iterations on the base's markers (two
   runs of about ten minutes each on run 14, three of 9 to 19 minutes on

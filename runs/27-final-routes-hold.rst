@@ -136,3 +136,88 @@ route stage that gives early port registers delay on their clock, as run
 mean arrival; it was not written or run.
 
 .. image:: pcc_routed_run27.png
+
+``make signoff-own`` passed (scan shift through 17 chains, 7,483 flops and
+123 lockup latches; utilization 35.78% at the start; ``clk_dec`` insertion
+2.896 ns; two pass-through stages on all 133 bits; four-state outputs
+known after reset; each check's bad input rejected). ``make handoff``
+wrote the 13 views of ``pcc`` and ``make handoff-selftest`` passed.
+
+The ECO on run 27's base
+------------------------
+
+The ECO layout stage (``eco/layout.tcl``) now has closing rounds on
+sign-off's parasitics of its own routes, and an antenna loop that adds a
+diode only where a router run and a fresh check of every changed net
+follow (the ECO note, Layout ECO). Four runs of the stage on this base
+stopped before their end:
+
+- The first, with up to five router runs per routing and no diodes ahead
+  of them, was stopped by hand in its router runs: a trial of the same
+  stage on run 26's base beside it found 2, 1, 1 and 2 antenna violations
+  on the changed nets over four router runs, a different net each time.
+  The stage now gives the changed nets whose pins span over 300 um their
+  diodes before the first router run, and bounds each routing at three
+  router runs and the closing rounds at one repair.
+- The second, on eight threads beside the ``pcc`` sign-off: its router
+  runs found 4 antenna violations on the changed nets, then 0; its
+  closing round 0 read the patch at -4.433 ns, and ``repair_timing``
+  stopped with EST-0104 (inconsistent parasitics state).
+- The third, on 14 threads, with the register rule moved after
+  ``repair_timing``: EST-0104 again. An STA session on run 27's final
+  database reproduced it (a master change after a placement estimate, then
+  SPEF, then ``repair_timing``) and showed that a fresh placement estimate
+  just before the SPEF is read lets ``repair_timing`` run; the closing
+  round now does so.
+- The fourth stopped with a segmentation fault in ``get_property`` on a
+  hold path found before ``repair_timing``; the hold choices now read
+  each corner's paths out at once, after the setup repair.
+
+The fifth ran through (2,172 s, ``make -o eco-points -o eco-synth -o
+eco-sources eco-gds``, keeping the same session's synthesis and patch
+points)::
+
+    eco: router run 1, 4 antenna violations on the changed nets
+    eco: router run 2, 0 antenna violations on the changed nets
+    eco: round 0: worst setup through the patch -4.734 ns at ss; 4 endpoints through the patch miss hold, 4 endpoints in all
+    eco: eco_hold_delay_0 in front of eco_cell_54/B for u_bin_processor.u_weight_update.stage1_sum[8]$_DFF_P_/D (-0.060 ns at typ), setup through it 7.879 ns
+    eco: eco_hold_delay_1 in front of eco_cell_52/A for u_bin_processor.u_weight_update.stage1_sum[23]$_DFF_P_/D (-0.058 ns at typ), setup through it 7.338 ns
+    eco: round 0 repair: 59 cells resized, 2 hold delay cells, 146 nets routed again
+    eco: router run 3, 1 antenna violations on the changed nets
+    eco: router run 4, 0 antenna violations on the changed nets
+    eco: round 1: worst setup through the patch -2.962 ns at ss; 0 endpoints through the patch miss hold, 0 endpoints in all
+
+``make signoff-run-eco`` (``ECO_CORES=8``)::
+
+    SIGNOFF OPEN pcc_eco (not signed off): 23 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+============================== ===================== =====================
+figure                         run 26 base           run 27 base
+============================== ===================== =====================
+hold, ss / tt / ff             met / -0.052 /        +0.119 / +0.054 /
+                               -0.034 ns             +0.049 ns
+setup, func, ss                -2.124 ns (99, TNS    -2.962 ns (112, TNS
+                               -68.1 ns)             -123.1 ns)
+shift setup from rst_core_n    -0.640 ns (4)         -0.585 ns (4)
+changed nets breaking an       1 (previous[6])       0
+antenna rule
+cells added, command's count   79                    81
+base cells moved               3                     21
+routing listing                16,428                15,904
+DRC markers                    2,816 in 18 rules     2,673 in 15 rules
+LVS shorts / SRAM-edge         213 / 636             233 / 633
+============================== ===================== =====================
+
+The patch's worst setup path now starts at ``previous[11]``, whose
+register (``sdfxtp_1``) drives 450 fF with a 6.57 ns slew at ss after the
+ECO routed its net again (113 fF on the base; on run 26's base the same
+happened to ``previous[6]``, 255 fF against 95 fF). The closing round's
+rule that gives such a register the strongest drive of its function
+changed no register, and why it did not apply was not found. Run 24's
+base gave -1.354 ns for ``pcc_eco`` and -0.356 ns for the shift path;
+neither is reached.
+
+``make signoff-own-eco`` passed (17 chains, 7,487 flops; 133 pass-through
+bits; four-state outputs known; ``clk_dec`` insertion 2.896 ns), and
+``make handoff-eco`` wrote the 13 views of ``pcc_eco``.

@@ -80,14 +80,15 @@ paths rest on the macro's typical-only timing view and are estimates.
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 27) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 27) |
 | equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 27) |
-| ECO cells added and moved | at most 150 and 300 | 90 added by the stage (4 registers, 11 diodes; 79 by the command's count), 3 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 26 base) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 26 base) |
+| ECO cells added and moved | at most 150 and 300 | 165 added by the stage (4 registers, 84 diodes, 2 hold delay cells; 81 by the command's count), 21 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 27 base) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 27 base) |
 
-The figures of run 26 come from the flow and the sign-off configuration
-of commit `323152e`. The records of runs 22 to 26 in `runs/` list them
-with the tool's own lines and the trials made beside them, and the ECO
-note has the ECO's. The ECO figures come from the ECO stage of commit
-`d7b1ddf` on run 26's base. Run 25 (met1's routing
+The figures of run 27 come from the flow of commit `533249f` (run 26's
+stages of commit `323152e` up to the second route ECO round, then
+`route_final`) and the sign-off configuration of that commit. The records
+of runs 22 to 27 in `runs/` list them with the tool's own lines and the
+trials made beside them, and the ECO note has the ECO's. The ECO figures
+come from the ECO stage of commit `773c7f9` on run 27's base. Run 25 (met1's routing
 adjustment and the port registers' clocks) stopped after detailed routing
 and was taken back; its record gives its figures.
 
@@ -104,24 +105,25 @@ runs in CI from this commit on.
 | revision | what it is | state |
 |---|---|---|
 | `pcc` | the base | SIGNOFF OPEN on run 27, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 27's database and `make handoff-selftest` passed |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 26's database with the ECO stage of commit `d7b1ddf`: 90 cells added by the stage (4 registers, 11 antenna diodes; 79 by the command's count), 3 base gates moved by resizing, changed nets detail-routed; setup at ss misses by 2.124 ns, hold by 0.052 ns at tt and 0.034 ns at ff, shift setup by 0.640 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
-- ECO timing on run 26's base. Setup at ss misses by 2.124 ns on 99
-  endpoints (TNS -68.1 ns): the base's `ref_valid` path first, then the
-  patch's paths from `u_power_update.previous[6]`, whose register drives
-  263 fF with a 2.04 ns slew at ss (-2.057 ns), on the net that the
-  stage's last antenna round left with a violation. Hold misses at tt by 0.052 ns
-  from `freeze_held` through the patch to `stage1_sum[23]` (the stage's
-  placement estimate at ff read +0.251 ns, so it put in no delay cell),
-  and at ff by 0.034 ns on the base's own path. The new adapt registers
-  miss shift setup from `rst_core_n` by 0.640 ns: the reset reaches the
-  ADAPT gate's enable at 3.61 ns at ss, and the enable's buffering and
-  each register's `mux2` take 1.37 ns. Two variants on run 24's base (an
-  `a22o` in place of the `mux2`, registers beside the parser) gave -0.375
-  and -0.335 ns (the ECO note). One changed net (`previous[6]`) breaks an
-  antenna rule, left by the stage's last antenna round.
+- ECO timing on run 27's base. Hold passes at every corner in both modes,
+  decided by the ECO's closing rounds on sign-off's parasitics of its
+  routes. Setup at ss misses by 2.962 ns on 112 endpoints (TNS
+  -123.1 ns), from the patch's paths out of `u_power_update.previous[11]`,
+  whose register (`sdfxtp_1`) drives 450 fF with a 6.57 ns slew at ss on
+  the net that the ECO routed again (113 fF on the base); run 24's base
+  gave -1.354 ns and run 26's -2.124 ns. The closing round's rule that
+  gives such a register a stronger drive changed no register, for a
+  reason not found. The new adapt registers miss shift setup from
+  `rst_core_n` by 0.585 ns (run 26's base: 0.640 ns; run 24's: 0.356 ns):
+  the reset reaches the ADAPT gate's enable at 3.64 ns at ss, and the
+  enable's buffer and repeater (0.70 ns) and each register's `mux2`
+  (0.59 ns) come after it. Two variants on run 24's base (an `a22o` in
+  place of the `mux2`, registers beside the parser) gave -0.375 and
+  -0.335 ns (the ECO note).
 - Routing. The three-row floorplan still overflows in global routing:
   3,307 cells after the first route and 1,525 after the second full route
   (run 26's stages, kept by run 27; run 24 with two channel rows open:

@@ -133,3 +133,43 @@ proc closure_detailed_route {drc_report iterations label} {
   set ::closure_route_text $text
   return $unrouted
 }
+
+# Pins over the SDC's slew and capacitance limits at ss on the loaded parasitics, as sign-off reports them:
+# a dictionary from "slew <pin>" or "capacitance <pin>" to the value. The report goes to file.
+proc closure_electrical {file} {
+  report_check_types -max_slew -max_capacitance -corner slow -violators -max_count 10000000 -no_line_splits \
+    -digits 6 > $file
+  return [closure_read_electrical $file]
+}
+
+# The same dictionary read from such a report; the report lists only the kinds that have violators, and a
+# line of a violator that does not parse stops it
+proc closure_read_electrical {file} {
+  if {![file exists $file]} { error "closure: no electrical report $file" }
+  set faults {}
+  set headers 0
+  set kind ""
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "max slew"} { set kind slew; incr headers; continue }
+    if {$line eq "max capacitance"} { set kind capacitance; incr headers; continue }
+    if {![string match {*(VIOLATED)} $line]} continue
+    if {$kind eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      close $handle
+      error "closure: unparsed line in $file: $line"
+    }
+    dict set faults "$kind $pin" $value
+  }
+  close $handle
+  return $faults
+}
+
+# The faults of one such dictionary that another lacks, or that it has with a value more than 1% larger
+proc closure_new_faults {faults base} {
+  set new {}
+  dict for {key value} $faults {
+    if {[dict exists $base $key] && $value <= [dict get $base $key] * 1.01} continue
+    dict set new $key $value
+  }
+  return $new
+}

@@ -102,7 +102,7 @@ flow-droute: flow-reroute
 	  FLOW_OUT=$(FLOW_OUT) $(OPENROAD) -no_splash -no_init -exit flow/droute.tcl)
 
 # Sign-off's own parasitics of the detailed routes, then setup and hold repair on them as an ECO
-ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/guides.tcl $(FLOW_COMMON) $(FLOW_SDC) signoff/pcc.toml signoff/pcc.limits.toml
+ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/guides.tcl flow/port_clocks.tcl $(FLOW_COMMON) $(FLOW_SDC) signoff/pcc.toml signoff/pcc.limits.toml
 define route_eco_stage
 	$(call flow_stage,$(2),$(ROUTE_ECO_INPUTS) $(FLOW_OUT)/$(1).odb,\
 	  $(SIGNOFF) run signoff/pcc.toml --only parasitics -D flow=$(FLOW_OUT) -D stage=$(1) -j 3 --out $(FLOW_OUT)/$(1)_parasitics && \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 # ROUTE ECO
 # Setup and hold repair on the detailed routes, with sign-off's own parasitics of them, as an ECO: only
@@ -64,6 +65,17 @@ proc mark_nets {inst} {
 }
 global_route -start_incremental -allow_congestion
 
+# PORT REGISTER CLOCKS (flow/port_clocks.tcl)
+# First the port registers' tree as a whole comes to the mean arrival, then a port register that still
+# captures a failing setup path ahead of the mean gets buffers of its own, within port_offset_limit of the
+# mean (sign-off's port skew limit is 0.5 ns)
+set port_offset_limit 0.45
+set report [open $::env(FLOW_OUT)/${stage_out}_port_clocks.rpt w]
+set port_buffers [port_clock_delay clk_core ${stage_out}_port_clock $report]
+lappend port_buffers {*}[port_register_skew clk_core ${stage_out}_port_skew $port_offset_limit $report]
+close $report
+puts "route_eco: [llength $port_buffers] clock buffers for the port registers ($::env(FLOW_OUT)/${stage_out}_port_clocks.rpt)"
+
 # DETOURED REPEATER CHAINS
 # A repeater that an earlier repair placed along a detoured global route lies far off the line between
 # its driver and its loads (run 22: engine 1's far-read bit first_data[19] reached the subtractor through
@@ -101,10 +113,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    set name [get_full_name $pin]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+    # The timer's pin maps to the database's by object: the names differ by the escapes that the database
+    # keeps in an identifier with a bus index (previous\[11\]$_DFF_P_ against previous[11]$_DFF_P_)
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "route_eco: no database pin for [get_full_name $pin]" }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set path_nets [$net getName] $net }
     if {![repeater_master [[$inst getMaster] getName]]} continue
     if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -186,8 +200,10 @@ puts "route_eco: [dict size $repeaters] repeaters on failing setup paths, [dict 
 # whose guides span 780 um for pins 150 um apart, at 3 ns a stage at ss. A strong buffer beside such a
 # driver takes over the routed net, and the driver keeps only the short stub to it. The resizer's own
 # buffering stopped on these nets' global routes (RSZ-0074, run 22's trials), and the insert_buffer
-# command crashed in its name generation, so the buffer is made here in the database.
-set long_wire_slew 1.5
+# command crashed in its name generation, so the buffer is made here in the database. A driver qualifies
+# when its output slew at ss passes the SDC's max_transition of 1.0 ns (constraints/interfaces.sdc): on
+# run 27's routes the xnor2_4 before stage1_power[30] drove 107 fF at 1.20 ns on the second worst path.
+set long_wire_slew 1.0
 set long_wire_buffer sky130_fd_sc_hd__buf_16
 set db [ord::get_db]
 set detoured {}

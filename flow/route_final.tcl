@@ -97,8 +97,11 @@ for {set round 0} {1} {incr round} {
   lappend rounds "round $round routing: [lindex $counts end] violations left by the router"
 }
 
-# The last round's database is the stage's output, unchanged since its extraction
+# The last round's database is the stage's output, unchanged since its extraction. Its pins over the
+# slew and capacitance limits at ss on that extraction are listed for the ECO, which may add none.
 file copy -force $flow_out/${stage_out}_round$round.odb $flow_out/$stage_out.odb
+set electrical [closure_electrical $flow_out/${stage_out}_electrical.rpt]
+puts "route_final: [dict size $electrical] pins over the slew or capacitance limit at ss"
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 > $flow_out/${stage_out}_hold_path.rpt
 report_checks -path_delay min -corner typ -fields {fanout cap slew} -digits 3 >> $flow_out/${stage_out}_hold_path.rpt
 set report [open $flow_out/$stage_out.rpt w]

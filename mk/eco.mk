@@ -69,7 +69,7 @@ eco-points: eco-synth
 # of any input changes, as the base flow's stages do.
 ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/guides.tcl flow/closure.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
   signoff/pcc_eco.toml signoff/pcc_eco.limits.toml \
-  $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
+  $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/route_final_electrical.rpt $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
   $(ECO_OUT)/synth/patched/cells.json $(ECO_OUT)/points/report.json
 
 eco-layout: FLOW_OUT = $(ECO_FLOW)

@@ -42,6 +42,7 @@ endef
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
 .PHONY: flow-cts flow-route flow-route-repair flow-reroute flow-droute flow-route-eco flow-route-eco2 flow-route-final flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
+.PHONY: electrical-read-selftest
 
 # TOOLS
 flow-tools:
@@ -177,7 +178,14 @@ check-floorplan-selftest: flow-place
 	  --db $(FLOW_OUT)/place.odb,^FAIL settings: 2 channel rows)
 	$(call floorplan_layout_case,floorplan_band_blocked,^FAIL band: u_sram_w1 west edge)
 
-flow-ci: flow-place check-floorplan check-floorplan-selftest flow-early flow-times
+# The reader of the slew and capacitance reports that route_final writes and the ECO layout compares
+# must stop on a violator line that it cannot parse
+electrical-read-selftest: flow-place
+	@mkdir -p $(CHECKS_OUT)
+	$(call must_fail,electrical_unparsed,ELECTRICAL_REPORT=tests/cases/electrical_unparsed.rpt $(CHECK_OPENROAD) \
+	  flow/electrical_read.tcl,^Error: .*closure: unparsed line .*_66076_/A1)
+
+flow-ci: flow-place check-floorplan check-floorplan-selftest electrical-read-selftest flow-early flow-times
 
 flow-times:
 	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco route_eco2 route_final finish gds; do \

@@ -263,6 +263,17 @@ follows:
   rules on one run can break one on the next; a changed net whose pins span
   more than 300 um (half perimeter) therefore gets its diodes before the
   first run.
+- The router also routes base nets again that no change touched: on run 27's
+  base, ``u_config_parser.g_staged[0].entry[1]`` came back with an antenna
+  violation and ``g_staged[3].entry[15]`` at 684 fF. The stage records each
+  base net's wire when it reads the base (the sorted entries of its encoding,
+  without the entries that point at other entries, so that the same paths in
+  another order count as the same wire), and after every router run a base
+  net whose wire differs joins the changed nets: the antenna checks, the
+  closing rounds' register rule and ``eco.rpt`` treat it as one. After every
+  router run the stage also counts the router's short markers that name a
+  changed net, which sign-off's LVS finds as shorts, and ``eco.rpt`` gives
+  the count of the last run.
 - Closing rounds decide the patch's timing on sign-off's parasitics of the
   ECO's routes (``flow/closure.tcl``, shared with the base flow's
   ``route_final`` stage). Each round writes the database without fill into
@@ -271,15 +282,25 @@ follows:
   through the new cells: setup at ss, and hold at ss, tt and ff. A setup miss
   through the patch lets the new cells, the base gates on the failing paths
   and the registers that start them change size (``repair_timing`` by sizing
-  and pin swaps); a register whose output net the ECO routed again and whose
-  output slew passes the SDC's 1.0 ns takes the strongest drive of its
-  function. A hold miss through the patch gets a ``dlygate4sd3_1`` in
-  front of a new gate's input, chosen as in the first hold repair but on the
-  extraction. The changed cells are legalized, their nets routed again as
-  above, and the next round extracts the new routes. The rounds end on one
-  that finds nothing to repair, on one whose setup repair gained nothing and
-  which misses no hold, or after one repair, and ``eco.rpt`` lists each
-  round. The timing in ``eco.rpt`` is that of the last round's extraction.
+  and pin swaps); a register on such a path whose output net the ECO routed
+  again and whose output slew passes the SDC's 1.0 ns takes the strongest
+  drive of its function, and ``eco.rpt`` lists each register so changed. A
+  timing pin is mapped to its database instance by object
+  (``sta::sta_to_db_pin``), since the timer's name of a register with a bus
+  index lacks the escapes that the database keeps. A pin over the SDC's slew
+  or capacitance limit at ss that the base's final extraction does not list
+  (``build/flow/route_final_electrical.rpt``, written by the base flow's
+  ``route_final`` stage), or lists more than 1% lower, is a new fault: the
+  cell that drives its net, if it is a new cell, a gate that may move or a
+  register, takes the strongest drive of its function, and ``eco.rpt`` lists
+  each change and each fault that no change could take. A hold miss through
+  the patch gets a ``dlygate4sd3_1`` in front of a new gate's input, chosen
+  as in the first hold repair but on the extraction. The changed cells are
+  legalized, their nets routed again as above, and the next round extracts
+  the new routes. The rounds end on one that finds nothing to repair, on one
+  whose setup repair gained nothing and which misses no hold and lists no
+  new fault, or after two repairs, and ``eco.rpt`` lists each round. The
+  timing in ``eco.rpt`` is that of the last round's extraction.
 - Fill, ``global_connect`` and the outputs follow.
 
 ``ECO_DETAILED_ROUTE=0`` stops after global routing, for work on the patch

@@ -77,6 +77,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 27      route_final: hold decided   GDS and    -2.125 ns extracted   -14.7 ns      +0.049 ns   1,525    2525  695,461
         on sign-off's parasitics    sign-off   (-1.169 / +1.224 ns
         of the final routes                    after the tree)
+28      port registers' clocks,     GDS and    -1.205 ns extracted   not read      +0.050 ns   1,525    2678  698,182
+        pin lookup by object,       sign-off
+        long-wire slew at 1.0 ns
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,7 +9,7 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 27: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run27.png)
+![routed layout of run 28: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run28.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
@@ -35,13 +35,19 @@ commit `533249f` a last stage, `route_final`, decides hold on the sign-off
 command's own extraction of the routes that the flow hands on, in rounds
 of extraction, repair and routing until an extraction shows no miss; run
 27 is run 26 with that stage, taken to GDS and through the sign-off
-command, the own checks and the hand-off. The command's verdict for `pcc`
+command, the own checks and the hand-off. Since commit `6f51f72` the route
+ECO rounds bring the port registers' clock towards clk_core's mean arrival
+and give a port register that captures a failing setup path clock buffers
+of its own (`flow/port_clocks.tcl`), buffer a failing path's driver whose
+slew passes 1.0 ns, and map timing pins to database objects by object; run
+28 is run 26's placement and tree through those rounds, `route_final`,
+GDS and the sign-off command (setup at ss -1.205 ns). The command's verdict for `pcc`
 is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
 the function, the netlist, placement, the power grid, IR drop and
 parasitics passes, hold passes at every corner in both modes, every own
 check passes, and routing, antennas, DRC, LVS, slack (setup at ss),
 clocks and electrical stay open, because global routing still overflows
-by 1,525 cells and the detailed routes keep 14,693 violations (run 27).
+by 1,525 cells and the detailed routes keep 15,364 violations (run 28).
 Every `scan_en` path meets setup and hold at every corner in shift. The ECO revision `pcc_eco` is laid out on the base's
 routed database with its changed nets detail-routed, so it inherits every
 open item of that base (see Revisions).
@@ -64,18 +70,18 @@ paths rest on the macro's typical-only timing view and are estimates.
 | utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 27) |
 | global routing overflow after the tree | none | 3,307 after the first route, 1,525 after the second full route; run 24 (two channel rows open): 2,097 and 2,373 | run 26's stage logs, kept by run 27 (open) |
 | channel rows open to placement under the south row | three (`channel_rows`, held to 3 by the check since commit `a7eec9d`) | 3 of 3 under V0, V1 and W2; 2 of 3 before commit `9eddc03` | `check-floorplan` (run 26's placement) |
-| setup WNS, extracted, func | 0 | -2.125 ns at ss (48 of 16,169 endpoints, TNS -14.7 ns); tt +1.626 ns, ff +3.186 ns; run 24: -1.352 ns (55, TNS -15.1 ns) | signoff slack (run 27, open) |
-| hold WNS, extracted, func and shift | 0 | +0.124 ns at ss, +0.056 ns at tt, +0.049 ns at ff in both modes; run 26: -0.009 ns at tt and -0.032 ns at ff on one endpoint | signoff slack (run 27) |
+| setup WNS, extracted, func | 0 | -1.205 ns at ss (63 of 16,169 endpoints); tt +2.093 ns, ff +3.545 ns; run 27: -2.125 ns; run 24: -1.352 ns | signoff slack (run 28, open) |
+| hold WNS, extracted, func and shift | 0 | +0.104 ns at ss, +0.052 ns at tt, +0.050 ns at ff in both modes | signoff slack (run 28) |
 | `scan_en` paths, shift | setup and hold at every corner | pass: shift setup and hold pass at every corner (run 27); own STA on run 26's SPEF: hold +0.68, +0.41 and +0.28 ns at ss, tt and ff to `clk_core` registers, at least +2.76 ns to `clk_dec` registers, setup at least +17.64 ns | signoff slack (run 27); run 26's record (own STA) |
-| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.138 ns and recovery +0.249 ns at ss; run 24: setup -0.213 ns (3) | signoff slack (run 27) |
-| port skew | 0.5 ns (1.5 ns in shift) | clk_core 0.924 ns at ss and 0.513 ns at tt, passes at ff; in shift 1.534 ns at ss over the 7,215 `scan_en` registers; clk_dec passes at every corner; run 24: 0.943 and 0.538 ns | signoff clocks (run 27, open) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.109 ns at ss, recovery passes | signoff slack (run 28) |
+| port skew | 0.5 ns (1.5 ns in shift) | clk_core 1.068 ns at ss and 0.582 ns at tt, passes at ff (run 27: 0.924 and 0.513 ns); passes in shift; clk_dec passes at every corner | signoff clocks (run 28, open) |
 | clk_dec insertion delay | at most 3.5 ns | 2.896 ns extracted on the unfinished route; run 24: 2.942 ns | `check-insertion` (run 27) |
 | SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 27) |
 | static IR drop | 3% per rail | 0.68% VDD, 0.64% VSS | signoff ir (run 27) |
-| router violations | 0 | 14,693 in the command's listing (run 26: 15,168; run 24: 17,855) | signoff routing (run 27, open) |
-| DRC | 0 | 2,525 markers in 16 rules; run 26: 2,611 | signoff drc (run 27, open) |
-| LVS | clean | 183 shorts, 635 wires at the SRAMs' inner met2; run 26: 191 and 635 | signoff lvs (run 27, open) |
-| antenna | 0 | 1,274 nets; run 24: 1,179 | signoff antenna (run 27, open) |
+| router violations | 0 | 15,364 in the command's listing (run 27: 14,693) | signoff routing (run 28, open) |
+| DRC | 0 | 2,678 markers; run 27: 2,525 | signoff drc (run 28, open) |
+| LVS | clean | 170 shorts, 592 wires at the SRAMs' inner met2; run 27: 183 and 635 | signoff lvs (run 28, open) |
+| antenna | 0 | 1,271 nets; run 27: 1,274 | signoff antenna (run 28, open) |
 | pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 27) |
 | scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 27) |
 | four-state outputs after reset | none unknown | none unknown | `fourstate` (run 27) |
@@ -83,7 +89,11 @@ paths rest on the macro's typical-only timing view and are estimates.
 | ECO cells added and moved | at most 150 and 300 | 165 added by the stage (4 registers, 84 diodes, 2 hold delay cells; 81 by the command's count), 21 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 27 base) |
 | ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 27 base) |
 
-The figures of run 27 come from the flow of commit `533249f` (run 26's
+Figures marked run 28 come from the flow of commit `7df9c4d` (run 26's
+stages up to detailed routing, then both route ECO rounds and
+`route_final` anew) and its sign-off; rows still marked run 27 were not
+measured again on run 28 (run 28's sign-off passed the bench, coverage and
+mutant checks again). The figures of run 27 come from the flow of commit `533249f` (run 26's
 stages of commit `323152e` up to the second route ECO round, then
 `route_final`) and the sign-off configuration of that commit. The records
 of runs 22 to 27 in `runs/` list them with the tool's own lines and the
@@ -104,11 +114,21 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 27, open items in `signoff/pending`; every own check passes; `make handoff` wrote all 13 views from run 27's database and `make handoff-selftest` passed |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
+| `pcc` | the base | SIGNOFF OPEN on run 28 (22 checks pass), open items in `signoff/pending`; the own checks and `make handoff` were last run on run 27's database and not on run 28's |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | the ECO stage of commit `7cee43d` stopped with a segmentation fault in its first hold repair on run 28's base, so `pcc_eco` has no layout on run 28; on run 27's base, with the stage of commit `773c7f9`: SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
 
 ## What is open
 
+- Run 28 (`runs/28-port-clocks-pin-lookup.rst`). Setup at ss is -1.205 ns
+  on 63 endpoints, past run 24's -1.352 ns. Port skew on clk_core got
+  worse, 1.068 ns at ss and 0.582 ns at tt: the route ECO step delays the
+  103 port registers that the flow finds from data ports, sign-off counts
+  135, and the others (worst `u_sram_w2.p0_data_pin[24]`) stayed early
+  while the mean moved later. The ECO stage stopped with a segmentation
+  fault on run 28's base after three hold delay cells on placement
+  estimates, in the next path search; `pcc_eco` was not laid out or signed
+  off on run 28, and its figures below are run 27's. The own checks and
+  the hand-off were not run on run 28.
 - ECO timing on run 27's base. Hold passes at every corner in both modes,
   decided by the ECO's closing rounds on sign-off's parasitics of its
   routes. Setup at ss misses by 2.962 ns on 112 endpoints (TNS

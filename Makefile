@@ -28,18 +28,21 @@ function:
 # FLOW THROUGH GLOBAL PLACEMENT, WITH ITS CHECKS
 place: flow-ci
 
-# CI: the function checks and the placement flow run side by side
+# CI: the function checks, the bench from other starts and the placement flow run side by side
 test:
 	@mkdir -p build
 	$(MAKE) model-test
 	@echo "model tests: passed"
 	$(MAKE) function > build/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) -k bench-starts bench-starts-selftest > build/bench_starts.log 2>&1 & starts_job=$$!; \
 	$(MAKE) place; place_status=$$?; \
 	wait $$function_job; function_status=$$?; \
+	wait $$starts_job; starts_status=$$?; \
 	tail -n 60 build/function.log; \
-	echo "place: exit $$place_status, function: exit $$function_status"; \
-	failed=0; for status in $$place_status $$function_status; do test $$status -eq 0 || failed=$$((failed + 1)); done; \
-	echo "test: $$((3 - failed)) passed, $$failed failed"; \
+	grep -E '^BENCH STARTS|FAILS' build/bench_starts.log; \
+	echo "place: exit $$place_status, function: exit $$function_status, bench starts: exit $$starts_status"; \
+	failed=0; for status in $$place_status $$function_status $$starts_status; do test $$status -eq 0 || failed=$$((failed + 1)); done; \
+	echo "test: $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean-flow:

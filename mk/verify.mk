@@ -44,6 +44,21 @@ fourstate-rtl-netlist:
 fourstate-rtl: fourstate-rtl-netlist
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fourstate fourstate-selftest FOURSTATE_NETLIST=$(FOURSTATE_RTL_NETLIST)
 
+# THE BENCH FROM ALL-ONES AND RANDOM STARTS (scripts/bench_starts.sh)
+# The sign-off command runs the bench on the RTL from zeros alone; these runs start registers, memories and
+# undriven bits at all ones and at random. The self-test's case removes a driver from the RTL (an undriven
+# bit that reads 0 from zeros), which must fail.
+BENCH_STARTS_OUT ?= $(VERIFY_OUT)/bench_starts
+BENCH_STARTS_CASE ?= tests/cases/bench_starts_launch_undriven.edit
+.PHONY: bench-starts bench-starts-selftest
+
+bench-starts:
+	scripts/bench_starts.sh build . $(BENCH_STARTS_OUT)/obj
+	scripts/bench_starts.sh run $(BENCH_STARTS_OUT)/obj $(BENCH_STARTS_OUT)/runs
+
+bench-starts-selftest:
+	scripts/bench_starts.sh expect-fail $(BENCH_STARTS_CASE) $(BENCH_STARTS_OUT)/case
+
 # SIGNOFF FUNCTION CHECKS, EACH ALONE
 verify-model:
 	$(PYTHON) -m pytest -q model/test_model.py

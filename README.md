@@ -202,7 +202,7 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, signoff's lock, design, bench, coverage and mutant checks, and the flow through global placement with its checks |
+| `make test` | the test command that CI runs: model tests, signoff's lock, design, bench, coverage and mutant checks, the bench from all-ones and random starts with its self-test, and the flow through global placement with its checks |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make function` | signoff's function checks alone |
 | `make place` | synthesis, floorplan, scan, taps, power grid and global placement, then `signoff run --early` and the floorplan check |
@@ -223,6 +223,7 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make handoff-selftest` | the hand-off's parasitics check on a SPEF without one loaded net, which it must reject |
 | `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, and their bad inputs |
 | `make fourstate`, `fourstate-selftest` | four-state Icarus simulation after reset, and its bad input |
+| `make bench-starts`, `bench-starts-selftest` | every bench run on the RTL with Verilator from all ones and from a random start (the sign-off command's bench starts from zeros), and its bad input: `tests/cases/bench_starts_launch_undriven.edit` removes the scheduler's constant driver of the error transform's launch bit, which reads 0 from zeros and passes the command's bench, and fails 22 of the 24 runs |
 | `make signoff` | all of the above from a clean checkout for both revisions: the base to GDS, the ECO layout, the hand-off views and their self-test, `signoff run --record` on `pcc` and `pcc_eco`, and the own checks on both |
 | `make flow-picture` | the placement picture; `PICTURE_CONGESTION=build/flow/route_congestion.rpt` marks the overflow |
 
@@ -233,7 +234,7 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `pcc` |
-| `tb/` | the self-checking testbench and the SRAM simulation model |
+| `tb/` | the self-checking testbench, and behavioural models of the SRAM and the clock gate for the project's own simulations |
 | `model/` | the bit-exact reference model, its tests and the vector generator |
 | `tests/cases/` | vectors written by `model/make_cases.py` and `model/make_eco_cases.py`, and the bad inputs of the own checks |
 | `eco/` | the ECO revision's RTL and bench patch, its patch-point search and its layout stage |

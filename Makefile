@@ -61,8 +61,8 @@ FINAL_CHECKS = CHECK_DB=$(FLOW_OUT)/final.odb UTILIZATION_DB=$(FLOW_OUT)/final.o
 ECO_FINAL_CHECKS = FLOW_OUT=$(ECO_BASE_FLOW) CHECKS_OUT=$(ECO_OUT)/checks CHECK_DB=$(ECO_FLOW)/final.odb \
   SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt PASSTHROUGH_NETLIST=$(ECO_FLOW)/final.v \
   INSERTION_DB=$(ECO_FLOW)/final.odb INSERTION_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-  FOURSTATE_NETLIST=$(ECO_FLOW)/final.v FOURSTATE_OUT=$(ECO_OUT)/verify/fourstate
-ECO_OWN_CHECKS = check-scan-shift check-insertion check-passthrough fourstate
+  FOURSTATE_NETLIST=$(ECO_FLOW)/final.v FOURSTATE_OUT=$(ECO_OUT)/verify/fourstate MACRO_DRC_GDS=$(ECO_FLOW)/final.gds
+ECO_OWN_CHECKS = check-scan-shift check-insertion check-passthrough fourstate check-macro-drc
 
 signoff: flow-final
 	@failed=""; \

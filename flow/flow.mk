@@ -42,7 +42,7 @@ endef
 .PHONY: flow-tools flow-views flow-synth flow-floorplan flow-scan flow-taps flow-pdn flow-place flow-repair flow-detail
 .PHONY: flow-cts flow-route flow-route-repair flow-reroute flow-droute flow-route-eco flow-route-eco2 flow-route-final flow-finish flow-gds flow-final
 .PHONY: flow-ci flow-early flow-picture flow-routed-picture flow-times check-floorplan check-floorplan-selftest
-.PHONY: electrical-read-selftest
+.PHONY: electrical-read-selftest check-gate-areas check-gate-areas-selftest
 
 # TOOLS
 flow-tools:
@@ -178,6 +178,17 @@ check-floorplan-selftest: flow-place
 	  --db $(FLOW_OUT)/place.odb,^FAIL settings: 2 channel rows)
 	$(call floorplan_layout_case,floorplan_band_blocked,^FAIL band: u_sram_w1 west edge)
 
+# Every input pin of the LEFs that the flow reads states an antenna gate area (scripts/check_gate_areas.py):
+# the flow's copy of the SRAM abstract adds 0.06 um2 to each input, which the kit's LEF lacks
+GATE_AREA_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_OUT)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+check-gate-areas: flow-views
+	$(PYTHON) scripts/check_gate_areas.py $(GATE_AREA_LEFS)
+
+# The kit's own SRAM abstract must fail it
+check-gate-areas-selftest:
+	@mkdir -p $(CHECKS_OUT)
+	$(call must_fail,gate_areas_kit_sram,$(PYTHON) scripts/check_gate_areas.py $(SRAM_KIT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef,^FAIL gate areas: 59 of 59 input pins)
+
 # The reader of the slew and capacitance reports that route_final writes and the ECO layout compares
 # must stop on a violator line that it cannot parse
 electrical-read-selftest: flow-place
@@ -185,7 +196,8 @@ electrical-read-selftest: flow-place
 	$(call must_fail,electrical_unparsed,ELECTRICAL_REPORT=tests/cases/electrical_unparsed.rpt $(CHECK_OPENROAD) \
 	  flow/electrical_read.tcl,^Error: .*closure: unparsed line .*_66076_/A1)
 
-flow-ci: flow-place check-floorplan check-floorplan-selftest electrical-read-selftest flow-early flow-times
+flow-ci: flow-place check-floorplan check-floorplan-selftest electrical-read-selftest check-gate-areas check-gate-areas-selftest \
+  check-macro-drc-selftest flow-early flow-times
 
 flow-times:
 	@for stage in synth floorplan scan taps pdn place repair detail cts route route_repair reroute droute route_eco route_eco2 route_final finish gds; do \

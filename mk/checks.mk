@@ -87,6 +87,27 @@ check-passthrough-selftest: $(PASSTHROUGH_NETLIST)
 	$(call must_fail,passthrough_third_stage,PASSTHROUGH_NETLIST=$(CHECKS_OUT)/passthrough_third_stage.v \
 	  $(CHECK_OPENROAD) scripts/check_passthrough.tcl,^FAIL pt_in_data\[17\]: reaches pt_out_data\[17\] after 3 stages)
 
+# THE KIT'S DECK OVER THE SRAMS (scripts/check_macro_drc.sh)
+# The sign-off command's drc takes the kit's SRAMs as black boxes; this runs the kit's back-end rules on clips
+# of the GDS over each SRAM with its own layout. The self-test's case (tests/cases/macro_drc_cut_faults.py)
+# holds two SRAMs, one with overlapping via2 cuts and close via3 cuts over it: that clip must fail and the
+# other pass.
+MACRO_DRC_GDS ?= $(FLOW_OUT)/final.gds
+SRAM_GDS_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+.PHONY: check-macro-drc check-macro-drc-selftest
+
+check-macro-drc:
+	scripts/check_macro_drc.sh $(MACRO_DRC_GDS) $(CHECKS_OUT)/macro_drc
+
+check-macro-drc-selftest:
+	@mkdir -p $(CHECKS_OUT)
+	$(KLAYOUT) -b -r tests/cases/macro_drc_cut_faults.py -rd sram=$(SRAM_GDS_KIT) \
+	  -rd out=$(CHECKS_OUT)/macro_drc_cut_faults.gds > $(CHECKS_OUT)/macro_drc_cut_faults.edit.log 2>&1
+	$(call must_fail,macro_drc_cut_faults,scripts/check_macro_drc.sh $(CHECKS_OUT)/macro_drc_cut_faults.gds \
+	  $(CHECKS_OUT)/macro_drc_case,^clip_1 .*FAIL.*via2\.1a 1 .*via3\.2 1)
+	@grep -E '^clip_0 .*: pass, 0 markers' $(CHECKS_OUT)/macro_drc_cut_faults.log || { \
+	  echo "selftest: macro_drc_cut_faults failed the clean SRAM's clip too"; exit 1; }
+
 # ALL OWN CHECKS
 # Every check runs even when an earlier one fails, and the last line counts them
 check-own check-own-selftest:
@@ -98,4 +119,4 @@ check-own check-own-selftest:
 	echo "$@: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-OWN_CHECKS = check-scan-shift check-utilization check-insertion check-passthrough
+OWN_CHECKS = check-scan-shift check-utilization check-insertion check-passthrough check-macro-drc

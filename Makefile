@@ -39,7 +39,7 @@ test:
 	wait $$function_job; function_status=$$?; \
 	wait $$starts_job; starts_status=$$?; \
 	tail -n 60 build/function.log; \
-	grep -E '^BENCH STARTS|FAILS' build/bench_starts.log; \
+	grep -E '^BENCH STARTS' build/bench_starts.log; \
 	echo "place: exit $$place_status, function: exit $$function_status, bench starts: exit $$starts_status"; \
 	failed=0; for status in $$place_status $$function_status $$starts_status; do test $$status -eq 0 || failed=$$((failed + 1)); done; \
 	echo "test: $$((4 - failed)) passed, $$failed failed"; \

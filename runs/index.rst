@@ -80,6 +80,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 28      port registers' clocks,     GDS and    -1.205 ns extracted   not read      +0.050 ns   1,525    2678  698,182
         pin lookup by object,       sign-off
         long-wire slew at 1.0 ns
+29      rebuild from synthesis,     detailed   -2.611 ns global-     -106.0 ns     -0.303 ns   1,525    not   not read
+        checks over the SRAMs and   routing    route estimate                      (estimate)           run
+        from other starts
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

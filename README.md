@@ -41,7 +41,13 @@ and give a port register that captures a failing setup path clock buffers
 of its own (`flow/port_clocks.tcl`), buffer a failing path's driver whose
 slew passes 1.0 ns, and map timing pins to database objects by object; run
 28 is run 26's placement and tree through those rounds, `route_final`,
-GDS and the sign-off command (setup at ss -1.205 ns). The command's verdict for `pcc`
+GDS and the sign-off command (setup at ss -1.205 ns). Run 29 rebuilt
+the flow of commit `e6db1f8` from synthesis into an empty build folder and
+stopped after detailed routing; beside it the project gained three checks
+(run 29's record): the bench on the RTL from all-ones and random starts,
+antenna gate areas on every input of the flow's LEFs, and the kit's
+back-end DRC rules over each SRAM with the macro's own layout, which the
+sign-off command's drc does not see. The command's verdict for `pcc`
 is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
 the function, the netlist, placement, the power grid, IR drop and
 parasitics passes, hold passes at every corner in both modes, every own
@@ -194,6 +200,25 @@ runs in CI from this commit on.
   route ECO round, run over two sessions), and its sign-off, hand-off and
   ECO by their own targets.
 
+- Cuts and metal inside the SRAMs. The command's drc takes the kit's
+  SRAMs as black boxes and does not hold the routes' via2 and via3 cuts
+  to the macro's own cuts, which stand on its internal vdd and gnd straps
+  throughout its outline; `make check-macro-drc` runs the kit's back-end
+  rules on clips of the GDS over each SRAM and stands in (a `tool:` row
+  in `signoff/pending`). It passes on the power grid stage's GDS of run
+  29 (macros, taps and grid, no routes, 8 of 8 clips). It was not run on
+  a final GDS: run 29 stopped after detailed routing, and the final GDS
+  of run 28 was not kept. The macro's own cuts stand a few microns apart
+  on its straps throughout its outline, so a cut of the routes over a
+  macro stands close to one of them (run 29's record).
+- Antennas on the GDS. check_antennas sees a macro or a cell only
+  through its LEF. Every signal input of the cell LEF states a gate area
+  and the flow's copy of the SRAM abstract gives each of its 59 inputs
+  0.06 um2 (`make check-gate-areas`, in CI), so no input is left without
+  one; the flow still repairs no antenna on a route that does not close
+  (1,271 nets, run 28). An antenna measure on the GDS with the metal and
+  gates inside macros and cells was not run here.
+
 ## Using it
 
 The project needs these installed tools: `signoff` (the sign-off command),
@@ -221,7 +246,9 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make handoff-eco` | the hand-off views of `pcc_eco` |
 | `make handoff` | abstract, netlists, pin list, Liberty and SPEF per corner, SDC per mode |
 | `make handoff-selftest` | the hand-off's parasitics check on a SPEF without one loaded net, which it must reject |
-| `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, and their bad inputs |
+| `make check-own`, `check-own-selftest` | scan shift simulation, utilization, clk_dec insertion, pass-through stages, the DRC over the SRAMs, and their bad inputs |
+| `make check-macro-drc`, `check-macro-drc-selftest` | the kit's back-end DRC rules (`sky130A_mr.drc`, pin and fill shapes counted as metal) on clips of the final GDS over each SRAM, with the macro's own layout, which the sign-off command's drc takes as a black box; its bad input (`tests/cases/macro_drc_cut_faults.py`) puts overlapping via2 cuts and close via3 cuts over one of two kit SRAMs; both run in CI's flow part and the check among the own checks |
+| `make check-gate-areas`, `check-gate-areas-selftest` | every signal input of the cell LEF and of the flow's copy of the SRAM abstract states an antenna gate area; the kit's own SRAM LEF must fail it |
 | `make fourstate`, `fourstate-selftest` | four-state Icarus simulation after reset, and its bad input |
 | `make bench-starts`, `bench-starts-selftest` | every bench run on the RTL with Verilator from all ones and from a random start (the sign-off command's bench starts from zeros), and its bad input: `tests/cases/bench_starts_launch_undriven.edit` removes the scheduler's constant driver of the error transform's launch bit, which reads 0 from zeros and passes the command's bench, and fails 22 of the 24 runs |
 | `make signoff` | all of the above from a clean checkout for both revisions: the base to GDS, the ECO layout, the hand-off views and their self-test, `signoff run --record` on `pcc` and `pcc_eco`, and the own checks on both |

@@ -206,11 +206,14 @@ runs in CI from this commit on.
   throughout its outline; `make check-macro-drc` runs the kit's back-end
   rules on clips of the GDS over each SRAM and stands in (a `tool:` row
   in `signoff/pending`). It passes on the power grid stage's GDS of run
-  29 (macros, taps and grid, no routes, 8 of 8 clips). It was not run on
-  a final GDS: run 29 stopped after detailed routing, and the final GDS
-  of run 28 was not kept. The macro's own cuts stand a few microns apart
-  on its straps throughout its outline, so a cut of the routes over a
-  macro stands close to one of them (run 29's record).
+  29 (macros, taps and grid, no routes, 8 of 8 clips), and fails on the
+  GDS of run 29's detailed routes: 463 markers in 6 of the 8 clips, among
+  them via2.2 at (201.148, 644.457) in W0 and (1703.995, 970.875) in W1,
+  where the routes put a via2 beside the macro's own on its vdd strap,
+  and metal spacing to the macro's metal on met2 to met5. Of the router's
+  12,603 violations on those routes, 3,301 lie inside the SRAMs' outlines
+  (run 29's record). It was not run on a final GDS: run 29 stopped after
+  detailed routing, and the final GDS of run 28 was not kept.
 - Antennas on the GDS. check_antennas sees a macro or a cell only
   through its LEF. Every signal input of the cell LEF states a gate area
   and the flow's copy of the SRAM abstract gives each of its 59 inputs

@@ -213,7 +213,9 @@ runs in CI from this commit on.
   and metal spacing to the macro's metal on met2 to met5. Of the router's
   12,603 violations on those routes, 3,301 lie inside the SRAMs' outlines
   (run 29's record). It was not run on a final GDS: run 29 stopped after
-  detailed routing, and the final GDS of run 28 was not kept.
+  detailed routing, and the final GDS of run 28 was not kept. As one of
+  the own checks of both revisions it fails `make signoff-own` and
+  `make signoff-own-eco` until the routes over the SRAMs are clean.
 - Antennas on the GDS. check_antennas sees a macro or a cell only
   through its LEF. Every signal input of the cell LEF states a gate area
   and the flow's copy of the SRAM abstract gives each of its 59 inputs

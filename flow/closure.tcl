@@ -44,8 +44,9 @@ proc closure_extract {config defines out} {
   }
 }
 
-# Worst hold path of each endpoint whose slack at any of the three corners lies below slack_max:
-# a dictionary from endpoint name to {slack corner path}
+# Worst hold slack of each endpoint whose slack at any of the three corners lies below slack_max:
+# a dictionary from endpoint name to {slack corner}. It keeps no path object, since the next path search
+# frees them.
 proc closure_hold_paths {slack_max {through {}}} {
   set worst {}
   foreach corner {slow typ fast} {
@@ -55,7 +56,7 @@ proc closure_hold_paths {slack_max {through {}}} {
       set end [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
       if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
-        dict set worst $end [list $slack $corner $path]
+        dict set worst $end [list $slack $corner]
       }
     }
   }

@@ -66,12 +66,14 @@ proc mark_nets {inst} {
 global_route -start_incremental -allow_congestion
 
 # PORT REGISTER CLOCKS (flow/port_clocks.tcl)
-# First the port registers' tree as a whole comes to the mean arrival, then a port register that still
+# First the port registers' own tree as a whole comes to the mean arrival, then each port register still
+# more than port_offset_limit before the mean gets clock cells of its own, and a port register that still
 # captures a failing setup path ahead of the mean gets buffers of its own, within port_offset_limit of the
-# mean (sign-off's port skew limit is 0.5 ns)
+# mean (sign-off's port skew limit is 0.5 ns). The port registers are sign-off's (port_clock_pins).
 set port_offset_limit 0.45
 set report [open $::env(FLOW_OUT)/${stage_out}_port_clocks.rpt w]
 set port_buffers [port_clock_delay clk_core ${stage_out}_port_clock $report]
+lappend port_buffers {*}[port_register_offsets clk_core ${stage_out}_port_offset $port_offset_limit $report]
 lappend port_buffers {*}[port_register_skew clk_core ${stage_out}_port_skew $port_offset_limit $report]
 close $report
 puts "route_eco: [llength $port_buffers] clock buffers for the port registers ($::env(FLOW_OUT)/${stage_out}_port_clocks.rpt)"

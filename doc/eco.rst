@@ -253,27 +253,36 @@ follows:
   a rule gets a ``diode_2`` beside each of its loads and is routed again.
   ``repair_antennas`` is not used, because it works on every net of the block
   and on the run-12 base would add diodes to 1,604 base nets.
-- ``detailed_route`` (bounded by ``ECO_ROUTE_ITERATIONS``, default 1) and a
-  fresh antenna check of every changed net follow. A changed net that breaks a
-  rule gets a diode beside each of its loads, and the router runs again with a
-  fresh check after it, up to three router runs. No diode goes in without a
-  router run after it; a violation left after the third run stays listed in
-  ``eco.rpt``. Since every router run covers the whole die and routes the
-  changed nets near the base's markers again, a long changed net that met the
-  rules on one run can break one on the next; a changed net whose pins span
-  more than 300 um (half perimeter) therefore gets its diodes before the
-  first run.
-- The router also routes base nets again that no change touched: on run 27's
-  base, ``u_config_parser.g_staged[0].entry[1]`` came back with an antenna
-  violation and ``g_staged[3].entry[15]`` at 684 fF. The stage records each
-  base net's wire when it reads the base (the sorted entries of its encoding,
-  without the entries that point at other entries, so that the same paths in
-  another order count as the same wire), and after every router run a base
-  net whose wire differs joins the changed nets: the antenna checks, the
-  closing rounds' register rule and ``eco.rpt`` treat it as one. After every
-  router run the stage also counts the router's short markers that name a
-  changed net, which sign-off's LVS finds as shorts, and ``eco.rpt`` gives
-  the count of the last run.
+- Detailed routing (bounded by ``ECO_ROUTE_ITERATIONS``, default 1) runs in
+  a process of its own, ``eco/held_route.tcl``. The router works over the
+  whole die and rips up and routes again any net near a marker, base nets
+  that no change touched among them, and wire type FIXED and dont_touch do
+  not stop it: on run 27's base, with the router in the stage's own session,
+  ``u_config_parser.g_staged[0].entry[1]`` came back with an antenna
+  violation, ``g_staged[3].entry[15]`` at 684 fF, and sign-off listed 233
+  LVS shorts against the base's 183. The stage therefore writes its database
+  as DEF, with the guides of the nets that have none and the list of them;
+  the process reads the DEF, turns every net that has wires into special
+  wiring, each shape of its wire a special box, so that the router takes
+  those shapes as fixed, and routes the listed nets alone. Their wires come
+  back op by op through OpenROAD's wire decoder and encoder
+  (``held_replay``); the decoder gives no patch offsets in Tcl, so they are
+  read from the DEF that the process writes (``eco/held_rects.py``). A
+  changed net that breaks an antenna rule on its detailed route gets a diode
+  beside each of its loads, and the router runs again with a fresh check
+  after it, up to three router runs. No diode goes in without a router run
+  after it; a violation left after the third run stays listed in
+  ``eco.rpt``. A changed net whose pins span more than 300 um (half
+  perimeter) gets its diodes before the first run.
+- The stage records each base net's wire when it reads the base (the sorted
+  entries of its encoding, without the entries that point at other entries,
+  so that the same paths in another order count as the same wire), and after
+  every router run a base net whose wire differs joins the changed nets: the
+  antenna checks, the closing rounds' register rule and ``eco.rpt`` treat it
+  as one. With the held-net router runs no base net should so differ. After
+  every router run the stage also counts the router's short markers that
+  name a changed net, which sign-off's LVS finds as shorts, and ``eco.rpt``
+  gives the count of the last run.
 - Closing rounds decide the patch's timing on sign-off's parasitics of the
   ECO's routes (``flow/closure.tcl``, shared with the base flow's
   ``route_final`` stage). Each round writes the database without fill into
@@ -491,7 +500,7 @@ Results on the run-27 base
 
 The stage of commit ``773c7f9`` ran on run 27's routed database with
 ``make eco-gds`` (2,172 s on 14 threads; four router runs of 322, 316, 314
-and 288 s). The synthesis and patch points of the same session were kept
+and 288 s). The synthesis and patch points of the run before were kept
 (``make -o eco-points -o eco-synth -o eco-sources eco-gds``); the patch and
 its inputs were unchanged.
 
@@ -534,8 +543,12 @@ The patch's worst setup path starts at ``u_power_update.previous[11]``,
 whose register (``sdfxtp_1``) drives 450 fF with a 6.57 ns slew at ss
 after the ECO routed its net again (113 fF on the base). The rule that
 gives such a register the strongest drive of its function changed no
-register in this run; the log shows no such change, and why it did not
-apply was not found in this session.
+register in this run (the log shows no such change): the stage of commit
+``773c7f9`` looked registers up by the timer's names, which lack the
+escapes that the database keeps in a name with a bus index
+(``previous\[11\]$_DFF_P_``). Since commit ``6f51f72`` the closing rounds
+map each timing pin to its database instance by object, and the rule
+applies to every register that matches it.
 
 ``make signoff-run-eco`` gave SIGNOFF OPEN for ``pcc_eco`` with 23 checks
 passed, among them equivalence with the changed RTL, the frozen base and
@@ -1055,11 +1068,12 @@ Open items
 - On run 27's base the patch misses setup at ss by 2.962 ns, from
   ``previous[11]``, whose net the ECO routed again to 450 fF, and the new
   ``adapt`` registers miss shift setup from ``rst_core_n`` by 0.585 ns
-  (results on the run-27 base). The closing round's register rule changed
-  no register, for a reason not found.
-- Each router run covers the whole die and routes base nets near the
-  base's markers again; on run 27's base one such base net
-  (``g_staged[0].entry[1]``) came to break an antenna rule.
+  (results on the run-27 base, with the stage of commit ``773c7f9``, whose
+  register rule changed no register; the lookup by object of commit
+  ``6f51f72`` has no sign-off on a base yet).
+- The held-net router runs have not yet run on a base; on run 27's base,
+  with the router in the stage's own session, a base net that no new cell
+  touches (``g_staged[0].entry[1]``) came to break an antenna rule.
 - The ECO's detailed routing runs over the whole die and, on a base whose
   route is unfinished, spends its iterations on the base's markers (two
   runs of about ten minutes each on run 14, three of 9 to 19 minutes on

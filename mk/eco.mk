@@ -67,7 +67,7 @@ eco-points: eco-synth
 # LAYOUT
 # The stage edits the base's routed database and writes its own FLOW_OUT. It reruns when the content
 # of any input changes, as the base flow's stages do.
-ECO_LAYOUT_INPUTS = eco/layout.tcl eco/netlist_patch.py flow/guides.tcl flow/closure.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
+ECO_LAYOUT_INPUTS = eco/layout.tcl eco/held_route.tcl eco/held_rects.py eco/netlist_patch.py flow/guides.tcl flow/closure.tcl flow/settings.tcl flow/common.tcl $(FLOW_SDC) \
   signoff/pcc_eco.toml signoff/pcc_eco.limits.toml \
   $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/route_final_electrical.rpt $(ECO_BASE_FLOW)/views.stamp $(ECO_BASE_FLOW)/tools.txt \
   $(ECO_OUT)/synth/patched/cells.json $(ECO_OUT)/points/report.json
@@ -77,7 +77,7 @@ eco-layout: eco-points
 	$(call flow_stage,layout,$(ECO_LAYOUT_INPUTS),\
 	  FLOW_OUT=$(ECO_FLOW) ECO_BASE_FLOW=$(ECO_BASE_FLOW) ECO_SYNTH=$(ECO_OUT)/synth/patched ECO_POINTS=$(ECO_OUT)/points \
 	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REGISTER_LEAF=$(ECO_REGISTER_LEAF) \
-	  PYTHON=$(PYTHON) SIGNOFF=$(SIGNOFF) \
+	  PYTHON=$(PYTHON) SIGNOFF=$(SIGNOFF) OPENROAD=$(OPENROAD) ECO_HELD_THREADS=$(ECO_LAYOUT_THREADS) \
 	  $(OPENROAD) -no_splash -no_init -threads $(ECO_LAYOUT_THREADS) -exit eco/layout.tcl)
 
 # The same stream-out as the base's flow-gds, with the base's SRAM abstract

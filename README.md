@@ -50,10 +50,16 @@ back-end DRC rules over each SRAM with the macro's own layout, which the
 sign-off command's drc does not see. The command's verdict for `pcc`
 is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
 the function, the netlist, placement, the power grid, IR drop and
-parasitics passes, hold passes at every corner in both modes, every own
-check passes, and routing, antennas, DRC, LVS, slack (setup at ss),
-clocks and electrical stay open, because global routing still overflows
-by 1,525 cells and the detailed routes keep 15,364 violations (run 28).
+parasitics passes, hold passes at every corner in both modes, and
+routing, antennas, DRC, LVS, slack (setup at ss), clocks and electrical
+stay open, because global routing still overflows by 1,525 cells and the
+detailed routes keep 15,364 violations (run 28). Of the own checks, scan
+shift, utilization, clk_dec insertion and the pass-through stages passed
+on run 27's databases of both revisions, and were not run on run 28's.
+The DRC over the SRAMs (`make check-macro-drc`), one of the own checks
+of both revisions since commit `a6aaabb`, fails on run 29's detailed
+routes (463 markers in 6 of 8 clips) and was not run on a final GDS, so
+`make signoff-own` and `make signoff-own-eco` fail.
 Every `scan_en` path meets setup and hold at every corner in shift. The ECO revision `pcc_eco` is laid out on the base's
 routed database with its changed nets detail-routed, so it inherits every
 open item of that base (see Revisions).
@@ -120,8 +126,8 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 28 (22 checks pass), open items in `signoff/pending`; the own checks and `make handoff` were last run on run 27's database and not on run 28's |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | the ECO stage of commit `7cee43d` stopped with a segmentation fault in its first hold repair on run 28's base, so `pcc_eco` has no layout on run 28; on run 27's base, with the stage of commit `773c7f9`: SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; the own checks pass and `make handoff-eco` wrote all 13 views |
+| `pcc` | the base | SIGNOFF OPEN on run 28 (22 checks pass), open items in `signoff/pending`; `make handoff` was last run on run 27's database, not on run 28's (own checks: see above) |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | the ECO stage of commit `7cee43d` stopped with a segmentation fault in its first hold repair on run 28's base, so `pcc_eco` has no layout on run 28; on run 27's base, with the stage of commit `773c7f9`: SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; `make handoff-eco` wrote all 13 views (own checks: see above) |
 
 ## What is open
 
@@ -141,9 +147,15 @@ runs in CI from this commit on.
   -123.1 ns), from the patch's paths out of `u_power_update.previous[11]`,
   whose register (`sdfxtp_1`) drives 450 fF with a 6.57 ns slew at ss on
   the net that the ECO routed again (113 fF on the base); run 24's base
-  gave -1.354 ns and run 26's -2.124 ns. The closing round's rule that
-  gives such a register a stronger drive changed no register, for a
-  reason not found. The new adapt registers miss shift setup from
+  gave -1.354 ns and run 26's -2.124 ns. These figures come from the ECO
+  stage of commit `773c7f9`, whose closing rounds looked registers up by
+  the timer's names, which lack the database's escapes of a bus index,
+  so that their register rule changed no register. Since commit
+  `6f51f72` the lookup goes by object: a register that starts a failing
+  path through the patch, whose output net the ECO routed again and whose
+  output slew passes 1.0 ns at ss, takes the strongest drive of its
+  function in the closing round; that stage has no sign-off on a base yet.
+  The new adapt registers miss shift setup from
   `rst_core_n` by 0.585 ns (run 26's base: 0.640 ns; run 24's: 0.356 ns):
   the reset reaches the ADAPT gate's enable at 3.64 ns at ss, and the
   enable's buffer and repeater (0.70 ns) and each register's `mux2`
@@ -156,8 +168,8 @@ runs in CI from this commit on.
   2,097 and 2,373). Six detailed-routing iterations leave 12,603
   violations. After the two route ECO rounds, which hold the nets that
   they route again, and detoured clock nets, to the box of their pins,
-  and the route_final stage, the command's listing is 14,693 (run 27;
-  run 26: 15,168). Most lie in the 250 um square where the north street
+  and the route_final stage, the command's listing is 15,364 (run 28).
+  Most lie in the 250 um square where the north street
   meets the corridor, among engine 1's buffer registers (4,151 of run 26's
   15,168); others lie over V0 along the south street's west end, where
   west-edge inputs run down the 60 um strip beside V0 to the write
@@ -171,34 +183,24 @@ runs in CI from this commit on.
   took the second route's overflow from 2,373 to 407 cells but moved the
   detailed router's violations onto met1 (20,748 against 16,324, run 25's
   record), so an adjustment between the two is the next routing trial.
-- Timing. Setup at ss misses by 2.125 ns on 48 endpoints, TNS -14.7 ns
-  (run 27), worse than run 24's 1.352 ns on 55 (TNS -15.1 ns). The worst
-  path runs from the input `ref_valid` to `ref_ready`, whose logic cone
-  stands 2,200 um from the input at the south-east corner and whose
-  capture clock arrives 1.14 ns before the arrival that the input delay
-  counts from (run 24: 1.02 ns); next `power_sum_row[8]` to
-  `u_power_update.stage1_power[30]` (-1.457 ns, with 1.07 ns of clock skew
-  against it; run 24's second group was at -0.797 ns). Both come from the
-  placement and the clock tree of run 26's rebuild from synthesis, which
-  the stages after detailed routing do not change (run 27's record). The
-  port registers' early clock is larger after routing than the tree stage
-  sees (run 25's record); a route stage that gives early port registers
-  delay on their clock was not written.
-- Shift mode. Setup, recovery, hold and every `scan_en` path pass at
-  every corner (run 27). Port skew in shift misses: with `scan_en` an
-  input, its 7,215 registers count as `clk_core` port registers, and seven
-  lie up to 1.534 ns from their mean arrival at ss against the 1.5 ns
-  limit, the spread of the whole `clk_core` tree.
-- Clocks. Port skew on clk_core is 0.924 ns at ss and 0.513 ns at tt in
-  func (run 27), and 63 clock pins exceed the 150 ps slew at tt (396 ps at
-  `exp_x[2]`); clk_dec meets 0.5 ns at every corner and its insertion
-  (2.896 ns) passes.
+- Timing. Setup at ss misses by 1.205 ns on 63 of 16,169 endpoints, the
+  worst from `power_sum_row[8]` to `u_power_update.stage1_power[31]` (run
+  28; run 24: -1.352 ns). The paths come from the placement and the clock
+  tree of run 26's rebuild from synthesis, which the stages after detailed
+  routing do not change. The route ECO rounds give the port registers'
+  own tree and single port registers delay on their clock
+  (`flow/port_clocks.tcl`).
+- Shift mode. Setup, recovery, hold, every `scan_en` path and the port
+  skew of the 7,215 `scan_en` registers pass at every corner (run 28).
+- Clocks. Port skew on clk_core misses in func, 1.068 ns at ss and
+  0.582 ns at tt (run 28), and 64 clock pins exceed the 150 ps slew at tt
+  (397 ps at `exp_x[2]`); clk_dec meets 0.5 ns at every corner and its
+  insertion (2.896 ns, run 27) passes.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
   draw (17 of 20) survive (signoff mutants, run 27), within the limits.
-- One whole `make signoff` in one command was not run: run 27 ran by
-  `make flow-final` from the stamps of run 26 (synthesis to the second
-  route ECO round, run over two sessions), and its sign-off, hand-off and
-  ECO by their own targets.
+- One whole `make signoff` in one command has not been run: run 28 ran by
+  `make flow-final` from the stamps of run 26 (synthesis to detailed
+  routing), and its sign-off and ECO by their own targets.
 
 - Cuts and metal inside the SRAMs. The command's drc takes the kit's
   SRAMs as black boxes and does not hold the routes' via2 and via3 cuts
@@ -221,8 +223,8 @@ runs in CI from this commit on.
   and the flow's copy of the SRAM abstract gives each of its 59 inputs
   0.06 um2 (`make check-gate-areas`, in CI), so no input is left without
   one; the flow still repairs no antenna on a route that does not close
-  (1,271 nets, run 28). An antenna measure on the GDS with the metal and
-  gates inside macros and cells was not run here.
+  (1,271 nets, run 28). No antenna measure on the GDS with the metal and
+  gates inside macros and cells has been made of any run.
 
 ## Using it
 

@@ -253,7 +253,7 @@ follows:
   a rule gets a ``diode_2`` beside each of its loads and is routed again.
   ``repair_antennas`` is not used, because it works on every net of the block
   and on the run-12 base would add diodes to 1,604 base nets.
-- Detailed routing (bounded by ``ECO_ROUTE_ITERATIONS``, default 1) runs in
+- Detailed routing (bounded by ``ECO_ROUTE_ITERATIONS``, default 3) runs in
   a process of its own, ``eco/held_route.tcl``. The router works over the
   whole die and rips up and routes again any net near a marker, base nets
   that no change touched among them, and wire type FIXED and dont_touch do
@@ -267,7 +267,14 @@ follows:
   those shapes as fixed, and routes the listed nets alone. Their wires come
   back op by op through OpenROAD's wire decoder and encoder
   (``held_replay``); the decoder gives no patch offsets in Tcl, so they are
-  read from the DEF that the process writes (``eco/held_rects.py``). A
+  read from the DEF that the process writes (``eco/held_rects.py``). With
+  every other net held, the router leaves markers between routed and held
+  nets: on run 29's detailed routes with 63 nets' wires
+  destroyed, 76 markers after 4 iterations, every one between a routed
+  and a held net, and 72 after 5. Freeing the base nets of those markers
+  and routing them with the others gave 417 markers on the 110 nets, so
+  they stay held, and the short markers that name a changed net are
+  counted in ``eco.rpt``. A
   changed net that breaks an antenna rule on its detailed route gets a diode
   beside each of its loads, and the router runs again with a fresh check
   after it, up to three router runs. No diode goes in without a router run
@@ -428,7 +435,7 @@ back with ``dbInst_create`` after each legalization were not seen by
 a filler's name only after ``filler_placement``, where a new filler lands on a
 removed one's place. That version was run without detailed routing only.
 
-``ECO_ROUTE_ITERATIONS`` (default 1, so iterations 0 and 1) bounds each run
+``ECO_ROUTE_ITERATIONS`` (default 3, so iterations 0 to 3) bounds each run
 of the router, and ``ECO_DETAILED_ROUTE=0`` leaves it out. On the run-12 base
 three rounds take about an hour on four threads. On a base whose routing is
 clean, each round should be shorter, since the router then finds little to

@@ -12,7 +12,8 @@ ECO_FLOW = $(ECO_OUT)/flow
 ECO_SIGNOFF_OUT = build/signoff/pcc_eco
 # ECO_DETAILED_ROUTE=0 stops the stage after global routing, for work on the patch alone
 ECO_DETAILED_ROUTE ?= 1
-ECO_ROUTE_ITERATIONS ?= 1
+# Iterations 0 to 3 of each held-net router run, which routes only the changed nets (eco/held_route.tcl)
+ECO_ROUTE_ITERATIONS ?= 3
 # Clock leaf and place of the new registers: bus, ungated_bus, ungated_loads or ungated_middle (eco/layout.tcl)
 ECO_REGISTER_LEAF ?= ungated_middle
 

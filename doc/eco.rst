@@ -273,8 +273,14 @@ follows:
   destroyed, 76 markers after 4 iterations, every one between a routed
   and a held net, and 72 after 5. Freeing the base nets of those markers
   and routing them with the others gave 417 markers on the 110 nets, so
-  they stay held, and the short markers that name a changed net are
-  counted in ``eco.rpt``. A
+  they stay held. The short markers that name a changed net are counted in
+  ``eco.rpt``, those of earlier runs kept for the nets that no later run
+  routed again. On run 30's database after its first route ECO round,
+  used as a stand-in base (no fill, not signed off), the stage's first
+  held-net run routed its 138 changed nets to 964 markers, 210 of them
+  shorts naming a changed net; the trial was stopped after its second
+  run. ``ECO_HELD_ROUTE=0`` puts the router back in the stage's own
+  session, over every net, as before. A
   changed net that breaks an antenna rule on its detailed route gets a diode
   beside each of its loads, and the router runs again with a fresh check
   after it, up to three router runs. No diode goes in without a router run

@@ -12,7 +12,10 @@ ECO_FLOW = $(ECO_OUT)/flow
 ECO_SIGNOFF_OUT = build/signoff/pcc_eco
 # ECO_DETAILED_ROUTE=0 stops the stage after global routing, for work on the patch alone
 ECO_DETAILED_ROUTE ?= 1
-# Iterations 0 to 3 of each held-net router run, which routes only the changed nets (eco/held_route.tcl)
+# ECO_HELD_ROUTE=1: each router run in a process of its own that holds every net with wires and routes
+# only the changed nets (eco/held_route.tcl); 0: the router in the stage's own session, over every net
+ECO_HELD_ROUTE ?= 1
+# Iterations 0 to 3 of each router run
 ECO_ROUTE_ITERATIONS ?= 3
 # Clock leaf and place of the new registers: bus, ungated_bus, ungated_loads or ungated_middle (eco/layout.tcl)
 ECO_REGISTER_LEAF ?= ungated_middle
@@ -77,7 +80,7 @@ eco-layout: FLOW_OUT = $(ECO_FLOW)
 eco-layout: eco-points
 	$(call flow_stage,layout,$(ECO_LAYOUT_INPUTS),\
 	  FLOW_OUT=$(ECO_FLOW) ECO_BASE_FLOW=$(ECO_BASE_FLOW) ECO_SYNTH=$(ECO_OUT)/synth/patched ECO_POINTS=$(ECO_OUT)/points \
-	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REGISTER_LEAF=$(ECO_REGISTER_LEAF) \
+	  ECO_DETAILED_ROUTE=$(ECO_DETAILED_ROUTE) ECO_HELD_ROUTE=$(ECO_HELD_ROUTE) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_REGISTER_LEAF=$(ECO_REGISTER_LEAF) \
 	  PYTHON=$(PYTHON) SIGNOFF=$(SIGNOFF) OPENROAD=$(OPENROAD) ECO_HELD_THREADS=$(ECO_LAYOUT_THREADS) \
 	  $(OPENROAD) -no_splash -no_init -threads $(ECO_LAYOUT_THREADS) -exit eco/layout.tcl)
 

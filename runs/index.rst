@@ -83,6 +83,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 29      rebuild from synthesis,     detailed   -2.611 ns global-     -106.0 ns     -0.303 ns   1,525    not   not read
         checks over the SRAMs and   routing    route estimate                      (estimate)           run
         from other starts
+30      port registers as sign-off  GDS        not read              not read      not read    1,525    not   not read
+        counts them; held-net ECO                                                                       run
+        router
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

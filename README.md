@@ -47,7 +47,13 @@ stopped after detailed routing; beside it the project gained three checks
 (run 29's record): the bench on the RTL from all-ones and random starts,
 antenna gate areas on every input of the flow's LEFs, and the kit's
 back-end DRC rules over each SRAM with the macro's own layout, which the
-sign-off command's drc does not see. The command's verdict for `pcc`
+sign-off command's drc does not see. Since commit `7dbc477` the route
+ECO rounds' port register step works on the 135 port registers that
+sign-off counts (the scan chains' ports among them), and since commits
+`0b7c501` to `48257cf` the ECO stage reads no timer path object after
+the next path search and routes its changed nets with every other net
+held; run 30 takes run 29's detailed routes through those rounds (run
+30's record). The command's verdict for `pcc`
 is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
 the function, the netlist, placement, the power grid, IR drop and
 parasitics passes, hold passes at every corner in both modes, and
@@ -133,14 +139,24 @@ runs in CI from this commit on.
 
 - Run 28 (`runs/28-port-clocks-pin-lookup.rst`). Setup at ss is -1.205 ns
   on 63 endpoints, past run 24's -1.352 ns. Port skew on clk_core got
-  worse, 1.068 ns at ss and 0.582 ns at tt: the route ECO step delays the
-  103 port registers that the flow finds from data ports, sign-off counts
-  135, and the others (worst `u_sram_w2.p0_data_pin[24]`) stayed early
-  while the mean moved later. The ECO stage stopped with a segmentation
-  fault on run 28's base after three hold delay cells on placement
-  estimates, in the next path search; `pcc_eco` was not laid out or signed
-  off on run 28, and its figures below are run 27's. The own checks and
-  the hand-off were not run on run 28.
+  worse, 1.068 ns at ss and 0.582 ns at tt: the route ECO step delayed
+  the 103 port registers that it found, sign-off counts 135, and the
+  others (worst `u_sram_w2.p0_data_pin[24]`) stayed early while the mean
+  moved later. Since commit `7dbc477` the step works on sign-off's 135.
+  The ECO stage stopped with a segmentation fault on run 28's base, from
+  a timer path object read after the next path search; that loop is
+  mended (commit `0b7c501`), and on run 30's first-round database as a
+  stand-in base it placed four hold delay cells and went on. `pcc_eco`
+  has no layout on run 28's or run 30's base, and its figures below are
+  run 27's. The own checks and the hand-off were not run on run 28.
+- Run 30 (`runs/30-port-registers-held-eco.rst`): run 29's detailed routes
+  through both route ECO rounds with the mended step, `route_final`,
+  finish and GDS. By the flow's own timing (flow SDC, the first round's
+  SPEF) the 135 port registers lay -0.587 to +0.725 ns about the mean at
+  ss before the second round, against -1.106 to +0.459 ns on the detailed
+  routes; the routers left 16,988 and 16,710 violations (run 28: 17,101
+  after the second round). Its sign-off, the DRC over the SRAMs, the own
+  checks and the hand-off have no result yet.
 - ECO timing on run 27's base. Hold passes at every corner in both modes,
   decided by the ECO's closing rounds on sign-off's parasitics of its
   routes. Setup at ss misses by 2.962 ns on 112 endpoints (TNS
@@ -223,7 +239,11 @@ runs in CI from this commit on.
   and the flow's copy of the SRAM abstract gives each of its 59 inputs
   0.06 um2 (`make check-gate-areas`, in CI), so no input is left without
   one; the flow still repairs no antenna on a route that does not close
-  (1,271 nets, run 28). No antenna measure on the GDS with the metal and
+  (1,271 nets, run 28). Two trials of `repair_antennas` on run 29's
+  detailed routes were not taken into the flow: at a 30% margin it put
+  11,568 diodes on 5,513 nets and the router's first iteration then
+  counted 217,991 violations; at no margin, 4,508 diodes on the 1,263
+  nets, whose routing was not finished (run 30's record). No antenna measure on the GDS with the metal and
   gates inside macros and cells has been made of any run.
 
 ## Using it
@@ -249,7 +269,7 @@ Python 3 with NumPy and pytest, and the sky130A PDK under `$PDK_ROOT`.
 | `make flow-final` | fill, final database and GDS after the above |
 | `make flow-routed-picture` | the routed layout picture from the GDS |
 | `make eco-bench`, `eco-function` | the ECO revision's bench, coverage and mutants on the patched copy of the RTL |
-| `make eco-layout`, `eco-gds` | the layout ECO on the base's routed database, and its GDS |
+| `make eco-layout`, `eco-gds` | the layout ECO on the base's routed database, and its GDS; each detailed-router run goes to a process of its own that holds every net with wires and routes only the changed nets (`eco/held_route.tcl`), or, with `ECO_HELD_ROUTE=0`, runs in the stage's own session over every net |
 | `make handoff-eco` | the hand-off views of `pcc_eco` |
 | `make handoff` | abstract, netlists, pin list, Liberty and SPEF per corner, SDC per mode |
 | `make handoff-selftest` | the hand-off's parasitics check on a SPEF without one loaded net, which it must reject |

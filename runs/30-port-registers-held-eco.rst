@@ -98,10 +98,19 @@ Run 30
   routed 71 nets again (the router left 16,710 violations); round 1
   found none. 1,529 pins over the slew or capacitance limit at ss on
   that extraction (flow SDC; run 28: 1,552).
-- Finish 63 s and GDS 16 s. The sign-off command (``make signoff-run``)
-  and the DRC over the SRAMs (``make check-macro-drc``) were started on
-  run 30's GDS; their results are not in this record, so run 30's port
-  skew, setup, routing, DRC, LVS and antenna figures by the command are
-  not known yet. The ECO stage was not run on run 30's base.
+- Finish 63 s and GDS 16 s.
+- ``make check-macro-drc`` on run 30's final GDS: FAIL, 824 markers in 8
+  of 8 clips (3,396 in the clip-edge band left out). W1's clip holds
+  via2.1a at (1560.053, 698.745) and via3.2 at (1559.705, 698.655), W0's
+  via2.2 at (201.148, 644.457): three of the places that the faults
+  were reported at on e6db1f8's GDS.
+- ``make signoff-run`` was started on run 30's GDS and had not finished
+  when this record was written. Its clocks check had: port skew on
+  clk_core in func at ss 0.701 ns (9 of 135 port registers over 0.5 ns,
+  worst ``u_sram_m1.p0_data_pin[28]`` at 6.327 ns, 0.701 ns after the
+  mean of 5.626 ns; run 28: 1.068 ns), and clock slew at tt 396.52 ps on
+  69 of 7,606 pins (run 28: 397 ps on 64). Its routing, DRC, LVS,
+  antenna and slack figures are not in this record. The ECO stage was
+  not run on run 30's base.
 
 .. image:: pcc_routed_run30.png

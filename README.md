@@ -155,8 +155,14 @@ runs in CI from this commit on.
   SPEF) the 135 port registers lay -0.587 to +0.725 ns about the mean at
   ss before the second round, against -1.106 to +0.459 ns on the detailed
   routes; the routers left 16,988 and 16,710 violations (run 28: 17,101
-  after the second round). Its sign-off, the DRC over the SRAMs, the own
-  checks and the hand-off have no result yet.
+  after the second round). The command's clocks check on run 30's GDS
+  gave port skew on clk_core at ss 0.701 ns (9 of 135 port registers,
+  the worst now late: `u_sram_m1.p0_data_pin[28]`, 0.701 ns after the
+  mean), against 1.068 ns on run 28 and the 0.5 ns limit; the rest of
+  that sign-off has no result. The DRC over the SRAMs fails on run 30's
+  final GDS: 824 markers in 8 of 8 clips, among them via2.1a and via3.2
+  in W1 and via2.2 in W0 at three of the places that were reported on
+  e6db1f8's GDS. The own checks and the hand-off were not run on run 30.
 - ECO timing on run 27's base. Hold passes at every corner in both modes,
   decided by the ECO's closing rounds on sign-off's parasitics of its
   routes. Setup at ss misses by 2.962 ns on 112 endpoints (TNS

@@ -1,19 +1,19 @@
 name,figure,value
 pcc,bench_block_cycles,8997
 pcc,bench_latency_cycles,12
-pcc,cell_area_um2,698182
+pcc,cell_area_um2,698522
 pcc,core_area_um2,3.80538e+06
 pcc,die_area_um2,3.84795e+06
 pcc,excepted_endpoints,2192
 pcc,exceptions,5
-pcc,hold_slack_ns,0.050443
+pcc,hold_slack_ns,0.050492
 pcc,max_delays_ns,5
 pcc,period_ns,12.2
-pcc,power_mw,153.071
-pcc,setup_slack_ns,-1.2049
+pcc,power_mw,153.082
+pcc,setup_slack_ns,-1.26979
 pcc,synth_cells,55592
 pcc,timed_endpoints,42750
-pcc,wire_length_um,5.13304e+06
+pcc,wire_length_um,5.13632e+06
 pcc_eco,bench_block_cycles,8997
 pcc_eco,bench_latency_cycles,12
 pcc_eco,cell_area_um2,696850

@@ -285,8 +285,12 @@ follows:
   beside each of its loads, and the router runs again with a fresh check
   after it, up to three router runs. No diode goes in without a router run
   after it; a violation left after the third run stays listed in
-  ``eco.rpt``. A changed net whose pins span more than 300 um (half
-  perimeter) gets its diodes before the first run.
+  ``eco.rpt``. With ``ECO_HELD_ROUTE=0`` a changed net whose pins span more
+  than 300 um (half perimeter) gets its diodes before the first run, since
+  each router run over the whole die routes it again; the held-net runs
+  give none ahead (on run 30's base such diodes, 36 on the reset net of
+  the new adapt registers, took shift recovery from ``rst_core_n`` to
+  -0.076 ns).
 - The stage records each base net's wire when it reads the base (the sorted
   entries of its encoding, without the entries that point at other entries,
   so that the same paths in another order count as the same wire), and after
@@ -315,9 +319,15 @@ follows:
   ``route_final`` stage), or lists more than 1% lower, is a new fault: the
   cell that drives its net, if it is a new cell, a gate that may move or a
   register, takes the strongest drive of its function, and ``eco.rpt`` lists
-  each change and each fault that no change could take. A hold miss through
-  the patch gets a ``dlygate4sd3_1`` in front of a new gate's input, chosen
-  as in the first hold repair but on the extraction. The changed cells are
+  each change and each fault that no change could take. A hold miss at any
+  endpoint (the base meets hold at every corner, so each miss comes from
+  the ECO) gets a ``dlygate4sd3_1`` in front of an input on its path, of a
+  new gate or on a net that the ECO changed, chosen as in the first hold
+  repair but on the extraction, after the round's setup and electrical
+  repairs: on run 30's base, upsizing the repeater ``wire3891`` for a new
+  slew fault at ``u_power_update.previous[12]``'s D pin left that
+  register 0.044 ns short of hold at ff when only paths through the patch
+  were repaired. The changed cells are
   legalized, their nets routed again as above, and the next round extracts
   the new routes. The rounds end on one that finds nothing to repair, on one
   whose setup repair gained nothing and which misses no hold and lists no
@@ -507,6 +517,78 @@ sdc and power. Parasitics, LVS and routing fail on 126 open nets, the
 changed nets that have no detailed routes. Antenna, electrical, slack,
 clocks and DRC fail with the base's own open items, which stand under
 ``pcc:`` in ``signoff/pending`` and are listed for ``pcc_eco`` too.
+
+Results on the run-30 base
+--------------------------
+
+The stage of commit ``aac4c3b`` ran on run 30's routed database with
+``make -o eco-points -o eco-synth -o eco-sources eco-gds`` (3,197 s on 14
+threads; six held-net router runs of 307, 131, 360, 91, 163 and 81 s).
+Two passes before it, of the stages of commits ``be10be3`` and
+``6c54b0e``, and a variant with ``ECO_HELD_ROUTE=0`` are in run 30's
+record, with what each showed.
+
+=============================== ==========================
+figure                          run 30 base
+=============================== ==========================
+cells added                     116 by the stage, of them 4
+                                registers, 1 hold delay
+                                cell on the extraction, 5
+                                on placement estimates and
+                                31 antenna diodes
+                                (85 by the command's
+                                count; at most 150)
+base cells moved                31 of 205,631
+nets routed again               338, 32 of them held to
+                                the box of their pins
+antenna on the changed nets     0 on the global routes, no
+                                diodes ahead; 3, 0, 2, 0,
+                                4 and 0 violations after
+                                the six router runs
+short markers on changed nets   1,245 after the last run
+closing round 0                 setup through the patch
+                                -1.113 ns at ss, no hold
+                                miss, 107 new slew or
+                                capacitance pins at ss
+closing round 0 repair          64 cells resized for
+                                setup, 18 for slew or
+                                capacitance, 217 nets
+                                routed again
+closing round 1                 -0.609 ns; one base
+                                endpoint misses hold; 45
+                                new pins
+closing round 1 repair          1 resized for setup, 4 for
+                                slew or capacitance, 1 hold
+                                delay cell, 25 nets
+closing round 2                 -0.589 ns (``rst_core_n``
+                                to ``adapt[14]``), no hold
+                                miss, 35 new pins, whose
+                                drivers are the strongest
+                                of their function
+=============================== ==========================
+
+``make signoff-run-eco ECO_CORES=8`` gave SIGNOFF OPEN for ``pcc_eco`` with
+23 checks passed, among them equivalence with the changed RTL, the frozen
+base and tree, parasitics, the bench, gate-level simulation, coverage,
+mutants (27 of 30 and 17 of 20) and the goals on cells added (85) and
+moved (31). Hold passes at every corner in both modes (+0.111, +0.056 and
++0.050 ns at ss, tt and ff). Setup at ss misses by 1.277 ns on 63
+endpoints on the base's path (the base: -1.270 ns); shift setup misses by
+0.589 ns on 4 endpoints, ``rst_core_n`` to the new adapt registers' D
+pins, and shift recovery by 0.030 ns on 6 endpoints (worst
+``u_weight_update.align_down``): the four new registers join the reset
+net net3127, whose load rises from 142 to 165 fF, where the base meets
+recovery with 0.015 ns to spare. Of the command's 1,259 antenna nets none
+is missing from the base's 1,269. The command lists 16,001 routing
+violations (the base 15,995), 2,774 DRC markers (2,650), 215 LVS shorts
+(175) and 589 SRAM-edge faults (580), and 1,507 pins over the slew or
+capacitance limit at ss (1,528), 24 of them not on the base's list, at
+``_47620_`` and ``_47631_`` (``nor4_4`` base gates that drive new loads),
+``_53605_`` and ``_60942_/A3``. ``make signoff-own-eco``: scan shift
+through 17 chains and 7,487 flops, ``clk_dec`` insertion (2.896 ns), the
+pass-through stages and the four-state simulation pass, and the DRC over
+the SRAMs fails with 881 markers in 8 of 8 clips (the base 824). ``make
+handoff-eco`` wrote all 13 views of ``pcc_eco``.
 
 Results on the run-27 base
 --------------------------
@@ -1078,19 +1160,16 @@ all 13 views of ``pcc_eco`` from the ECO's final database.
 Open items
 ----------
 
-- On run 27's base the patch misses setup at ss by 2.962 ns, from
-  ``previous[11]``, whose net the ECO routed again to 450 fF, and the new
-  ``adapt`` registers miss shift setup from ``rst_core_n`` by 0.585 ns
-  (results on the run-27 base, with the stage of commit ``773c7f9``, whose
-  register rule changed no register; the lookup by object of commit
-  ``6f51f72`` has no sign-off on a base yet).
-- The held-net router runs have not yet run on a base; on run 27's base,
-  with the router in the stage's own session, a base net that no new cell
-  touches (``g_staged[0].entry[1]``) came to break an antenna rule.
-- The ECO's detailed routing runs over the whole die and, on a base whose
-  route is unfinished, spends its iterations on the base's markers (two
-  runs of about ten minutes each on run 14, three of 9 to 19 minutes on
-  run 17).
+- On run 30's base the new adapt registers miss shift setup from
+  ``rst_core_n`` by 0.589 ns (run 24's base: 0.356 ns), and shift recovery from
+  ``rst_core_n`` misses by 0.030 ns on base registers that share the
+  new registers' reset net net3127.
+- The held-net router runs leave short markers between changed and held
+  nets (1,245 on run 30's base), and sign-off lists 215 LVS shorts
+  against the base's 175; DRC markers rise from 2,650 to 2,774.
+- 24 pins over the slew or capacitance limit at ss that the base lacks,
+  on base gates whose new loads their strongest drive does not carry;
+  the stage gives no buffer there.
 - The incremental global route wrote its congestion report under a
   garbled file name in the working folder on runs 14 and 17 (OpenROAD's,
   not the script's name), and the report named in the script was never

@@ -83,9 +83,9 @@ run     what                        stage      WNS ss (clk_core/dec) TNS clk_cor
 29      rebuild from synthesis,     detailed   -2.611 ns global-     -106.0 ns     -0.303 ns   1,525    not   not read
         checks over the SRAMs and   routing    route estimate                      (estimate)           run
         from other starts
-30      port registers as sign-off  GDS        not read              not read      not read    1,525    not   not read
-        counts them; held-net ECO                                                                       run
-        router
+30      port registers as sign-off  GDS and    -1.270 ns extracted   -14.75 ns     +0.050 ns   1,525    2650  698,522
+        counts them; held-net ECO   sign-off
+        router; ECO on run 30
 ======= =========================== ========== ===================== ============= =========== ======== ===== ==============
 
 Each run that decided something has its record beside this table.

@@ -9,7 +9,7 @@ and per-bin power normalization. The block is flat sky130hd at 82 MHz with
 eight 512x32 SRAMs, and also carries the demodulator's 128-bit soft-decision
 bus to the LDPC decoder on its own 96 MHz clock.
 
-![routed layout of run 28: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run28.png)
+![routed layout of run 30: met1 blue, met2 red, met3 green, met4 ochre, met5 violet](runs/pcc_routed_run30.png)
 
 The design is **not signed off**, in either revision. The RTL is final for
 this release (commit `c8eba8f`). The eight SRAMs stand in three unrotated
@@ -52,19 +52,21 @@ ECO rounds' port register step works on the 135 port registers that
 sign-off counts (the scan chains' ports among them), and since commits
 `0b7c501` to `48257cf` the ECO stage reads no timer path object after
 the next path search and routes its changed nets with every other net
-held; run 30 takes run 29's detailed routes through those rounds (run
-30's record). The command's verdict for `pcc`
+held; run 30 takes run 29's detailed routes through those rounds, to
+GDS, the sign-off command, the own checks and the hand-off of both
+revisions (run 30's record). The command's verdict for `pcc`
 is SIGNOFF OPEN with `signoff/pending` brought up to it: every check of
 the function, the netlist, placement, the power grid, IR drop and
 parasitics passes, hold passes at every corner in both modes, and
 routing, antennas, DRC, LVS, slack (setup at ss), clocks and electrical
 stay open, because global routing still overflows by 1,525 cells and the
-detailed routes keep 15,364 violations (run 28). Of the own checks, scan
-shift, utilization, clk_dec insertion and the pass-through stages passed
-on run 27's databases of both revisions, and were not run on run 28's.
-The DRC over the SRAMs (`make check-macro-drc`), one of the own checks
-of both revisions since commit `a6aaabb`, fails on run 29's detailed
-routes (463 markers in 6 of 8 clips) and was not run on a final GDS, so
+detailed routes keep 15,995 violations (run 30). Of the own checks, scan
+shift, utilization, clk_dec insertion, the pass-through stages and the
+four-state outputs pass on run 30's databases. The DRC over the SRAMs
+(`make check-macro-drc`), one of the own checks of both revisions since
+commit `a6aaabb`, fails on run 30's final GDS (824 markers in 8 of 8
+clips): the router's own reports list the same shapes as shorts with
+the SRAMs, from nets that the global router sends across a macro. So
 `make signoff-own` and `make signoff-own-eco` fail.
 Every `scan_en` path meets setup and hold at every corner in shift. The ECO revision `pcc_eco` is laid out on the base's
 routed database with its changed nets detail-routed, so it inherits every
@@ -78,47 +80,44 @@ paths rest on the macro's typical-only timing view and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 27) |
-| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 27) |
-| bench runs | all pass | 16 of 16 items | signoff bench (run 27) |
-| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 27) |
-| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 27) |
-| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 27) |
+| block time at 2.1 Msample/s | at most 10,000 cycles | 8,997 cycles | signoff bench (run 30) |
+| output latency | at most 3,500 cycles | 12 cycles | signoff bench (run 30) |
+| bench runs | all pass | 16 of 16 items | signoff bench (run 30) |
+| coverage, lines and branches | 90% | 98.99% and 97.97% | signoff coverage (run 30) |
+| mutants, full and control draws | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants (run 30) |
+| die area | at most 3,847,948 um2 | 2,477.56 x 1,553.12 um, 3,847,948 um2 | signoff goals (run 30) |
 | utilization at freeze | 46% of the first floorplan's placeable area | 46.10% (standard cells after scan replacement over the column floorplan's core less its column keep-outs) | run 12 |
-| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 27) |
-| global routing overflow after the tree | none | 3,307 after the first route, 1,525 after the second full route; run 24 (two channel rows open): 2,097 and 2,373 | run 26's stage logs, kept by run 27 (open) |
+| utilization of the row floorplan | reported beside the freeze figure | 35.78% (the same cells over the rows left after the macro halos, 1,433,352 um2) | `check-utilization` (run 30) |
+| global routing overflow after the tree | none | 3,307 after the first route, 1,525 after the second full route, 924 of the congestion report's 1,397 cells over the macros; run 24 (two channel rows open): 2,097 and 2,373 | run 29's stage logs, kept by run 30 (open) |
 | channel rows open to placement under the south row | three (`channel_rows`, held to 3 by the check since commit `a7eec9d`) | 3 of 3 under V0, V1 and W2; 2 of 3 before commit `9eddc03` | `check-floorplan` (run 26's placement) |
-| setup WNS, extracted, func | 0 | -1.205 ns at ss (63 of 16,169 endpoints); tt +2.093 ns, ff +3.545 ns; run 27: -2.125 ns; run 24: -1.352 ns | signoff slack (run 28, open) |
-| hold WNS, extracted, func and shift | 0 | +0.104 ns at ss, +0.052 ns at tt, +0.050 ns at ff in both modes | signoff slack (run 28) |
-| `scan_en` paths, shift | setup and hold at every corner | pass: shift setup and hold pass at every corner (run 27); own STA on run 26's SPEF: hold +0.68, +0.41 and +0.28 ns at ss, tt and ff to `clk_core` registers, at least +2.76 ns to `clk_dec` registers, setup at least +17.64 ns | signoff slack (run 27); run 26's record (own STA) |
-| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.109 ns at ss, recovery passes | signoff slack (run 28) |
-| port skew | 0.5 ns (1.5 ns in shift) | clk_core 1.068 ns at ss and 0.582 ns at tt, passes at ff (run 27: 0.924 and 0.513 ns); passes in shift; clk_dec passes at every corner | signoff clocks (run 28, open) |
-| clk_dec insertion delay | at most 3.5 ns | 2.896 ns extracted on the unfinished route; run 24: 2.942 ns | `check-insertion` (run 27) |
-| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 27) |
-| static IR drop | 3% per rail | 0.68% VDD, 0.64% VSS | signoff ir (run 27) |
-| router violations | 0 | 15,364 in the command's listing (run 27: 14,693) | signoff routing (run 28, open) |
-| DRC | 0 | 2,678 markers; run 27: 2,525 | signoff drc (run 28, open) |
-| LVS | clean | 170 shorts, 592 wires at the SRAMs' inner met2; run 27: 183 and 635 | signoff lvs (run 28, open) |
-| antenna | 0 | 1,271 nets; run 27: 1,274 | signoff antenna (run 28, open) |
-| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 27) |
-| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 27) |
-| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 27) |
-| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 27) |
-| ECO cells added and moved | at most 150 and 300 | 165 added by the stage (4 registers, 84 diodes, 2 hold delay cells; 81 by the command's count), 21 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 27 base) |
-| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 27 base) |
+| setup WNS, extracted, func | 0 | -1.270 ns at ss (63 of 16,169 endpoints); tt +2.079 ns, ff +3.501 ns; run 28: -1.205 ns; run 24: -1.352 ns | signoff slack (run 30, open) |
+| hold WNS, extracted, func and shift | 0 | +0.110 ns at ss, +0.055 ns at tt, +0.050 ns at ff in both modes | signoff slack (run 30) |
+| `scan_en` paths, shift | setup and hold at every corner | pass: shift setup and hold pass at every corner (run 30); own STA on run 26's SPEF: hold +0.68, +0.41 and +0.28 ns at ss, tt and ff to `clk_core` registers, at least +2.76 ns to `clk_dec` registers, setup at least +17.64 ns | signoff slack (run 30); run 26's record (own STA) |
+| setup and recovery, shift, from `rst_core_n` | 0 | setup +0.120 ns at ss, recovery +0.015 ns at ss | signoff slack (run 30) |
+| port skew | 0.5 ns (1.5 ns in shift) | clk_core 0.701 ns at ss (9 of 135 port registers over), 0.370 ns at tt, 0.257 ns at ff (run 28: 1.068 and 0.582 ns); in shift 1.452 ns at ss; clk_dec passes at every corner | signoff clocks (run 30, open) |
+| clk_dec insertion delay | at most 3.5 ns | 2.896 ns extracted on the unfinished route; run 24: 2.942 ns | `check-insertion` (run 30) |
+| SRAM address and mask slew | 0.04 ns | no pin listed over 0.04 ns at ss, tt or ff | signoff electrical (run 30) |
+| static IR drop | 3% per rail | 0.68% VDD, 0.64% VSS | signoff ir (run 30) |
+| router violations | 0 | 15,995 in the command's listing (run 28: 15,364; run 27: 14,693) | signoff routing (run 30, open) |
+| DRC | 0 | 2,650 markers; run 28: 2,678; run 27: 2,525 | signoff drc (run 30, open) |
+| LVS | clean | 175 shorts, 580 wires at the SRAMs' inner met2; run 28: 170 and 592 | signoff lvs (run 30, open) |
+| antenna | 0 | 1,269 nets; run 28: 1,271 | signoff antenna (run 30, open) |
+| pass-through stages | exactly two each way | two on all 133 bits | `check-passthrough` (run 30) |
+| scan shift through every chain | pass | 17 chains, 7,483 flops, 123 lockup latches | `check-scan-shift` (run 30) |
+| four-state outputs after reset | none unknown | none unknown | `fourstate` (run 30) |
+| equivalence, synthesis against the final netlist | pass | pass | signoff equiv (run 30) |
+| ECO cells added and moved | at most 150 and 300 | 116 added by the stage (4 registers, 31 diodes, 6 hold delay cells; 85 by the command's count), 31 moved | `eco.rpt`, signoff goals of `pcc_eco` (run 30 base) |
+| ECO equivalence to the changed RTL | pass | pass | signoff equiv of `pcc_eco` (run 30 base) |
 
-Figures marked run 28 come from the flow of commit `7df9c4d` (run 26's
-stages up to detailed routing, then both route ECO rounds and
-`route_final` anew) and its sign-off; rows still marked run 27 were not
-measured again on run 28 (run 28's sign-off passed the bench, coverage and
-mutant checks again). The figures of run 27 come from the flow of commit `533249f` (run 26's
-stages of commit `323152e` up to the second route ECO round, then
-`route_final`) and the sign-off configuration of that commit. The records
-of runs 22 to 27 in `runs/` list them with the tool's own lines and the
-trials made beside them, and the ECO note has the ECO's. The ECO figures
-come from the ECO stage of commit `773c7f9` on run 27's base. Run 25 (met1's routing
-adjustment and the port registers' clocks) stopped after detailed routing
-and was taken back; its record gives its figures.
+Figures marked run 30 come from run 29's stages of commit `e6db1f8`
+(synthesis to detailed routing), then both route ECO rounds, `route_final`,
+finish and GDS with the flow of commit `7dbc477`, and from the sign-off
+configuration, own checks and hand-off of commit `c4d5908`; the `scan_en`
+row's own STA is run 26's. The records in `runs/` list each run's figures
+with the tool's own lines and the trials made beside it, and the ECO note
+has the ECO's. Run 25 (met1's routing adjustment and the port registers'
+clocks) stopped after detailed routing and was taken back; its record
+gives its figures.
 
 ## RTL freeze
 
@@ -132,66 +131,49 @@ runs in CI from this commit on.
 
 | revision | what it is | state |
 |---|---|---|
-| `pcc` | the base | SIGNOFF OPEN on run 28 (22 checks pass), open items in `signoff/pending`; `make handoff` was last run on run 27's database, not on run 28's (own checks: see above) |
-| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | the ECO stage of commit `7cee43d` stopped with a segmentation fault in its first hold repair on run 28's base, so `pcc_eco` has no layout on run 28; on run 27's base, with the stage of commit `773c7f9`: SIGNOFF OPEN (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench and the goals) on run 27's database with the ECO stage of commit `773c7f9`: 165 cells added by the stage (4 registers, 84 antenna diodes, 2 hold delay cells; 81 by the command's count), 21 base cells moved, changed nets detail-routed and none breaking an antenna rule; hold passes at every corner in both modes; setup at ss misses by 2.962 ns, shift setup by 0.585 ns from `rst_core_n` to the new registers' D pins; `make handoff-eco` wrote all 13 views (own checks: see above) |
+| `pcc` | the base | SIGNOFF OPEN on run 30 (22 checks pass), open items in `signoff/pending`; `make handoff` wrote all 13 views from run 30's database (own checks: see above) |
+| `pcc_eco` | adds the ADAPT[15:12] threshold that skips a bin's weight update | SIGNOFF OPEN on run 30's base with the ECO stage of commit `aac4c3b` (23 checks pass, among them equivalence with the changed RTL, the frozen base and tree, parasitics, the bench, gate-level simulation, mutants and the goals): 116 cells added by the stage (4 registers, 6 hold delay cells, 31 antenna diodes; 85 by the command's count), 31 base cells moved, 338 nets routed again by held-net router runs; hold passes at every corner in both modes; setup at ss -1.277 ns; shift setup misses by 0.589 ns and shift recovery by 0.030 ns from `rst_core_n`; `make handoff-eco` wrote all 13 views (own checks: see above) |
 
 ## What is open
 
-- Run 28 (`runs/28-port-clocks-pin-lookup.rst`). Setup at ss is -1.205 ns
-  on 63 endpoints, past run 24's -1.352 ns. Port skew on clk_core got
-  worse, 1.068 ns at ss and 0.582 ns at tt: the route ECO step delayed
-  the 103 port registers that it found, sign-off counts 135, and the
-  others (worst `u_sram_w2.p0_data_pin[24]`) stayed early while the mean
-  moved later. Since commit `7dbc477` the step works on sign-off's 135.
-  The ECO stage stopped with a segmentation fault on run 28's base, from
-  a timer path object read after the next path search; that loop is
-  mended (commit `0b7c501`), and on run 30's first-round database as a
-  stand-in base it placed four hold delay cells and went on. `pcc_eco`
-  has no layout on run 28's or run 30's base, and its figures below are
-  run 27's. The own checks and the hand-off were not run on run 28.
-- Run 30 (`runs/30-port-registers-held-eco.rst`): run 29's detailed routes
-  through both route ECO rounds with the mended step, `route_final`,
-  finish and GDS. By the flow's own timing (flow SDC, the first round's
-  SPEF) the 135 port registers lay -0.587 to +0.725 ns about the mean at
-  ss before the second round, against -1.106 to +0.459 ns on the detailed
-  routes; the routers left 16,988 and 16,710 violations (run 28: 17,101
-  after the second round). The command's clocks check on run 30's GDS
-  gave port skew on clk_core at ss 0.701 ns (9 of 135 port registers,
-  the worst now late: `u_sram_m1.p0_data_pin[28]`, 0.701 ns after the
-  mean), against 1.068 ns on run 28 and the 0.5 ns limit; the rest of
-  that sign-off has no result. The DRC over the SRAMs fails on run 30's
-  final GDS: 824 markers in 8 of 8 clips, among them via2.1a and via3.2
-  in W1 and via2.2 in W0 at three of the places that were reported on
-  e6db1f8's GDS. The own checks and the hand-off were not run on run 30.
-- ECO timing on run 27's base. Hold passes at every corner in both modes,
-  decided by the ECO's closing rounds on sign-off's parasitics of its
-  routes. Setup at ss misses by 2.962 ns on 112 endpoints (TNS
-  -123.1 ns), from the patch's paths out of `u_power_update.previous[11]`,
-  whose register (`sdfxtp_1`) drives 450 fF with a 6.57 ns slew at ss on
-  the net that the ECO routed again (113 fF on the base); run 24's base
-  gave -1.354 ns and run 26's -2.124 ns. These figures come from the ECO
-  stage of commit `773c7f9`, whose closing rounds looked registers up by
-  the timer's names, which lack the database's escapes of a bus index,
-  so that their register rule changed no register. Since commit
-  `6f51f72` the lookup goes by object: a register that starts a failing
-  path through the patch, whose output net the ECO routed again and whose
-  output slew passes 1.0 ns at ss, takes the strongest drive of its
-  function in the closing round; that stage has no sign-off on a base yet.
-  The new adapt registers miss shift setup from
-  `rst_core_n` by 0.585 ns (run 26's base: 0.640 ns; run 24's: 0.356 ns):
-  the reset reaches the ADAPT gate's enable at 3.64 ns at ss, and the
-  enable's buffer and repeater (0.70 ns) and each register's `mux2`
-  (0.59 ns) come after it. Two variants on run 24's base (an `a22o` in
-  place of the `mux2`, registers beside the parser) gave -0.375 and
-  -0.335 ns (the ECO note).
+- Run 30 (`runs/30-port-registers-held-eco.rst`), `pcc`: setup at ss
+  misses by 1.270 ns on 63 of 16,169 endpoints (run 28: 1.205 ns; run
+  24: 1.352 ns). The route ECO rounds' port register step, on sign-off's
+  135 port registers since commit `7dbc477`, took clk_core's port skew
+  at tt within 0.5 ns and at ss from 1.068 to 0.701 ns; nine port
+  registers stay over at ss, the worst now late
+  (`u_sram_m1.p0_data_pin[28]`, 0.701 ns after the mean). Router
+  violations 15,995 and DRC markers 2,650 stay past run 27's 14,693 and
+  2,525.
+- `pcc_eco` on run 30's base (stage of commit `aac4c3b`; the run
+  record gives the two passes before it). Hold passes at every corner
+  in both modes, setup at ss is the base's path at -1.277 ns (run
+  24's base: -1.354 ns), and no antenna net is new. Still missed:
+  shift setup from `rst_core_n` to the new adapt registers by 0.589 ns
+  (run 24's base: 0.356 ns), through the ADAPT gate's enable, its
+  buffer and repeater and each register's `mux2`; shift recovery from
+  `rst_core_n` by 0.030 ns on 6 endpoints, which the base meets with
+  0.015 ns to spare, since the four new registers join the reset net
+  net3127 (142 fF on the base, 165 fF); 24 pins over the slew or
+  capacitance limit at ss that the base lacks, at base gates whose new
+  loads the strongest drive of their function does not carry; and LVS
+  shorts 215 against the base's 175: the held-net router leaves shorts
+  between changed and held nets where the base's routing is congested
+  (1,245 short markers that name a changed net). Routing 16,001 and
+  DRC 2,774 against the base's 15,995 and 2,650.
 - Routing. The three-row floorplan still overflows in global routing:
   3,307 cells after the first route and 1,525 after the second full route
-  (run 26's stages, kept by run 27; run 24 with two channel rows open:
-  2,097 and 2,373). Six detailed-routing iterations leave 12,603
-  violations. After the two route ECO rounds, which hold the nets that
-  they route again, and detoured clock nets, to the box of their pins,
-  and the route_final stage, the command's listing is 15,364 (run 28).
-  Most lie in the 250 um square where the north street
+  (run 29's stages, as run 26's); 924 of the 1,397 cells in the second
+  route's congestion report lie over the macros' outlines, most of them
+  north-south, where met4 is obstructed and met5 runs east-west between
+  the straps. The detailed router then runs those nets through the
+  SRAMs' obstruction (1,414 markers on 120 nets after detailed routing,
+  2,295 on 136 after `route_final`, run 30's record), and those are the
+  via and metal faults that the DRC over the SRAMs finds inside them.
+  Six detailed-routing iterations leave 12,603 violations. After the two
+  route ECO rounds, which hold the nets that they route again, and
+  detoured clock nets, to the box of their pins, and the route_final
+  stage, the command's listing is 15,995 (run 30). Most lie in the 250 um square where the north street
   meets the corridor, among engine 1's buffer registers (4,151 of run 26's
   15,168); others lie over V0 along the south street's west end, where
   west-edge inputs run down the 60 um strip beside V0 to the write
@@ -205,24 +187,27 @@ runs in CI from this commit on.
   took the second route's overflow from 2,373 to 407 cells but moved the
   detailed router's violations onto met1 (20,748 against 16,324, run 25's
   record), so an adjustment between the two is the next routing trial.
-- Timing. Setup at ss misses by 1.205 ns on 63 of 16,169 endpoints, the
+- Timing. Setup at ss misses by 1.270 ns on 63 of 16,169 endpoints, the
   worst from `power_sum_row[8]` to `u_power_update.stage1_power[31]` (run
-  28; run 24: -1.352 ns). The paths come from the placement and the clock
-  tree of run 26's rebuild from synthesis, which the stages after detailed
+  30; run 24: -1.352 ns). The paths come from the placement and the clock
+  tree of run 29's rebuild from synthesis, which the stages after detailed
   routing do not change. The route ECO rounds give the port registers'
   own tree and single port registers delay on their clock
   (`flow/port_clocks.tcl`).
 - Shift mode. Setup, recovery, hold, every `scan_en` path and the port
-  skew of the 7,215 `scan_en` registers pass at every corner (run 28).
-- Clocks. Port skew on clk_core misses in func, 1.068 ns at ss and
-  0.582 ns at tt (run 28), and 64 clock pins exceed the 150 ps slew at tt
-  (397 ps at `exp_x[2]`); clk_dec meets 0.5 ns at every corner and its
-  insertion (2.896 ns, run 27) passes.
+  skew of the 7,215 `scan_en` registers pass at every corner (run 30);
+  recovery from `rst_core_n` with 0.015 ns to spare at ss, and the port
+  skew at 1.452 ns against 1.5 ns.
+- Clocks. Port skew on clk_core misses in func at ss, 0.701 ns (run 30),
+  and 69 clock pins exceed the 150 ps slew at tt (396.5 ps at
+  `exp_x[2]`); clk_dec meets 0.5 ns at every corner and its insertion
+  (2.896 ns, run 30) passes.
 - Four mutants of the full draw (26 of 30 caught) and three of the control
-  draw (17 of 20) survive (signoff mutants, run 27), within the limits.
-- One whole `make signoff` in one command has not been run: run 28 ran by
-  `make flow-final` from the stamps of run 26 (synthesis to detailed
-  routing), and its sign-off and ECO by their own targets.
+  draw (17 of 20) survive (signoff mutants, run 30), within the limits.
+- One whole `make signoff` in one command has not been run: run 30 ran by
+  `make flow-final` from the stamps of run 29 (synthesis to detailed
+  routing), and its sign-off, own checks, ECO and hand-off by their own
+  targets.
 
 - Cuts and metal inside the SRAMs. The command's drc takes the kit's
   SRAMs as black boxes and does not hold the routes' via2 and via3 cuts
@@ -230,14 +215,12 @@ runs in CI from this commit on.
   throughout its outline; `make check-macro-drc` runs the kit's back-end
   rules on clips of the GDS over each SRAM and stands in (a `tool:` row
   in `signoff/pending`). It passes on the power grid stage's GDS of run
-  29 (macros, taps and grid, no routes, 8 of 8 clips), and fails on the
-  GDS of run 29's detailed routes: 463 markers in 6 of the 8 clips, among
-  them via2.2 at (201.148, 644.457) in W0 and (1703.995, 970.875) in W1,
-  where the routes put a via2 beside the macro's own on its vdd strap,
-  and metal spacing to the macro's metal on met2 to met5. Of the router's
-  12,603 violations on those routes, 3,301 lie inside the SRAMs' outlines
-  (run 29's record). It was not run on a final GDS: run 29 stopped after
-  detailed routing, and the final GDS of run 28 was not kept. As one of
+  29 (macros, taps and grid, no routes, 8 of 8 clips), and fails on run
+  30's final GDS: 824 markers in 8 of 8 clips, among them via2.1a at
+  (1560.053, 698.745) and via3.2 at (1559.705, 698.655) in W1 and via2.2
+  at (201.148, 644.457) in W0, and metal spacing on met2 to met5; on
+  `pcc_eco`'s GDS, 881 markers in 8 of 8 clips. Each such place is a router violation
+  of a net run through the SRAM's obstruction (Routing, above). As one of
   the own checks of both revisions it fails `make signoff-own` and
   `make signoff-own-eco` until the routes over the SRAMs are clean.
 - Antennas on the GDS. check_antennas sees a macro or a cell only
@@ -245,7 +228,7 @@ runs in CI from this commit on.
   and the flow's copy of the SRAM abstract gives each of its 59 inputs
   0.06 um2 (`make check-gate-areas`, in CI), so no input is left without
   one; the flow still repairs no antenna on a route that does not close
-  (1,271 nets, run 28). Two trials of `repair_antennas` on run 29's
+  (1,269 nets, run 30). Two trials of `repair_antennas` on run 29's
   detailed routes were not taken into the flow: at a 30% margin it put
   11,568 diodes on 5,513 nets and the router's first iteration then
   counted 217,991 violations; at no margin, 4,508 diodes on the 1,263
